@@ -1,0 +1,451 @@
+Sounding channel estimator: specification
+=========================================
+
+The sounding channel estimator (SCE) turns the uplink sounding tones of 64
+antennas on two 100 MHz carriers into one combined channel estimate per
+four-PRB group, for the weight engine of the radio unit. It serves 128
+antenna-carrier streams. It is built in ASAP7 at 1105.92 MHz (904.2 ps) as four
+identical hardened partitions (``sce_part``, instances ``u_part0`` to
+``u_part3``) under a top (``sce_top``) that holds the shared tables, the hop
+and slot sequencer and the register port.
+
+This page is the specification. You find the ports, the register map and the
+outcome of every conflict at the ports in the interface description
+(doc/interface.rst). The review of this plan is kept in doc/design_review.rst.
+
+Traffic
+-------
+
+The sounded band is 272 PRBs. Comb-2 sounding gives 1632 tones a stream and
+symbol, and the output grid has 68 groups of four PRBs, 24 tones each. The band
+is split into four bandwidth parts of 408 tones (17 groups). A *hop* is one
+stream's 408 tones of one part in one symbol, in ascending tone order. In each
+of the eight sounding symbols of a slot every stream delivers four hops, one a
+part, in that symbol's hopping order, so parts do not arrive in frequency
+order. Each hop carries its own common phase.
+
+Lane ``i`` feeds partition ``i``, which serves the 32 streams of antenna group
+``i``. The four lanes move in lockstep: in every valid cycle all four carry the
+same tone of the same stream, part and symbol, for four antenna groups. Within
+a symbol the streams follow one another. A slot (0.5 ms, 552,960 cycles) holds
+32 streams x 8 symbols x 4 parts = 1024 hops on each lane, which is 75.6% of a
+lane's capacity of one tone a cycle. There is no backpressure.
+
+Tone and tag formats
+~~~~~~~~~~~~~~~~~~~~
+
+A tone is 24 bits: ``I = tone[23:12]`` and ``Q = tone[11:0]``, both two's
+complement. Its 12-bit tag is:
+
+========  =======  ============================================
+bits      field    meaning
+========  =======  ============================================
+[11:7]    stream   stream of the lane's antenna group, 0 to 31
+[6:5]     part     bandwidth part, 0 to 3
+[4:2]     symbol   sounding symbol, 0 to 7
+[1]       first    first tone of the hop
+[0]       last     last tone of the hop
+========  =======  ============================================
+
+An estimate is 28 bits: ``I = est[27:14]`` and ``Q = est[13:0]``, both two's
+complement. Its 16-bit tag is:
+
+========  =======  ============================================
+bits      field    meaning
+========  =======  ============================================
+[15:11]   stream   stream, 0 to 31
+[10:4]    group    group of the band, ``17 x part + g``, 0 to 67
+[3:1]     symbol   symbol of the hop
+[0]       last     last estimate of the hop (g = 16)
+========  =======  ============================================
+
+Hops, slots and drops
+~~~~~~~~~~~~~~~~~~~~~
+
+Only lane 0's valid and tag define hops. A hop opens at a valid tone with the
+first flag and closes at a valid tone with the last flag (which may be the
+same tone). Its stream, part and symbol are those of its first tone. It is
+*well formed* when it holds exactly 408 valid tones, first to last; valid may
+drop inside a hop, and a hop may follow the previous one with no idle cycle.
+Every other hop is *malformed*: it is dropped with no readback, combine,
+output or change of the hop buffer's ping-pong state, and counted once in the
+malformed counter. The cases are:
+
+- a hop closes with fewer or more than 408 tones;
+- a first flag arrives while a hop is open: the open hop is malformed and a
+  new hop opens;
+- a last flag arrives while no hop is open.
+
+Valid tones outside a hop are ignored and not counted.
+
+A *slot start* is the first tone of a hop (well formed or not) whose symbol is
+lower than the symbol of the hop that opened before it on lane 0. In normal
+traffic that is the step from symbol 7 to symbol 0.
+
+The top sends lane 0's valid, flags, stream, part and symbol to every
+partition as the one hop control (``hop_*``). A partition takes only the
+samples from its own lane. It compares its lane's valid and whole tag with
+``hop_*`` in every cycle of a hop, and drops the hop on any difference (a
+*lane drop*: no readback, combine or output in that partition, and its
+lane-drop counter counts one). The other partitions are not affected.
+
+A hop is also dropped, in every partition and without being counted, when no
+reference bank was valid at its first tone (see `Reference banks`_).
+
+Partition pipeline
+------------------
+
+Each partition processes the hops of its lane through the units below, at one
+tone a cycle. All widths are two's complement unless stated. ``>>`` is an
+arithmetic shift to the right (rounding towards minus infinity), and
+``sat_N(x)`` clips ``x`` to the range of an N-bit signed number.
+
+========================  =====================================================
+unit                      work
+========================  =====================================================
+``sce_ls``                least-squares estimate of each tone
+``sce_slope``             adjacent-tone correlation over the hop, slope angle
+``sce_hop_buffer``        ping-pong buffer of the hop's estimates (one SRAM)
+``sce_derotate``          phase accumulator and rotation of each tone read back
+``sce_wiener``            Wiener interpolation onto the group grid
+``sce_phase``             phase step of the hop against its reference
+``sce_combine``           slot sum, running average and combined estimate
+``sce_part_ctrl``         hop schedule, lane check, flags, store access, counters
+========================  =====================================================
+
+Least-squares estimate
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each tone ``Y`` (12-bit I and Q) is multiplied by the conjugate of its
+reference ``X`` (8-bit I and Q, sent by the top with the tone):
+
+.. code-block:: text
+
+   H_I = (Y_I*X_I + Y_Q*X_Q + 16) >> 5
+   H_Q = (Y_Q*X_I - Y_I*X_Q + 16) >> 5
+
+``H`` is 16 bits; its range is at most ``+-2^14``, so no saturation is needed.
+Tone ``k`` of the hop (0 to 407, in arrival order) gives ``H(k)``.
+
+Slope
+~~~~~
+
+The correlation uses ``Hc(k) = H(k) >> 6`` (10 bits):
+
+.. code-block:: text
+
+   R_I = sum over k = 1..407 of  Hc_I(k)*Hc_I(k-1) + Hc_Q(k)*Hc_Q(k-1)
+   R_Q = sum over k = 1..407 of  Hc_Q(k)*Hc_I(k-1) - Hc_I(k)*Hc_Q(k-1)
+
+Both sums fit in 30 bits. At the hop's last tone the slope is
+``slope = vector(R_I, R_Q)``, the angle of ``R`` (see `CORDIC`_), which is the
+phase advance from one tone to the next.
+
+Hop buffer
+~~~~~~~~~~
+
+``H(k)`` is written to one 256 x 128 SRAM, four tones a word: tone ``k`` goes
+to word ``128 x half + k / 4``, bits ``32 x (k mod 4)`` upwards, with
+``H_I`` in the upper 16 bits of its 32. A hop needs 102 words of its half's
+128. The half toggles after each hop that is read back; a dropped hop does not
+toggle it, so the next hop overwrites its words. Tones after the 408th of an
+open hop are not written.
+
+The readback of a hop starts a fixed number of cycles after its last tone,
+once the slope is known, and then reads one tone a cycle without a break. The
+single port carries one write and one read every four cycles. Reads have
+priority, and a full word waits in the write register, so the readback
+schedule never moves. Ownership is per word: with no gap between hops, hop
+``k + 2`` writes its first words into the half that hop ``k`` is still reading,
+about 380 cycles after those words were read.
+
+Derotation
+~~~~~~~~~~
+
+The slope is removed around the hop's centre, tone 204. The phase accumulator
+starts at ``a(0) = (204 x slope) mod 2^16`` and steps ``a(k+1) = (a(k) -
+slope) mod 2^16``. Tone ``k`` read back is rotated:
+``D(k) = rotate(H(k), a(k))`` with 16-bit output.
+
+Wiener interpolation
+~~~~~~~~~~~~~~~~~~~~
+
+``W`` is ``WIENER_WINDOWS`` (1 to 3, set to 2). The window of group ``g`` (0 to
+16 within the part) covers tones ``24g - 12(W-1)`` to ``24g + 23 + 12(W-1)``,
+clipped to 0 to 407, so each tone feeds ``W`` windows except near the part's
+edges. Window ``g`` uses tap set and first tap index:
+
+==============  ===============  ===================================
+window          tap set          tap index of tone ``k``
+==============  ===============  ===================================
+``g = 0``       first edge       ``k``
+``1..15``       interior         ``k - 24g + 12(W-1)``
+``g = 16``      last edge        ``k - 384 + 12(W-1)``
+==============  ===============  ===================================
+
+A class holds ``48W + 24`` taps (120 at ``W = 2``): interior taps at indices
+``0`` to ``24W - 1``, first-edge taps from ``24W`` (``12W + 12`` of them) and
+last-edge taps after those. Taps are 16-bit signed (``1.0 = 32768``). Each
+stream is of SNR class 0 or 1 (a register bit for each stream of each
+partition), and its windows use that class's taps.
+
+.. code-block:: text
+
+   acc_I(g) = sum over the window's tones of  tap * D_I(k)
+   acc_Q(g) = sum over the window's tones of  tap * D_Q(k)
+   V(g)     = sat_14((acc + 2^16) >> 17)        for I and Q
+
+The estimate of group ``g`` leaves the unit after its window's last tone.
+Where two windows end on the same tone (groups 15 and 16 at ``W = 3``), group
+16 leaves one cycle later.
+
+The top sends, with readback tone ``k`` of every hop, the taps of both classes
+for the windows that tone feeds: slot ``w`` (0 to ``W - 1``) of a class carries
+the tap of the window ``g`` that contains ``k`` with ``g mod W = w``, or 0
+where there is none. ``coef_data[16 x (W x class + w) +: 16]`` holds it.
+
+Phase step
+~~~~~~~~~~
+
+The hop's estimates ``V(0)`` to ``V(16)`` carry the hop's own common phase.
+The phase unit measures the step on group 0 against a *reference* ``F`` from
+the average store (see `Phase reference`_):
+
+.. code-block:: text
+
+   P_I   = V_I(0)*F_I + V_Q(0)*F_Q
+   P_Q   = V_Q(0)*F_I - V_I(0)*F_Q
+   theta = vector(P_I, P_Q)
+   E(g)  = rotate(V(g), (-theta) mod 2^16)    with 14-bit output, g = 0..16
+
+A hop that takes no rotation (the anchor below) passes ``E(g) = V(g)``
+unchanged. Every group takes the same fixed delay through the unit.
+
+Combining
+~~~~~~~~~
+
+The average store holds, for each stream ``s`` and group ``G`` of the band, a
+running average ``A`` (15-bit I and Q, one fraction bit: ``A = 2`` is 1.0) and
+a slot sum ``S`` (17-bit I and Q of 14-bit estimates). Each stream and part has
+an *aligned* flag, a hop count ``n`` (0 to 8) and a *pending* flag in
+flip-flops.
+
+The mean of ``n`` summed estimates, in the average's units, uses a reciprocal
+table ``R(n) = round(2^17 / n)`` (131072, 65536, 43691, 32768, 26214, 21845,
+18725, 16384):
+
+.. code-block:: text
+
+   mean(S, n)   = sat_15((S * R(n) + 2^15) >> 16)
+   blend(A, M)  = sat_15(A + ((M - A + 2^(m-1)) >> m))    for m > 0
+   blend(A, M)  = M                                       for m = 0
+
+``m`` (0 to 7) is the combine shift of the CONTROL register, so a part's
+running average follows ``A <- A + 2^-m (S/n - A)`` once a slot.
+
+Each hop is decided once, as its group 0 reaches the phase unit. For stream
+``s`` and part ``p``, with flags ``aligned``, ``n`` and ``pending`` before the
+hop:
+
+1. If the hop is the first one accepted after a slot start, every stream and
+   part with ``n > 0`` becomes pending first.
+2. The hop *folds* if pending: the previous slot is closed into the running
+   average (below), and its count starts again from 0.
+3. The hop is *left out* if it has no reference (see `Phase reference`_), or
+   if it does not fold and ``n = 8`` already. A left-out hop gives no estimate
+   and counts one in the left-out counter. Combining is armed only at the
+   first symbol-0 hop after the clear sweep; hops before it are left out
+   without being counted.
+4. A hop that is not left out sets ``n`` to ``n' = (fold ? 0 : n) + 1``,
+   clears pending, and sets aligned if it folds.
+
+For each group ``G = 17p + g`` of a hop that is not left out, the combine unit
+reads the word, computes and writes back:
+
+.. code-block:: text
+
+   A1 = fold ? (aligned ? blend(A, mean(S, n)) : mean(S, n)) : A
+   S1 = (n' = 1) ? E(g) : S + E(g)
+   M  = mean(S1, n')
+   C  = (aligned or fold) ? blend(A1, M) : M
+   est = sat_14((C + 1) >> 1)
+
+and writes ``A1`` and ``S1``. An unaligned part therefore sends the plain slot
+mean ``S/n``. The estimate leaves on the partition's ``est_*`` port with the
+tag of `Tone and tag formats`_.
+
+Phase reference
+~~~~~~~~~~~~~~~
+
+The reference ``F`` of a hop of stream ``s`` and part ``p`` is read from the
+store with the flags before the hop (and after step 1 above):
+
+==========  ===========================================  ====================
+part        condition                                    reference ``F``
+==========  ===========================================  ====================
+0           aligned                                      ``A(s, 0)``
+0           not aligned, ``n > 0``                       ``S(s, 0)``
+0           not aligned, ``n = 0``                       none: the anchor,
+                                                         with no rotation
+1 to 3      part ``p - 1`` aligned                       ``A(s, 17p - 1)``
+1 to 3      part ``p - 1`` not aligned, its ``n > 0``    ``S(s, 17p - 1)``
+1 to 3      otherwise                                    none: left out
+==========  ===========================================  ====================
+
+Part 0 is the anchor of the stream's phase. Parts 1 to 3 always follow the
+last group of their lower neighbour, aligned or not, so that a phase that
+drifts across the band is followed at every part's edge. The reference values
+are those stored when the hop is decided: a pending fold of the reference's
+own part is not applied to it first. The read sees every store write of every
+earlier hop. With no gap between hops, group 16 of one hop reaches the phase
+unit ``12W + 12`` cycles before group 0 of the next, and the partition's fixed
+delays are chosen so that the previous hop's last write still comes before
+the next hop's reference read, at ``W = 2`` and ``W = 3``, whatever the gaps.
+At ``W = 1`` that margin would be negative, so the phase unit does not
+support ``W = 1`` (see Known limits).
+
+Reference banks
+~~~~~~~~~~~~~~~
+
+The top holds 1632 references of 16 bits (``X_I = ref[15:8]``,
+``X_Q = ref[7:0]``) in each of two 256 x 128 SRAM banks, eight a word: the
+reference of tone ``k`` of part ``p`` is in word ``51p + k / 8``, bits
+``16 x (k mod 8)`` upwards. One bank is *active* and read by the sequencer;
+the host writes the other through the register port and commits it. At a slot
+start the sequencer swaps the banks if a commit is pending, marks the new
+active bank valid and clears the commit; without a pending commit it keeps the
+active bank and sets the sticky *late* flag. The swap applies from the slot
+start's first tone on.
+
+Clear sweep
+~~~~~~~~~~~
+
+After a core reset each partition writes zero to all 256 words of its five
+average-store SRAMs at once (256 cycles) and clears its flags. Combining is
+armed at the first symbol-0 hop whose first tone reaches the partition after
+the sweep.
+
+Memories
+--------
+
+All 26 macros are ``fakeram_256x128`` behind the wrapper ``sce_sram_256x128``.
+Their Liberty is typical-only, so sign-off derates them by 10% and their
+figures are estimates.
+
+===============  =====  ====================================  =============
+memory           count  contents                              use
+===============  =====  ====================================  =============
+hop buffer       1/part two halves of 128 words               102 words a hop
+average store    5/part 2176 entries of 64 bits, two a word   1088 of 1280
+reference bank   2 top  1632 references of 16 bits, 8 a word  204 of 256
+===============  =====  ====================================  =============
+
+An average-store entry holds ``A_I`` (bits [63:49]), ``A_Q`` ([48:34]),
+``S_I`` ([33:17]) and ``S_Q`` ([16:0]). Entry ``(s, G)`` is in word
+``w = 68 x (s mod 16) + G``, in the lower 64 bits for ``s < 16`` and the
+upper 64 for ``s >= 16``; the SRAM is ``w[10:8]`` and the address ``w[7:0]``.
+The two entries of a word are streams that are never in flight together,
+because the SRAM has no write mask and every write rewrites both.
+
+SRAM outputs are registered before any arithmetic, because the read takes
+240 ps of the period at the slow corner after derating.
+
+CORDIC
+------
+
+Angles are 16-bit binary fractions of a turn (``2^16`` is 360 degrees). Both
+CORDIC forms use 14 iterations with the table ``T(i) = round(2^16 x atan(2^-i)
+/ 2 pi)``, ``i = 0..13``: 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20,
+10, 5, 3, 1.
+
+``vector(x, y)`` gives the angle of ``x + jy``:
+
+.. code-block:: text
+
+   z = 0
+   if x < 0:  x, y, z = -x, -y, 32768
+   for i in 0..13:
+       if y >= 0:  x, y, z = x + (y >> i), y - (x >> i), z + T(i)
+       else:       x, y, z = x - (y >> i), y + (x >> i), z - T(i)
+   return z mod 2^16
+
+``rotate(x, y, a)`` turns ``x + jy`` by the angle ``a`` and returns N-bit
+results (N = 16 in the derotator, 14 in the phase unit):
+
+.. code-block:: text
+
+   if 16384 <= a < 49152:  x, y, a = -x, -y, (a - 32768) mod 2^16
+   z = a as a signed 16-bit number
+   for i in 0..13:
+       if z >= 0:  x, y, z = x - (y >> i), y + (x >> i), z - T(i)
+       else:       x, y, z = x + (y >> i), y - (x >> i), z + T(i)
+   return sat_N((x * 39797 + 2^15) >> 16), sat_N((y * 39797 + 2^15) >> 16)
+
+39797 is ``round(2^16 / K)`` for the CORDIC gain ``K = 1.64676``. The
+iterations keep two bits more than the input; that is enough for the gain.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins.
+Each is synchronised in the top (two stages). All flip-flops have synchronous
+resets, because ASAP7 has no scan flip-flop with an asynchronous one.
+
+A core reset is stretched to at least 64 cycles of ``core_clk`` after the
+synchroniser, so that the register port always sees it. It then reaches every
+partition through pipeline stages of equal depth, so all four leave reset in
+the same cycle. It clears the sequencer, the bank state (no bank valid, bank 0
+active, no commit pending), the flags, the counters, the status bits and the
+control register, and starts the clear sweep. It keeps the Wiener taps, the
+SNR classes and the SRAM contents, which the host writes. Hops are dropped
+until the first commit after the reset, and combining restarts at the first
+symbol-0 hop after the sweep.
+
+A register-port reset resets only the port logic in the ``reg_clk`` domain.
+The core keeps running and combining.
+
+What the port does when a reset of either domain meets a transfer is given in
+the interface description.
+
+Latency
+-------
+
+The first estimate of a hop leaves the east pins a fixed number of cycles
+after the hop's last tone enters on the west pins, the same for every hop. The
+limit is 128 cycles. At ``W = 2`` the budget is:
+
+==================================================================  ======
+step                                                                cycles
+==================================================================  ======
+top input register, reference alignment, channel stage, partition      6
+input register
+LS product, last slope sum                                             5
+slope CORDIC (14 iterations, two a cycle), phase accumulator load     10
+first read, SRAM access, rotation                                     12
+first window complete (36 tones; 48 at ``W = 3``)                     36
+Wiener tail and rounding                                               4
+phase step product, CORDIC, rotation                                  22
+combine arithmetic and store write                                     6
+partition output register, channel stage, east output register        4
+total (limit 128)                                                    105
+==================================================================  ======
+
+Test and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop (``SDFH``, with an inverted output). Each
+partition has four chains, and the top four chains in ``core_clk`` and one in
+``reg_clk``, 21 in all. Each chain stays in one clock domain, and no chain
+ends on a synchroniser's first stage. Clock gates are ASAP7 ICG cells of drive
+2 or more behind the wrapper ``sce_clock_gate``, with ``scan_en`` on the test
+enable. ``scan_mode`` selects the raw reset pins in place of the synchronised
+resets, so that the tester controls every reset. Scan ports are declared in
+the RTL at both levels and stitched by the flow.
+
+Known limits
+------------
+
+- ``W = 1`` is not supported: the reference read of a part could come before
+  the write of its lower neighbour's last group in zero-gap traffic.
+- A phase reference of an aligned part is the stored running average, which
+  may be one slot older than the fold that is pending for it.
