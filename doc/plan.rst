@@ -401,6 +401,15 @@ SNR classes and the SRAM contents, which the host writes. Hops are dropped
 until the first commit after the reset, and combining restarts at the first
 symbol-0 hop after the sweep.
 
+Counted in cycles of ``core_clk`` from the first rising edge at which
+``core_rst_n`` is high again at the pin:
+
+- the core ignores the lanes until a cycle between 64 and 100, so a hop that
+  was open when the reset came is seen only by its tail (and a last flag with
+  no open hop counts as malformed);
+- a symbol-0 hop whose first tone reaches the west pins at cycle 450 or later
+  arms combining; one that starts earlier may or may not arm it.
+
 A register-port reset resets only the port logic in the ``reg_clk`` domain.
 The core keeps running and combining.
 
@@ -429,6 +438,46 @@ combine arithmetic and store write                                     6
 partition output register, channel stage, east output register        4
 total (limit 128)                                                    105
 ==================================================================  ======
+
+Timing plan
+-----------
+
+Setup is closed at the SS corner (0.63 V, 100 C) and hold at SS and FF, with
+27 ps of setup and 8 ps of hold uncertainty and a 5% derate, early and late,
+on cells and nets (10% on the SRAMs, whose timing view is typical only).
+
+=====================================  =========================================
+item                                   value
+=====================================  =========================================
+``core_clk`` (mode ``func``)           904.2 ps
+``reg_clk`` (mode ``func``)            16.276 ns, asynchronous to ``core_clk``
+both clocks (mode ``shift``)           10 ns
+``tone_*`` input delay                 360 ps
+``est_*`` output delay                 450 ps
+register port input and output delay   7.3 ns
+partition ports, outside share         550 ps
+scan ports (mode ``shift``)            4 ns
+driving cell of every input            ``BUFx4_ASAP7_75t_R``
+load on every top output               5 fF
+load on every partition output         3 fF
+=====================================  =========================================
+
+Port delays count from the mean arrival of the clock at the registers.
+``reg_clk`` and ``core_clk`` meet only in the register port's synchronisers
+and in the qualified data that they guard; those paths are bounded by a
+maximum delay of one ``core_clk`` period, without clock latency, and carry no
+hold check. Multipliers of 16 bits and more take two stages.
+
+The SRAM clock pins hang on their own branch of the tree, about 60 ps
+*earlier* than the registers that drive their inputs. Each SRAM input needs
+50 ps of hold at every corner; with a common clock that costs about five
+buffers an input, and with a later SRAM clock it would cost more. An early
+SRAM clock removes the hold need at the price of 60 ps of setup on the SRAM
+inputs, and the read path gains the same 60 ps.
+
+Vt plan: LVT first, RVT and SLVT only for repair, SLVT at most 32% of the
+cells. The frozen design keeps about 30 ps of setup slack at SS for the kit
+update's capacitance increase.
 
 Test and clock gating
 ---------------------
