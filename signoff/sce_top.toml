@@ -1,0 +1,102 @@
+# Channel estimator top sign-off
+include = "signoff/sce_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sce_top/1_2_yosys.v"
+odb = "build/sce_top/6_final.odb"
+gds = "build/sce_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sce_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sce_top.shift.sdc"]
+
+# scan ports: the budgets of their clock's other ports in functional mode, the tester's in shift
+[[timing.port]]
+name = "scan_in[20]"
+modes = ["func"]
+input_ns = [0.0, 7.3]
+
+[[timing.port]]
+name = "scan_out[20]"
+modes = ["func"]
+output_ns = [0.0, 7.3]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_in", "core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# functional ports keep their budgets in shift
+[[timing.port]]
+name = "tone_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "est_*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr", "reg_wdata"]
+modes = ["shift"]
+input_ns = [0.0, 7.3]
+
+[[timing.port]]
+name = ["reg_ack", "reg_rdata"]
+modes = ["shift"]
+output_ns = [0.0, 7.3]
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "sce_part"
+lef = "build/sce_part/sce_part.lef"
+gds = "build/sce_part/6_final.gds"
+lib = { slow = "build/sce_part/sce_part_slow.lib", typical = "build/sce_part/sce_part_typical.lib", fast = "build/sce_part/sce_part_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through its own two-stage synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode routes the reset pins past their synchronisers, so that the tester drives every reset"
