@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+# Target check on good and bad layouts
+
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+WORK = os.path.join(ROOT, "build", "constr", "test_check_targets")
+CHECKER = os.path.join(ROOT, "scripts", "check_targets.py")
+
+UM = 1000
+SRAM_WIDTH = 16.72
+SRAM_HEIGHT = 84.0
+HALO = 1.0
+
+
+def sram_row(die_width, inset, flip=False):
+    # Three pairs along the south edge, the first of each pair mirrored
+    places = []
+    x = inset + HALO + 1.0
+    for index in range(6):
+        name = "u_hop_buffer.u_ram" if index == 0 else f"u_store.u_bank{index - 1}.u_ram"
+        orientation = "FN" if index % 2 == 0 else "N"
+        if flip and index == 1:
+            orientation = "FN"
+        places.append((name, orientation, x, inset + HALO + 1.0))
+        x += SRAM_WIDTH + (12.0 if index % 2 == 0 else 2.0 * HALO + 1.0)
+    return places
+
+
+def partition_def(variant):
+    width, height, inset = 219.0, 112.0, 1.08
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN sce_part ;",
+             f"UNITS DISTANCE MICRONS {UM} ;",
+             f"DIEAREA ( 0 0 ) ( {round(width * UM)} {round(height * UM)} ) ;"]
+
+    # Rows set the core
+    sites = int((width - 2 * inset) / 0.054)
+    for row, y in enumerate((inset, height - inset - 0.27)):
+        lines.append(f"ROW row_{row} asap7sc7p5t {round(inset * UM)} {round(y * UM)} N DO {sites} BY 1 STEP 54 0 ;")
+
+    # SRAMs and their keep-outs
+    srams = sram_row(width, inset, flip=variant == "sram_not_mirrored")
+    components = []
+    blockages = []
+    for name, orientation, x, y in srams:
+        components.append(f"- {name} fakeram_256x128 + FIXED ( {round(x * UM)} {round(y * UM)} ) {orientation} ;")
+        blockages.append((x - HALO, y - HALO, x + SRAM_WIDTH + HALO, y + SRAM_HEIGHT + HALO))
+
+    # Scan flip-flops, four chains of two
+    flops = []
+    for chain in range(4):
+        for stage in ("a", "b"):
+            name = f"u_lane.r{chain}{stage}"
+            if chain == 0 and stage == "b" and variant == "chain_ends_on_synchroniser":
+                name = "u_ctrl.u_sync.stage1"
+            flops.append(name)
+    flop_places = [(100.0 + 2.0 * index, 95.0) for index in range(len(flops))]
+    if variant == "cell_in_keepout":
+        flop_places[0] = (srams[0][2] + SRAM_WIDTH + 0.3, 50.0)
+    plain = flops[3] if variant == "plain_flop" else None
+    for name, (x, y) in zip(flops, flop_places):
+        master = "DFFHQNx1_ASAP7_75t_R" if name == plain else "SDFHx1_ASAP7_75t_R"
+        components.append(f"- {name} {master} + PLACED ( {round(x * UM)} {round(y * UM)} ) N ;")
+
+    # Pins on the north edge: lanes west, outputs east
+    west = ["tone_valid", "tone_data[0]", "tone_data[1]"]
+    middle = ["ref_data[0]", "hop_valid", "coef_data[0]", "cfg_shift[0]", "core_clk", "core_rst_n",
+              "scan_en", "scan_mode"] + [f"scan_in[{k}]" for k in range(4)] + [f"scan_out[{k}]" for k in range(4)]
+    east = ["est_valid", "est_data[0]", "est_data[1]", "stat_left_out[0]"]
+    order = west + middle + east
+    if variant == "output_pin_west":
+        order = ["est_valid"] + [name for name in order if name != "est_valid"]
+    pins = []
+    for index, name in enumerate(order):
+        x = 5.0 + 2.0 * index
+        direction = "OUTPUT" if name.startswith(("est_", "stat_", "scan_out")) else "INPUT"
+        layer = "M5"
+        y, box = height - 0.24, "( -12 -240 ) ( 12 240 )"
+        if variant == "pin_on_south_edge" and name == "hop_valid":
+            y = 0.24
+        pins.append(f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL\n"
+                    f"  + PORT + LAYER {layer} {box} + PLACED ( {round(x * UM)} {round(y * UM)} ) N ;")
+
+    # Nets: scan chains, clock, enable, one functional input each
+    nets = []
+    for chain in range(4):
+        first, second = flops[2 * chain], flops[2 * chain + 1]
+        nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( {first} SI ) ;")
+        scan_pin = "" if second == plain else f"( {second} SI ) "
+        nets.append(f"- link_{chain} ( {first} QN ) {scan_pin}( {second} D ) ;")
+        nets.append(f"- scan_out[{chain}] ( PIN scan_out[{chain}] ) ( {second} QN ) ;")
+    nets.append("- core_clk ( PIN core_clk ) " + " ".join(f"( {name} CLK )" for name in flops) + " ;")
+    nets.append("- scan_en ( PIN scan_en ) " + " ".join(f"( {name} SE )" for name in flops if name != plain) + " ;")
+    route = " + ROUTED M2 ( 100000 90000 ) ( 102000 * )" if variant == "routed_underfull" else ""
+    nets.append(f"- tone_valid ( PIN tone_valid ) ( {flops[0]} D ){route} ;")
+    for chain in range(1, 4):
+        nets.append(f"- tone_data[{chain - 1}] ( PIN tone_data[{chain - 1}] ) ( {flops[2 * chain]} D ) ;"
+                    if chain < 3 else f"- hop_valid ( PIN hop_valid ) ( {flops[2 * chain]} D ) ;")
+    for name in order:
+        if name not in ("tone_valid", "tone_data[0]", "tone_data[1]", "hop_valid", "core_clk", "scan_en") \
+                and not name.startswith(("scan_in", "scan_out")):
+            nets.append(f"- {name} ( PIN {name} ) ;")
+
+    # Supply straps
+    supply_layer = "M7" if variant == "strap_above_m6" else "M6"
+    special = [f"- VDD + USE POWER\n  + ROUTED {supply_layer} 288 + SHAPE STRIPE ( 150000 2000 ) ( 150000 110000 ) ;"]
+
+    lines.append(f"COMPONENTS {len(components)} ;")
+    lines += components
+    lines.append("END COMPONENTS")
+    lines.append(f"PINS {len(pins)} ;")
+    lines += pins
+    lines.append("END PINS")
+    lines.append(f"BLOCKAGES {len(blockages)} ;")
+    lines += [f"- PLACEMENT RECT ( {round(x0 * UM)} {round(y0 * UM)} ) ( {round(x1 * UM)} {round(y1 * UM)} ) ;"
+              for x0, y0, x1, y1 in blockages]
+    lines.append("END BLOCKAGES")
+    lines.append(f"SPECIALNETS {len(special)} ;")
+    lines += special
+    lines.append("END SPECIALNETS")
+    lines.append(f"NETS {len(nets)} ;")
+    lines += nets
+    lines.append("END NETS")
+    lines.append("END DESIGN")
+    return "\n".join(lines) + "\n"
+
+
+def write(path, text):
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+# Each case: layout variant, flow settings, and the checks that must fail (none for the good layout)
+CASES = [
+    ("good", {}, []),
+    ("output_pin_west", {}, ["pin sides"]),
+    ("pin_on_south_edge", {}, ["pin sides"]),
+    ("sram_not_mirrored", {}, ["SRAM orientation"]),
+    ("cell_in_keepout", {}, ["keep-outs"]),
+    ("plain_flop", {}, ["scan flops", "scan chains"]),
+    ("chain_ends_on_synchroniser", {}, ["scan chains"]),
+    ("strap_above_m6", {}, ["routing layers"]),
+    ("routed_underfull", {}, ["utilisation"]),
+    ("good", {"MAX_ROUTING_LAYER": "M7"}, ["routing layers"]),
+    ("good", {"utilisation_target": "0.60"}, ["utilisation setting"]),
+    ("good", {"macro_halo": "0"}, ["keep-outs"]),
+]
+
+
+def run_case(variant, settings, expected):
+    label = variant + "".join(f"+{key}={value}" for key, value in settings.items())
+    folder = os.path.join(WORK, label)
+    os.makedirs(folder, exist_ok=True)
+    def_path = write(os.path.join(folder, "sce_part.def"), partition_def(variant))
+    figures = write(os.path.join(folder, "figures.tcl"),
+                    f"set ::utilisation_target {settings.get('utilisation_target', '0.54')}\n"
+                    f"set ::macro_halo {settings.get('macro_halo', HALO)}\n")
+    config = write(os.path.join(folder, "config.mk"),
+                   "export DESIGN_NAME = sce_part\nexport PLATFORM = asap7\n"
+                   f"export MAX_ROUTING_LAYER = {settings.get('MAX_ROUTING_LAYER', 'M6')}\n")
+    command = ["openroad", "-python", "-no_splash", "-exit", CHECKER, "--level", "sce_part",
+               "--def", def_path, "--config", config, "--figures", figures]
+    run = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=300)
+    write(os.path.join(folder, "check.log"), run.stdout + run.stderr)
+    failed = sorted({line.split(":")[0][6:] for line in run.stdout.splitlines() if line.startswith("FAIL  ")})
+    summary = [line for line in run.stdout.splitlines() if line.startswith("targets of ")]
+    good = (run.returncode != 0) == bool(expected) and failed == sorted(expected) and len(summary) == 1
+    print(f"{'ok  ' if good else 'BAD '} {label}: exit {run.returncode}, failed {failed or 'nothing'}, "
+          f"expected {expected or 'nothing'}", flush=True)
+    if not good:
+        print(run.stdout + run.stderr)
+    return good
+
+
+def main():
+    os.makedirs(WORK, exist_ok=True)
+    outcomes = [run_case(*case) for case in CASES]
+    print(f"check_targets test: {outcomes.count(True)} cases as expected, {outcomes.count(False)} not")
+    sys.exit(0 if all(outcomes) else 1)
+
+
+main()
