@@ -49,11 +49,11 @@ KIT_LEFS = [
     "lef/fakeram_256x128.lef",
 ]
 
-results = []
+results = {}
 
 
 def report(passed, name, detail):
-    results.append(passed)
+    results[name] = passed
     print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}", flush=True)
 
 
@@ -506,6 +506,43 @@ def check_layers(layout, target, settings, routed):
            f"signals to {target['top_layer']}, supplies to {target['top_supply_layer']} ({scope})")
 
 
+# Rows of the pending list for this level's own checks, keyed targets/LEVEL/CHECK
+def pending_rows(path, level):
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if not fields or fields[0].startswith("#"):
+                continue
+            parts = fields[0].split("/")
+            if len(parts) == 3 and parts[0] == "targets" and parts[1] == level:
+                rows[parts[2]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
+def slug(name):
+    return name.lower().replace(" ", "-")
+
+
+def settle(level, pending):
+    missed = []
+    opened = []
+    names = {slug(name): name for name in results}
+    for name, passed in results.items():
+        if not passed and slug(name) in pending:
+            opened.append(name)
+            print(f"OPEN  {name}: pending, {pending[slug(name)]}", flush=True)
+        elif not passed:
+            missed.append(name)
+    for key in pending:
+        if key not in names:
+            note("pending", f"targets/{level}/{key} names no check that was judged in this run")
+        elif results[names[key]]:
+            missed.append(f"pending row {key}")
+            print(f"FAIL  pending: nothing fails under targets/{level}/{key}, so the row must go", flush=True)
+    return missed, opened
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed or routed level to its floorplan and scan targets")
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
@@ -515,6 +552,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="more LEFs for a DEF, after the kit's")
     parser.add_argument("--config", help="the level's ORFS configuration, for its routing layers")
     parser.add_argument("--figures", default="flow/common/figures.tcl", help="the flow's floorplan figures")
+    parser.add_argument("--pending", help="the pending list, whose targets/LEVEL/CHECK rows leave a miss open")
     parser.add_argument("--allow-unstitched", action="store_true",
                         help="note unstitched chains instead of failing, for a database from before stitching")
     args = parser.parse_args()
@@ -539,9 +577,16 @@ def main():
     except Exception as error:
         report(False, "run", f"the check could not run: {error}")
 
-    failed = results.count(False)
-    print(f"targets of {args.level}: {len(results) - failed} met, {failed} missed", flush=True)
-    sys.exit(1 if failed else 0)
+    pending = {}
+    if args.pending:
+        try:
+            pending = pending_rows(args.pending, args.level)
+        except OSError as error:
+            report(False, "pending", f"the pending list could not be read: {error}")
+    missed, opened = settle(args.level, pending)
+    met = sum(1 for passed in results.values() if passed)
+    print(f"targets of {args.level}: {met} met, {len(opened)} open, {len(missed)} missed", flush=True)
+    sys.exit(1 if missed else 0)
 
 
 main()

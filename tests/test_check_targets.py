@@ -133,7 +133,8 @@ def write(path, text):
     return path
 
 
-# Each case: layout variant, flow settings, and the checks that must fail (none for the good layout)
+# Each case: layout variant, flow settings, and the checks that must fail (none for the good layout).
+# A pending row leaves its check's miss open, so that run must pass.
 CASES = [
     ("good", {}, []),
     ("output_pin_west", {}, ["pin sides"]),
@@ -147,12 +148,14 @@ CASES = [
     ("good", {"MAX_ROUTING_LAYER": "M7"}, ["routing layers"]),
     ("good", {"utilisation_target": "0.60"}, ["utilisation setting"]),
     ("good", {"macro_halo": "0"}, ["keep-outs"]),
+    ("good", {"MAX_ROUTING_LAYER": "M7", "pending": "targets/sce_part/routing-layers"}, ["routing layers"]),
+    ("good", {"pending": "targets/sce_part/pin-sides"}, ["pending"]),
 ]
 
 
 def run_case(variant, settings, expected):
     label = variant + "".join(f"+{key}={value}" for key, value in settings.items())
-    folder = os.path.join(WORK, label)
+    folder = os.path.join(WORK, label.replace("/", "_"))
     os.makedirs(folder, exist_ok=True)
     def_path = write(os.path.join(folder, "sce_part.def"), partition_def(variant))
     figures = write(os.path.join(folder, "figures.tcl"),
@@ -163,13 +166,20 @@ def run_case(variant, settings, expected):
                    f"export MAX_ROUTING_LAYER = {settings.get('MAX_ROUTING_LAYER', 'M6')}\n")
     command = ["openroad", "-python", "-no_splash", "-exit", CHECKER, "--level", "sce_part",
                "--def", def_path, "--config", config, "--figures", figures]
+    if "pending" in settings:
+        row = f"{settings['pending']}  deliberate row of the test\n"
+        command += ["--pending", write(os.path.join(folder, "pending"), row)]
     run = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=300)
     write(os.path.join(folder, "check.log"), run.stdout + run.stderr)
     failed = sorted({line.split(":")[0][6:] for line in run.stdout.splitlines() if line.startswith("FAIL  ")})
+    opened = sorted({line.split(":")[0][6:] for line in run.stdout.splitlines() if line.startswith("OPEN  ")})
+    left_open = [name for name in expected if "pending" in settings and
+                 settings["pending"].endswith("/" + name.lower().replace(" ", "-"))]
     summary = [line for line in run.stdout.splitlines() if line.startswith("targets of ")]
-    good = (run.returncode != 0) == bool(expected) and failed == sorted(expected) and len(summary) == 1
+    good = (run.returncode != 0) == bool(set(expected) - set(left_open)) and failed == sorted(expected) \
+        and opened == sorted(left_open) and len(summary) == 1
     print(f"{'ok  ' if good else 'BAD '} {label}: exit {run.returncode}, failed {failed or 'nothing'}, "
-          f"expected {expected or 'nothing'}", flush=True)
+          f"open {opened or 'nothing'}, expected {expected or 'nothing'}", flush=True)
     if not good:
         print(run.stdout + run.stderr)
     return good
