@@ -78,9 +78,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "sce_part"
-lef = "build/sce_part/sce_part.lef"
+lef = "build/sce_part/views/sce_part.lef"
 gds = "build/sce_part/6_final.gds"
-lib = { slow = "build/sce_part/sce_part_slow.lib", typical = "build/sce_part/sce_part_typical.lib", fast = "build/sce_part/sce_part_fast.lib" }
+lib = { slow = "build/sce_part/views/sce_part_ss.lib", typical = "build/sce_part/views/sce_part_tt.lib", fast = "build/sce_part/views/sce_part_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

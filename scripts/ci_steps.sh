@@ -1,0 +1,109 @@
+#!/bin/bash
+# Steps of continuous integration
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+flow_cores=${CI_FLOW_CORES:-8}
+signoff_cores=${CI_SIGNOFF_CORES:-6}
+placed=build/sce_part/results/asap7/sce_part/base/3_3_place_gp.odb
+top_netlist=build/sce_top/1_2_yosys.v
+rm -rf "$out"
+mkdir -p "$out"
+started=$(date +%s)
+
+elapsed() {
+  local seconds=$(( $(date +%s) - started ))
+  printf "%d:%02d" $((seconds / 60)) $((seconds % 60))
+}
+
+# Run one step into its log, keep its verdict, and show the log's tail
+step() {
+  local name=$1
+  shift
+  echo "ci: $name started at $(elapsed)"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo passed > "$out/$name.result"
+  else
+    echo FAILED > "$out/$name.result"
+  fi
+  tail -n 12 "$out/$name.log" | sed 's/^/    /'
+  echo "ci: $name $(cat "$out/$name.result") at $(elapsed)"
+}
+
+# Run a step in the background, to be joined later
+background() {
+  local name=$1
+  shift
+  echo "ci: $name started in the background at $(elapsed)"
+  ( "$@" > "$out/$name.log" 2>&1 && echo passed > "$out/$name.result" || echo FAILED > "$out/$name.result" ) &
+  eval "pid_${name//-/_}=$!"
+}
+
+join() {
+  local name=$1
+  local pid_name="pid_${name//-/_}"
+  wait "${!pid_name}"
+  [ -f "$out/$name.result" ] || echo FAILED > "$out/$name.result"
+  tail -n 12 "$out/$name.log" | sed 's/^/    /'
+  echo "ci: $name $(cat "$out/$name.result") at $(elapsed)"
+}
+
+# Stop a step whose input step did not pass
+needs() {
+  [ "$(cat "$out/$1.result" 2> /dev/null)" = passed ] || { echo "not run: $1 did not pass"; return 1; }
+}
+
+check_cases() {
+  python3 model/gen_cases.py --out "$out/cases" && diff -r tests/cases "$out/cases"
+}
+
+mutants() {
+  needs "bench-$1" && signoff run "signoff/$1.toml" --only mutants -j $signoff_cores --out "$out/mutants-$1"
+}
+
+early_top() {
+  needs synth-sce_top && signoff run signoff/sce_top.toml --early $top_netlist -j $signoff_cores --out "$out/early-sce_top"
+}
+
+early_part() {
+  needs flow-sce_part && signoff run signoff/sce_part.toml --early $placed -j $signoff_cores --out "$out/early-sce_part"
+}
+
+targets_part() {
+  needs flow-sce_part && openroad -python -no_splash -exit scripts/check_targets.py --level sce_part \
+    --odb $placed --config flow/sce_part/config.mk --pending signoff/pending --allow-unstitched
+}
+
+# Start the partition through global placement and the top's synthesis
+background flow-sce_part make "$PWD/build/sce_part/stamps/global_place" NUM_CORES=$flow_cores
+background synth-sce_top make "$PWD/build/sce_top/stamps/synth" NUM_CORES=2
+
+# Model, cases and the target check's own test
+step model-test python3 model/sce_model.py --self-test
+step cases check_cases
+step targets-test python3 tests/test_check_targets.py
+
+# Bench and mutants at both levels
+for level in sce_part sce_top; do
+  step "bench-$level" signoff run "signoff/$level.toml" --only lock,design,bench -j $signoff_cores \
+    --out "$out/bench-$level"
+done
+for level in sce_part sce_top; do
+  step "mutants-$level" mutants $level
+done
+
+# Early checks of both levels and the floorplan targets of the placed partition
+join synth-sce_top
+step early-sce_top early_top
+join flow-sce_part
+step early-sce_part early_part
+step targets-sce_part targets_part
+
+# Count the steps
+passed=$(grep -lx passed "$out"/*.result | wc -l)
+failed=$(grep -Lx passed "$out"/*.result | wc -l)
+echo "ci: done in $(elapsed) (minutes:seconds), logs in $out"
+echo "$passed passed, $failed failed" | tee "$out/summary"
+[ "$failed" -eq 0 ]
