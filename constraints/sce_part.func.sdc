@@ -31,7 +31,7 @@ if {$sdc_use eq "signoff"} {
   # Hold scan_en low in sign-off. The flow and the views leave it free, so that the shift paths get hold repair and arcs.
   set_case_analysis 0 [get_ports scan_en]
 }
-# Hold scan_mode low, since the functional resets come through their synchronisers.
+# Hold scan_mode low, so that the reset comes through its boundary register.
 set_case_analysis 0 [get_ports scan_mode]
 
 # port budgets against the mean clock arrival
