@@ -163,7 +163,9 @@ The reference window holds 204 words of 128 bits, 16 bytes each. A write to
 quarter ``q = addr[3:2]`` of word ``addr[11:4]`` places its data in bits
 ``32q`` upwards of a staging register; the write of quarter 3 writes the
 staging register, with its own data, to that word of the idle bank. Write the
-four quarters of a word in order 0 to 3. Reads of the window give 0.
+four quarters of a word in order 0 to 3. Reads of the window give 0. The
+staging register has no reset, so after a core reset write all four quarters
+of a word again.
 
 Where requests meet
 -------------------

@@ -80,14 +80,17 @@ Valid tones outside a hop are ignored and not counted.
 
 A *slot start* is the first tone of a hop (well formed or not) whose symbol is
 lower than the symbol of the hop that opened before it on lane 0. In normal
-traffic that is the step from symbol 7 to symbol 0.
+traffic that is the step from symbol 7 to symbol 0. The first hop after a
+core reset is never a slot start, because no hop opened before it.
 
 The top sends lane 0's valid, flags, stream, part and symbol to every
 partition as the one hop control (``hop_*``). A partition takes only the
-samples from its own lane. It compares its lane's valid and whole tag with
-``hop_*`` in every cycle of a hop, and drops the hop on any difference (a
-*lane drop*: no readback, combine or output in that partition, and its
-lane-drop counter counts one). The other partitions are not affected.
+samples from its own lane. In every cycle of an open hop it compares its
+lane's valid with lane 0's, and its whole tag with lane 0's where lane 0's
+valid is high, and drops the hop on any difference (a *lane drop*: no
+readback, combine or output in that partition, and its lane-drop counter
+counts one). The other partitions are not affected. Differences outside a
+hop are ignored.
 
 A hop is also dropped, in every partition and without being counted, when no
 reference bank was valid at its first tone (see `Reference banks`_).
@@ -252,10 +255,10 @@ hop:
 2. The hop *folds* if pending: the previous slot is closed into the running
    average (below), and its count starts again from 0.
 3. The hop is *left out* if it has no reference (see `Phase reference`_), or
-   if it does not fold and ``n = 8`` already. A left-out hop gives no estimate
-   and counts one in the left-out counter. Combining is armed only at the
-   first symbol-0 hop after the clear sweep; hops before it are left out
-   without being counted.
+   if it does not fold and ``n = 8`` already. A left-out hop gives no estimate,
+   changes no flag and counts one in the left-out counter. Combining is armed
+   at the first symbol-0 hop that opens after the clear sweep, even if that
+   hop is later dropped; hops before it are left out without being counted.
 4. A hop that is not left out sets ``n`` to ``n' = (fold ? 0 : n) + 1``,
    clears pending, and sets aligned if it folds.
 
