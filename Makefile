@@ -1,0 +1,149 @@
+# Sounding channel estimator build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+MAKEFLAGS += --no-builtin-rules --no-print-directory
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+OPENROAD_EXE ?= openroad
+YOSYS_EXE ?= yosys
+NUM_CORES := 4
+BUILD := $(CURDIR)/build
+
+# Cells barred in every stage: the platform's bar on xp cells (which holds
+# every AOI and OAI of seven or more inputs), its clock gates, and DFFHQx4,
+# which has no scan twin. Synthesis also bars the scan flip-flops, which the
+# floorplan swaps in. The platform overwrites DONT_USE_CELLS from a design
+# configuration, so it goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+RTL := $(sort $(wildcard rtl/*.sv))
+TOOLS := $(shell $(OPENROAD_EXE) -version 2>/dev/null) $(shell $(YOSYS_EXE) -V 2>/dev/null)
+STAMP := $(PYTHON_EXE) flow/common/stamp.py
+
+sce_part_SDC ?= constraints/sce_part.func.sdc
+sce_top_SDC ?= constraints/sce_top.func.sdc
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+stamps = $(BUILD)/$(1)/stamps
+reports = $(BUILD)/$(1)/reports
+
+# ORFS on one level: $(1) level, $(2) cells barred
+orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES='$(abspath $(RTL))' SDC_FILE=$(abspath $($(1)_SDC)) SCE_SDC_USE=flow \
+  DONT_USE_CELLS='$(2)'
+
+files = $(foreach file,$(1),--file $(file))
+
+COMMON_MK = flow/common/platform.mk flow/$(1)/config.mk
+SYNTH_INPUTS = $(call COMMON_MK,$(1)) flow/common/synth.mk $($(1)_SDC)
+FLOORPLAN_TCL := figures pins keepouts scan_flops tapcell
+FLOORPLAN_INPUTS = $(call COMMON_MK,$(1)) flow/common/floorplan.mk $($(1)_SDC) \
+  $(foreach name,$(FLOORPLAN_TCL),flow/common/$(name).tcl) $(wildcard flow/$(1)/*.tcl)
+PLACE_INPUTS = $(call COMMON_MK,$(1)) flow/common/place.mk flow/common/supplies.tcl $($(1)_SDC)
+
+.PHONY: all sce_part sce_top kit counts banned ci-flow clean-stamps FORCE
+all: sce_part sce_top counts banned
+
+sce_part: $(call stamps,sce_part)/views
+sce_top: $(call stamps,sce_top)/place
+
+# Elaborate: canonical RTLIL, without source locations, so that comments alone
+# do not start synthesis again
+$(BUILD)/%/stamps/rtl: FORCE
+	$(STAMP) $@ $(call files,$(RTL) $(call SYNTH_INPUTS,$*)) --text "$(TOOLS)" \
+	  --output $(call results,$*)/1_1_yosys_canonicalize.rtlil \
+	  -- $(call orfs,$*,$(SYNTH_DONT_USE)) do-yosys-canonicalize
+
+# Synthesise the partition, SRAMs as macros
+$(call stamps,sce_part)/synth: $(call stamps,sce_part)/rtl FORCE
+	$(STAMP) $@ $(call files,$(call results,sce_part)/1_1_yosys_canonicalize.rtlil $(call SYNTH_INPUTS,sce_part)) \
+	  --text "$(TOOLS)" --text "dont-use $(SYNTH_DONT_USE)" --output $(call results,sce_part)/1_synth.odb \
+	  -- $(call orfs,sce_part,$(SYNTH_DONT_USE)) do-yosys do-1_synth
+	ln -sf results/asap7/sce_part/base/1_2_yosys.v $(BUILD)/sce_part/1_2_yosys.v
+
+# Synthesise the top, the partitions as black boxes; their views come at the floorplan
+$(call stamps,sce_top)/synth: $(call stamps,sce_top)/rtl FORCE
+	$(STAMP) $@ $(call files,$(call results,sce_top)/1_1_yosys_canonicalize.rtlil $(call SYNTH_INPUTS,sce_top)) \
+	  --text "$(TOOLS)" --text "dont-use $(SYNTH_DONT_USE)" --output $(call results,sce_top)/1_2_yosys.v \
+	  -- $(call orfs,sce_top,$(SYNTH_DONT_USE)) PARTITION_VIEWS=0 do-yosys
+	ln -sf results/asap7/sce_top/base/1_2_yosys.v $(BUILD)/sce_top/1_2_yosys.v
+
+# Floorplan: outline, pins, macros, taps, power grid and scan flip-flops
+$(call stamps,sce_part)/floorplan: $(call stamps,sce_part)/synth FORCE
+	$(STAMP) $@ $(call files,$< $(call FLOORPLAN_INPUTS,sce_part)) --text "$(TOOLS)" --text "dont-use $(DONT_USE)" \
+	  --output $(call results,sce_part)/2_floorplan.odb \
+	  -- $(call orfs,sce_part,$(DONT_USE)) do-floorplan
+
+$(call stamps,sce_top)/floorplan: $(call stamps,sce_top)/synth $(call stamps,sce_part)/views FORCE
+	$(STAMP) $@ $(call files,$(call stamps,sce_top)/synth $(call stamps,sce_part)/views $(call FLOORPLAN_INPUTS,sce_top)) \
+	  --text "$(TOOLS)" --text "dont-use $(DONT_USE)" --output $(call results,sce_top)/2_floorplan.odb \
+	  -- $(call orfs,sce_top,$(DONT_USE)) do-1_synth do-floorplan
+
+# Global placement, then resizing and detailed placement
+$(BUILD)/%/stamps/global_place: $(BUILD)/%/stamps/floorplan FORCE
+	$(STAMP) $@ $(call files,$< $(call PLACE_INPUTS,$*)) --text "$(TOOLS)" --text "dont-use $(DONT_USE)" \
+	  --output $(call results,$*)/3_3_place_gp.odb \
+	  -- $(call orfs,$*,$(DONT_USE)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(BUILD)/%/stamps/place: $(BUILD)/%/stamps/global_place FORCE
+	$(STAMP) $@ $(call files,$< $(call PLACE_INPUTS,$*) flow/common/report_place.tcl) \
+	  --text "$(TOOLS)" --text "dont-use $(DONT_USE)" --output $(call results,$*)/3_place.odb \
+	  -- $(call orfs,$*,$(DONT_USE)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	     run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report \
+	     LEVEL_REPORTS=$(call reports,$*)
+	ln -sf results/asap7/$*/base/3_place.odb $(BUILD)/$*/3_place.odb
+
+# Partition views from the placed block, one session a corner
+$(call stamps,sce_part)/views: $(call stamps,sce_part)/place FORCE
+	$(STAMP) $@ $(call files,$< flow/common/views.tcl $(sce_part_SDC)) --text "$(TOOLS)" \
+	  --output $(BUILD)/sce_part/views/sce_part.lef \
+	  -- $(MAKE) sce_part_views
+
+.PHONY: sce_part_views
+sce_part_views:
+	for corner in WC BC TC; do \
+	  $(call orfs,sce_part,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(BUILD)/sce_part/views; \
+	done
+
+# Banned cells of the kit update, from the installed kit
+$(BUILD)/kit/banned_cells.txt: FORCE
+	$(STAMP) $(BUILD)/kit/stamps/banned $(call files,flow/kit/banned_cells.py) --text "$(FLOW_HOME)" \
+	  --output $@ -- $(PYTHON_EXE) flow/kit/banned_cells.py --platform $(FLOW_HOME)/platforms/asap7 --output $@
+
+kit: $(BUILD)/kit/banned_cells.txt
+
+banned: $(BUILD)/kit/banned_cells.txt $(call stamps,sce_part)/synth $(call stamps,sce_top)/synth
+	$(PYTHON_EXE) scripts/banned_cells.py --list $< $(BUILD)/sce_part/1_2_yosys.v $(BUILD)/sce_top/1_2_yosys.v
+
+# Cell counts at synthesis and placement, with the projection
+counts: $(call stamps,sce_part)/place $(call stamps,sce_top)/place
+	for level in sce_part sce_top; do \
+	  $(PYTHON_EXE) scripts/count_cells.py $(BUILD)/$$level/1_2_yosys.v --json $(BUILD)/$$level/reports/synth_counts.json; \
+	  $(PYTHON_EXE) scripts/count_cells.py $(BUILD)/$$level/reports/placed.v --json $(BUILD)/$$level/reports/place_counts.json; \
+	done
+	$(PYTHON_EXE) scripts/project_cells.py $(BUILD)
+
+# Checks of the partition after global placement, run in CI
+ci-flow: $(call stamps,sce_part)/global_place
+	failed=0; \
+	for check in "$(sce_part_SDC) flow" "$(sce_part_SDC) signoff" "constraints/sce_part.shift.sdc signoff"; do \
+	  set -- $$check; \
+	  $(call orfs,sce_part,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
+	    RUN_LOG_NAME_STEM=ci_checks_$$2_$$(basename $$1 .sdc) CI_SDC=$(CURDIR)/$$1 CI_SDC_USE=$$2 \
+	    | grep -E "^(PASS|FAIL)  |^ci_checks" || failed=1; \
+	done; \
+	exit $$failed
+
+clean-stamps:
+	rm -rf $(BUILD)/sce_part/stamps $(BUILD)/sce_top/stamps $(BUILD)/kit/stamps
+
+# Stamps are never intermediate files
+.SECONDARY:
+
+FORCE:

@@ -1,0 +1,10 @@
+# Placement settings
+
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Connect new buffers to the supplies after each step that adds them
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supplies.tcl

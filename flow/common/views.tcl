@@ -1,0 +1,34 @@
+# Timing view and abstract of a placed block
+
+# One corner a session: with several corners loaded, write_timing_model gives
+# every view the slow corner's clock-to-output.
+
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+set design $::env(DESIGN_NAME)
+file mkdir $view_dir
+
+# Read the corner's cells and the placed block
+foreach lib $::env(${corner}_NLDM_LIB_FILES) {
+  read_liberty $lib
+}
+foreach lib $::env(ADDITIONAL_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Read the constraints for views, which leave the clock port undriven
+set ::env(SCE_SDC_USE) views
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Leave the clock's source latency out of the model
+set_clock_latency -source 0 [all_clocks]
+
+set name [dict get {WC ss BC ff TC tt} $corner]
+write_timing_model -library_name ${design}_$name $view_dir/${design}_$name.lib
+if { $corner == "WC" } {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
+utl::info FLW 941 "Wrote the $corner view of $design"

@@ -1,0 +1,73 @@
+# Partition outline
+
+source [file join [file dirname [info script]] .. common figures.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Measure the netlist, with every DFFHQN counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + [master_area $master] }]
+    continue
+  }
+  set name [$master getName]
+  if { [regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive vt] } {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    incr flops
+  }
+  set cell_area [expr { $cell_area + [master_area $master] }]
+}
+
+# Growth of cell area from floorplan to placement, measured on the first placed run
+set placement_growth 1.10
+
+# Hold buffers for scan shift, about 800 for every 2,900 flip-flops.
+# The SRAM clock runs early, so its inputs are taken to need none.
+set hold_buffer_area [master_area [$db findMaster BUFx2_ASAP7_75t_L]]
+set hold_area [expr { $flops * 800.0 / 2900.0 * $hold_buffer_area }]
+
+# Clock tree and timing repair after placement
+set tree_repair_growth 1.08
+
+# Taps every 25 um along each row, plus an end cap at each end
+set ::tap_area [master_area [$db findMaster TAPCELL_ASAP7_75t_L]]
+proc tap_estimate { width height } {
+  set rows [expr { floor($height / $::row_height) }]
+  return [expr { $rows * (2 + floor($width / 25.0)) * $::tap_area }]
+}
+
+set final_cell_area [expr { ($cell_area * $placement_growth + $hold_area) * $tree_repair_growth }]
+
+# Size the core for the target, then the outline for a 2:1 top.
+# Along the top the outline holds strip, two partitions, a channel and the east margin,
+# and across it the two margins, two partitions and a channel, so width = 2 x height - offset.
+set width_offset [expr { $::strip_west + $::channel + $::margin_east \
+  - $::die_aspect * ($::margin_north + $::margin_south + $::channel) }]
+set width_offset [expr { $width_offset / 2.0 }]
+set tap_guess 0.0
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set core_area [expr { ($final_cell_area + $tap_guess + $macro_area) / $::utilisation_target }]
+  set b [expr { 2 * $::core_inset - $width_offset }]
+  set core_height [expr { (-$b + sqrt($b * $b + 8.0 * $core_area)) / 4.0 }]
+  set core_width [expr { $core_area / $core_height }]
+  set tap_guess [tap_estimate $core_width $core_height]
+}
+
+set core_height [snap_up $core_height $::row_height]
+set core_width [snap_up $core_width $::site_width]
+set outline_width [expr { $core_width + 2 * $::core_inset }]
+set outline_height [expr { $core_height + 2 * $::core_inset }]
+
+puts [format "Partition sizing: %d flip-flops, cells %.0f um2 at floorplan, %.0f um2 expected when routed" \
+  $flops $cell_area $final_cell_area]
+puts [format "Partition sizing: macros %.0f um2, taps about %.0f um2, core %.2f x %.2f um, outline %.2f x %.2f um" \
+  $macro_area $tap_guess $core_width $core_height $outline_width $outline_height]
+
+set ::env(DIE_AREA) [list 0 0 $outline_width $outline_height]
+set ::env(CORE_AREA) [list $::core_inset $::core_inset \
+  [expr { $outline_width - $::core_inset }] [expr { $outline_height - $::core_inset }]]
