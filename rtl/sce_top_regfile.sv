@@ -273,6 +273,8 @@ module sce_top_regfile
   end
 
   // read holding register
+  // It has no reset, so that a core reset cannot change the data while the
+  // port captures it after seeing done.
   always_ff @(posedge core_clk) begin
     if (finish) begin
       core_rdata <= read_value;

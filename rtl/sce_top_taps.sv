@@ -94,6 +94,8 @@ module sce_top_taps
   end
 
   // decode the position once for all columns
+  // A one-hot select maps each column to an AND-OR tree, about half the cells
+  // of a binary multiplexer tree over the tap flip-flops' inverted outputs.
   always_comb begin
     for (int position = 0; position < POSITIONS; position++) begin
       position_hot[position] = readback_position == 5'(position);
