@@ -27,13 +27,21 @@ module sce_cordic_rotate
     16'd81,   16'd41,   16'd20,   16'd10,   16'd5,   16'd3,   16'd1
   };
 
-  // one adder with the operand inverted for a subtraction
-  function automatic logic signed [XY_BITS-1:0] add_or_subtract(
-    input logic signed [XY_BITS-1:0] base,
-    input logic signed [XY_BITS-1:0] operand,
-    input logic                      subtract
+  // bitwise inversion on request
+  function automatic logic signed [XY_BITS-1:0] invert(
+    input logic signed [XY_BITS-1:0] value,
+    input logic                      enable
   );
-    return base + (subtract ? ~operand : operand) + XY_BITS'(subtract);
+    return enable ? ~value : value;
+  endfunction
+
+  // residual angle after one iteration
+  function automatic logic signed [ANGLE_BITS-1:0] turn(
+    input logic signed [ANGLE_BITS-1:0] z,
+    input logic                         clockwise,
+    input int                           iteration
+  );
+    return clockwise ? z + ANGLE_BITS'(ATAN[iteration]) : z - ANGLE_BITS'(ATAN[iteration]);
   endfunction
 
   // residual angle after an iteration stays within its table entry
@@ -43,8 +51,8 @@ module sce_cordic_rotate
 
   logic [ROTATE_LATENCY-1:0]     valid_pipe;
 
-  logic signed [XY_BITS-1:0]     x_pipe [STEPS+1];
-  logic signed [XY_BITS-1:0]     y_pipe [STEPS+1];
+  logic signed [XY_BITS-1:0]     x_pipe [1:STEPS];
+  logic signed [XY_BITS-1:0]     y_pipe [1:STEPS];
 
   logic signed [XY_BITS-1:0]     x_in;
   logic signed [XY_BITS-1:0]     y_in;
@@ -74,64 +82,91 @@ module sce_cordic_rotate
   assign out_valid = valid_pipe[ROTATE_LATENCY-1];
 
   // fold the angle into -90 to +90 degrees
-  assign x_in = {{2{x[IN_BITS-1]}}, x};
-  assign y_in = {{2{y[IN_BITS-1]}}, y};
-  assign fold = angle[15] ^ angle[14];
-
-  always_ff @(posedge clk) begin
-    if (fold) begin
-      x_pipe[0] <= -x_in;
-      y_pipe[0] <= -y_in;
-    end else begin
-      x_pipe[0] <= x_in;
-      y_pipe[0] <= y_in;
-    end
-    z_fold <= {angle[15] ^ fold, angle[14:0]};
-  end
+  assign x_in   = {{2{x[IN_BITS-1]}}, x};
+  assign y_in   = {{2{y[IN_BITS-1]}}, y};
+  assign fold   = angle[15] ^ angle[14];
+  assign z_fold = {angle[14], angle[14:0]};
 
   // two iterations a stage
+  // Each stage forms both iterations in one carry-save sum. The first
+  // iteration's result is x1 = x_base + x_cross + x_carry_in (y1 likewise),
+  // and its shifted value in the second iteration is split into the shifted
+  // parts plus the carry out of the bits shifted away, which keeps the
+  // rounding of the plain two-adder form exactly. The directions of a stage
+  // come from flip-flops: the angle runs one iteration ahead.
   for (genvar s = 0; s < STEPS; s++) begin : g_step
-    localparam int FIRST         = 2 * s;
-    localparam int SECOND        = 2 * s + 1;
-    localparam int Z_BITS        = (s == 0) ? ANGLE_BITS : residual_bits(FIRST - 1);
-    localparam int RESIDUAL_BITS = residual_bits(SECOND);
+    localparam int SHIFT = 2 * s + 1;
 
-    logic signed [Z_BITS-1:0]     z_in;
-    logic signed [XY_BITS-1:0]    x_first;
-    logic signed [XY_BITS-1:0]    y_first;
-    logic signed [Z_BITS-1:0]     z_first;
-    logic signed [XY_BITS-1:0]    x_second;
-    logic signed [XY_BITS-1:0]    y_second;
-    logic signed [Z_BITS-1:0]     z_second;
-    logic                         clockwise_first;
-    logic                         clockwise_second;
+    logic                      clockwise_first;
+    logic                      clockwise_second;
+    logic signed [XY_BITS-1:0] x_base;
+    logic signed [XY_BITS-1:0] x_cross;
+    logic [1:0]                x_carry_in;
+    logic signed [XY_BITS-1:0] y_base;
+    logic signed [XY_BITS-1:0] y_cross;
+    logic [1:0]                y_carry_in;
+    logic [1:0]                x_carry_out;
+    logic [1:0]                y_carry_out;
+    logic [2:0]                x_constant;
+    logic [2:0]                y_constant;
+    logic signed [ANGLE_BITS-1:0] z_second;
 
+    // first iteration as base, cross term and carry-in
     if (s == 0) begin : g_head
-      assign z_in = z_fold;
+      logic cross_negated;
+
+      assign clockwise_first  = z_fold[ANGLE_BITS-1];
+      assign z_second         = turn(z_fold, clockwise_first, 0);
+      assign clockwise_second = z_second[ANGLE_BITS-1];
+      assign cross_negated    = clockwise_first ^ fold;
+
+      assign x_base     = invert(x_in, fold);
+      assign x_cross    = invert(y_in, !cross_negated);
+      assign x_carry_in = {1'b0, fold} + {1'b0, !cross_negated};
+      assign y_base     = invert(y_in, fold);
+      assign y_cross    = invert(x_in, cross_negated);
+      assign y_carry_in = {1'b0, fold} + {1'b0, cross_negated};
     end else begin : g_tail
-      assign z_in = g_step[s-1].g_angle.z_out;
+      assign clockwise_first  = g_step[s-1].g_ahead.clockwise_next;
+      assign z_second         = ANGLE_BITS'(g_step[s-1].g_ahead.z_next);
+      assign clockwise_second = z_second[ANGLE_BITS-1];
+
+      assign x_base     = x_pipe[s];
+      assign x_cross    = invert(y_pipe[s] >>> (SHIFT - 1), !clockwise_first);
+      assign x_carry_in = {1'b0, !clockwise_first};
+      assign y_base     = y_pipe[s];
+      assign y_cross    = invert(x_pipe[s] >>> (SHIFT - 1), clockwise_first);
+      assign y_carry_in = {1'b0, clockwise_first};
     end
 
-    assign clockwise_first = z_in[Z_BITS-1];
-    assign x_first = add_or_subtract(x_pipe[s], y_pipe[s] >>> FIRST, !clockwise_first);
-    assign y_first = add_or_subtract(y_pipe[s], x_pipe[s] >>> FIRST, clockwise_first);
-    assign z_first = clockwise_first ? z_in + Z_BITS'(ATAN[FIRST]) : z_in - Z_BITS'(ATAN[FIRST]);
+    // carries out of the bits that the second iteration shifts away
+    assign x_carry_out = 2'(({2'b0, x_base[SHIFT-1:0]} + {2'b0, x_cross[SHIFT-1:0]} + (SHIFT+2)'(x_carry_in)) >> SHIFT);
+    assign y_carry_out = 2'(({2'b0, y_base[SHIFT-1:0]} + {2'b0, y_cross[SHIFT-1:0]} + (SHIFT+2)'(y_carry_in)) >> SHIFT);
 
-    assign clockwise_second = z_first[Z_BITS-1];
-    assign x_second = add_or_subtract(x_first, y_first >>> SECOND, !clockwise_second);
-    assign y_second = add_or_subtract(y_first, x_first >>> SECOND, clockwise_second);
-    assign z_second = clockwise_second ? z_first + Z_BITS'(ATAN[SECOND]) : z_first - Z_BITS'(ATAN[SECOND]);
+    // second iteration
+    assign x_constant = 3'(x_carry_in) + (clockwise_second ? 3'(y_carry_out) : 3'd2 - 3'(y_carry_out));
+    assign y_constant = 3'(y_carry_in) + (clockwise_second ? 3'd2 - 3'(x_carry_out) : 3'(x_carry_out));
 
     always_ff @(posedge clk) begin
-      x_pipe[s+1] <= x_second;
-      y_pipe[s+1] <= y_second;
+      x_pipe[s+1] <= x_base + x_cross + invert(y_base >>> SHIFT, !clockwise_second)
+                     + invert(y_cross >>> SHIFT, !clockwise_second) + XY_BITS'(x_constant);
+      y_pipe[s+1] <= y_base + y_cross + invert(x_base >>> SHIFT, clockwise_second)
+                     + invert(x_cross >>> SHIFT, clockwise_second) + XY_BITS'(y_constant);
     end
 
-    if (s < STEPS - 1) begin : g_angle
-      logic signed [RESIDUAL_BITS-1:0] z_out;
+    // directions of the next stage
+    if (s < STEPS - 1) begin : g_ahead
+      localparam int Z_BITS = residual_bits(SHIFT + 1);
+
+      logic signed [ANGLE_BITS-1:0] z_third;
+      logic                         clockwise_next;
+      logic signed [Z_BITS-1:0]     z_next;
+
+      assign z_third = turn(z_second, clockwise_second, SHIFT);
 
       always_ff @(posedge clk) begin
-        z_out <= z_second[RESIDUAL_BITS-1:0];
+        clockwise_next <= z_third[ANGLE_BITS-1];
+        z_next         <= Z_BITS'(turn(z_third, z_third[ANGLE_BITS-1], SHIFT + 1));
       end
     end
   end

@@ -42,13 +42,13 @@ package sce_pkg;
   localparam int SUM_BITS   = 17;
 
   // partition datapath latencies
-  localparam int VECTOR_LATENCY     = 8;
-  localparam int ROTATE_LATENCY     = 10;
+  localparam int VECTOR_LATENCY     = 15;
+  localparam int ROTATE_LATENCY     = 9;
   localparam int LS_LATENCY         = 2;
   localparam int SLOPE_LATENCY      = 3 + VECTOR_LATENCY;
   localparam int HOP_BUFFER_LATENCY = 3;
   localparam int DEROTATE_LATENCY   = ROTATE_LATENCY;
-  localparam int WIENER_TAIL        = 4;
+  localparam int WIENER_TAIL        = 3;
 
   // memories
   localparam int SRAM_WORDS      = 256;

@@ -1,0 +1,180 @@
+// Ping-pong hop buffer
+
+module sce_hop_buffer
+  import sce_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // estimates of the arriving hop
+  input  logic                wr_valid,
+  input  logic [8:0]          wr_index,
+  input  logic                wr_half,
+  input  logic [2*H_BITS-1:0] wr_data,
+
+  // readback
+  input  logic                rd_start,
+  input  logic                rd_half,
+  output logic                rd_valid,
+  output logic [2*H_BITS-1:0] rd_data,
+  output logic [8:0]          rd_index
+);
+
+  localparam int TONE_BITS = 2 * H_BITS;
+  localparam int LAST_TONE = TONES_PER_HOP - 1;
+
+  // write side
+  logic                      word_complete;
+  logic [TONE_BITS-1:0]      first_tone;
+  logic [SRAM_BITS-1:0]      write_word;
+  logic [SRAM_ADDR_BITS-1:0] write_address;
+  logic                      write_waiting;
+  logic                      write_due;
+
+  // read side
+  logic                      reading;
+  logic                      read_half;
+  logic [8:0]                read_tone;
+  logic                      read_due;
+  logic [SRAM_ADDR_BITS-1:0] read_address;
+  logic                      read_returned;
+  logic [SRAM_BITS-1:0]      read_word;
+  logic                      tone_valid_d1;
+  logic                      tone_valid_d2;
+  logic [8:0]                tone_index_d1;
+  logic [8:0]                tone_index_d2;
+
+  // port
+  logic                      ram_enable;
+  logic                      ram_write;
+  logic [SRAM_ADDR_BITS-1:0] ram_address;
+  logic [SRAM_BITS-1:0]      ram_rdata;
+
+  // gather four tones a word
+  // Tone 0 of the next word can arrive while a completed word still waits for
+  // the port, so it is staged apart. Tones 1 and 2 arrive no earlier than the
+  // edge that writes the waiting word.
+  assign word_complete = wr_valid && wr_index[1:0] == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (wr_valid && wr_index[1:0] == 2'd0) begin
+      first_tone <= wr_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_valid && wr_index[1:0] == 2'd1) begin
+      write_word[TONE_BITS +: TONE_BITS] <= wr_data;
+    end
+    if (wr_valid && wr_index[1:0] == 2'd2) begin
+      write_word[2*TONE_BITS +: TONE_BITS] <= wr_data;
+    end
+    if (word_complete) begin
+      write_word[0 +: TONE_BITS]           <= first_tone;
+      write_word[3*TONE_BITS +: TONE_BITS] <= wr_data;
+      write_address                        <= {wr_half, wr_index[8:2]};
+    end
+  end
+
+  // sequence the readback
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading   <= 1'b0;
+      read_tone <= '0;
+    end else if (rd_start) begin
+      reading   <= 1'b1;
+      read_tone <= '0;
+    end else if (reading) begin
+      reading   <= read_tone != 9'(LAST_TONE);
+      read_tone <= read_tone + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_start) begin
+      read_half <= rd_half;
+    end
+  end
+
+  // read a word ahead of its first tone
+  assign read_due     = rd_start || (reading && read_tone[1:0] == 2'd3 && read_tone != 9'(LAST_TONE));
+  assign read_address = rd_start ? {rd_half, 7'd0} : {read_half, read_tone[8:2] + 7'd1};
+
+  // give the port to the read, the write waits one cycle at most
+  assign write_due = word_complete || write_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_waiting <= 1'b0;
+      ram_enable    <= 1'b0;
+      read_returned <= 1'b0;
+    end else begin
+      write_waiting <= write_due && read_due;
+      ram_enable    <= read_due || write_due;
+      read_returned <= ram_enable && !ram_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ram_write <= !read_due;
+    if (read_due) begin
+      ram_address <= read_address;
+    end else if (word_complete) begin
+      ram_address <= {wr_half, wr_index[8:2]};
+    end else begin
+      ram_address <= write_address;
+    end
+  end
+
+  sce_sram_256x128 u_ram (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (ram_enable),
+    .write   (ram_write),
+    .addr    (ram_address),
+    .wdata   (write_word),
+    .rdata   (ram_rdata)
+  );
+
+  // register the read word
+  always_ff @(posedge clk) begin
+    if (read_returned) begin
+      read_word <= ram_rdata;
+    end
+  end
+
+  // pick each tone of the word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tone_valid_d1 <= 1'b0;
+      tone_valid_d2 <= 1'b0;
+      rd_valid      <= 1'b0;
+    end else begin
+      tone_valid_d1 <= reading;
+      tone_valid_d2 <= tone_valid_d1;
+      rd_valid      <= tone_valid_d2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tone_index_d1 <= read_tone;
+    tone_index_d2 <= tone_index_d1;
+    rd_index      <= tone_index_d2;
+    rd_data       <= read_word[TONE_BITS*tone_index_d2[1:0] +: TONE_BITS];
+  end
+
+  // a waiting write is never overwritten by the next word
+  write_not_lost: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(write_waiting && wr_valid && wr_index[1:0] != 2'd0)
+  );
+
+  // a write never lands on a word that the readback has still to read
+  write_behind_read: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(ram_enable && ram_write && reading && ram_address[7] == read_half
+      && ram_address[6:0] > read_tone[8:2])
+  );
+
+endmodule

@@ -1,0 +1,126 @@
+// Delay slope of a hop
+
+module sce_slope
+  import sce_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  in_valid,
+  input  logic [H_BITS-1:0]     h_i,
+  input  logic [H_BITS-1:0]     h_q,
+  input  logic                  first,
+  input  logic                  last,
+  output logic                  slope_valid,
+  output logic [ANGLE_BITS-1:0] slope
+);
+
+  localparam int COARSE_BITS      = H_BITS - 6;
+  localparam int PRODUCT_BITS     = 2 * COARSE_BITS;
+  localparam int TERM_BITS        = PRODUCT_BITS + 1;
+  localparam int CORRELATION_BITS = 30;
+
+  logic signed [COARSE_BITS-1:0]  coarse_i;
+  logic signed [COARSE_BITS-1:0]  coarse_q;
+  logic signed [COARSE_BITS-1:0]  previous_i;
+  logic signed [COARSE_BITS-1:0]  previous_q;
+
+  logic                           product_valid;
+  logic                           product_first;
+  logic                           product_last;
+  logic signed [PRODUCT_BITS-1:0] ii_product;
+  logic signed [PRODUCT_BITS-1:0] qq_product;
+  logic signed [PRODUCT_BITS-1:0] qi_product;
+  logic signed [PRODUCT_BITS-1:0] iq_product;
+
+  logic                           term_valid;
+  logic                           term_first;
+  logic                           term_last;
+  logic signed [TERM_BITS-1:0]    term_i;
+  logic signed [TERM_BITS-1:0]    term_q;
+
+  logic                           sum_last;
+  logic signed [CORRELATION_BITS-1:0] sum_i;
+  logic signed [CORRELATION_BITS-1:0] sum_q;
+
+  // keep the coarse estimate of the previous valid tone
+  assign coarse_i = h_i[H_BITS-1:6];
+  assign coarse_q = h_q[H_BITS-1:6];
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      previous_i <= coarse_i;
+      previous_q <= coarse_q;
+    end
+  end
+
+  // correlate with the previous tone
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last  <= 1'b0;
+    end else begin
+      product_valid <= in_valid;
+      product_first <= in_valid && first;
+      product_last  <= in_valid && last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ii_product <= coarse_i * previous_i;
+    qq_product <= coarse_q * previous_q;
+    qi_product <= coarse_q * previous_i;
+    iq_product <= coarse_i * previous_q;
+  end
+
+  // form the correlation term
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+      term_first <= 1'b0;
+      term_last  <= 1'b0;
+    end else begin
+      term_valid <= product_valid;
+      term_first <= product_first;
+      term_last  <= product_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_i <= TERM_BITS'(ii_product) + TERM_BITS'(qq_product);
+    term_q <= TERM_BITS'(qi_product) - TERM_BITS'(iq_product);
+  end
+
+  // sum over the hop, restarting at its first tone
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_last <= 1'b0;
+    end else begin
+      sum_last <= term_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_first) begin
+      sum_i <= '0;
+      sum_q <= '0;
+    end else if (term_valid) begin
+      sum_i <= sum_i + CORRELATION_BITS'(term_i);
+      sum_q <= sum_q + CORRELATION_BITS'(term_q);
+    end
+  end
+
+  // angle of the correlation
+  sce_cordic_vector #(
+    .WIDTH (CORRELATION_BITS)
+  ) u_vector (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (sum_last),
+    .x     (sum_i),
+    .y     (sum_q),
+    .done  (slope_valid),
+    .angle (slope)
+  );
+
+endmodule

@@ -1,0 +1,263 @@
+// Wiener interpolation onto the group grid
+
+module sce_wiener
+  import sce_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  in_valid,
+  input  logic [H_BITS-1:0]     in_i,
+  input  logic [H_BITS-1:0]     in_q,
+  input  logic                  in_first,
+  input  logic [COEF_WIDTH-1:0] coef,
+  input  logic                  snr_class,
+  output logic                  out_valid,
+  output logic [EST_BITS-1:0]   v_i,
+  output logic [EST_BITS-1:0]   v_q,
+  output logic [4:0]            v_group,
+  output logic                  v_last
+);
+
+  localparam int W            = WIENER_WINDOWS;
+  localparam int SLOT_BITS    = (W > 1) ? $clog2(W) : 1;
+  localparam int LAST_TONE    = TONES_PER_HOP - 1;
+  localparam int LAST_GROUP   = GROUPS_PER_PART - 1;
+  localparam int NIBBLES      = H_BITS / 4;
+  localparam int PARTIAL_BITS = TAP_BITS + 5;
+  localparam int ACC_BITS     = 2 * TAP_BITS - 1 + $clog2(TONES_PER_GROUP * W);
+  localparam int ROUND_BITS   = ACC_BITS - 16;
+
+  // window ends
+  localparam int FIRST_END  = 12 * W + 11;
+  localparam bit SHARED_END = TONES_PER_GROUP * (LAST_GROUP - 1) + FIRST_END >= LAST_TONE;
+
+  // first tone of the first window of a slot
+  function automatic int slot_start(input int slot);
+    return (TONES_PER_GROUP * slot > 12 * (W - 1)) ? TONES_PER_GROUP * slot - 12 * (W - 1) : 0;
+  endfunction
+
+  // tap times a four-bit nibble, signed or unsigned
+  // The top bit of a signed nibble weighs -8, so its row is inverted and a
+  // one is added in the same sum.
+  function automatic logic signed [PARTIAL_BITS-1:0] nibble_product(
+    input logic signed [TAP_BITS-1:0] tap,
+    input logic [3:0]                 nibble,
+    input logic                       signed_nibble
+  );
+    logic signed [PARTIAL_BITS-1:0] wide;
+    logic                           negate;
+    wide   = PARTIAL_BITS'(tap);
+    negate = signed_nibble && nibble[3];
+    return (nibble[0] ? wide : '0) + (nibble[1] ? wide <<< 1 : '0) + (nibble[2] ? wide <<< 2 : '0)
+           + (nibble[3] ? (negate ? ~(wide <<< 3) : wide <<< 3) : '0) + PARTIAL_BITS'(negate);
+  endfunction
+
+  // tone schedule
+  logic [8:0]           tone_count;
+  logic [8:0]           end_count;
+  logic [4:0]           group_count;
+  logic [SLOT_BITS-1:0] slot_count;
+  logic [8:0]           tone;
+  logic [8:0]           end_tone;
+  logic [4:0]           end_group;
+  logic [SLOT_BITS-1:0] end_slot;
+  logic                 finish;
+  logic                 finish_shared;
+  logic [W-1:0]         restart;
+  logic [W-1:0]         restart_pending;
+
+  // pipeline control
+  logic                 valid_s1;
+  logic [W-1:0]         restart_s1;
+  logic                 finish_s1;
+  logic                 finish_s2;
+  logic                 shared_s1;
+  logic                 shared_s2;
+  logic [4:0]           group_s1;
+  logic [4:0]           group_s2;
+  logic [SLOT_BITS-1:0] slot_s1;
+  logic [SLOT_BITS-1:0] slot_s2;
+
+  // output selection
+  logic                         held_due;
+  logic signed [ROUND_BITS-1:0] held_i;
+  logic signed [ROUND_BITS-1:0] held_q;
+  logic signed [ROUND_BITS-1:0] pick_i;
+  logic signed [ROUND_BITS-1:0] pick_q;
+  logic signed [ROUND_BITS-1:0] acc_top_i [W];
+  logic signed [ROUND_BITS-1:0] acc_top_q [W];
+
+  // count tones and window ends
+  assign tone      = in_first ? 9'd0 : tone_count;
+  assign end_tone  = in_first ? 9'(FIRST_END) : end_count;
+  assign end_group = in_first ? 5'd0 : group_count;
+  assign end_slot  = in_first ? '0 : slot_count;
+  assign finish    = in_valid && tone == end_tone;
+
+  // Window 16 is clipped at the last tone. At three windows window 15 ends
+  // on that tone as well, and both finish there.
+  assign finish_shared = SHARED_END && finish && tone == 9'(LAST_TONE) && end_group != 5'(LAST_GROUP);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tone_count  <= '0;
+      end_count   <= 9'(FIRST_END);
+      group_count <= '0;
+      slot_count  <= '0;
+    end else if (in_valid) begin
+      tone_count <= tone + 9'd1;
+      if (finish) begin
+        end_count   <= (end_tone + 9'(TONES_PER_GROUP) > 9'(LAST_TONE)) ? 9'(LAST_TONE) : end_tone + 9'(TONES_PER_GROUP);
+        group_count <= end_group + 5'd1;
+        slot_count  <= (end_slot == SLOT_BITS'(W - 1)) ? '0 : end_slot + SLOT_BITS'(1);
+      end else begin
+        end_count   <= end_tone;
+        group_count <= end_group;
+        slot_count  <= end_slot;
+      end
+    end
+  end
+
+  // restart a slot at its first window or after its window ends
+  for (genvar w = 0; w < W; w++) begin : g_restart
+    logic slot_ends;
+
+    assign slot_ends  = finish && (end_slot == SLOT_BITS'(w) || (finish_shared && w == LAST_GROUP % W));
+    assign restart[w] = in_valid && (tone == 9'(slot_start(w)) || restart_pending[w]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        restart_pending[w] <= 1'b0;
+      end else if (in_valid) begin
+        restart_pending[w] <= slot_ends;
+      end
+    end
+  end
+
+  // carry the schedule along the multiply
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_s1   <= 1'b0;
+      restart_s1 <= '0;
+      finish_s1  <= 1'b0;
+      finish_s2  <= 1'b0;
+      shared_s1  <= 1'b0;
+      shared_s2  <= 1'b0;
+    end else begin
+      valid_s1   <= in_valid;
+      restart_s1 <= restart;
+      finish_s1  <= finish;
+      finish_s2  <= finish_s1;
+      shared_s1  <= finish_shared;
+      shared_s2  <= shared_s1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_s1 <= end_group;
+    group_s2 <= group_s1;
+    slot_s1  <= end_slot;
+    slot_s2  <= slot_s1;
+  end
+
+  // one multiply-accumulate pair a slot
+  // The tone is split into four nibbles. The tap times each nibble is
+  // registered, and the four partial products join the accumulator in one
+  // carry-save sum.
+  for (genvar w = 0; w < W; w++) begin : g_slot
+    logic signed [TAP_BITS-1:0]     tap;
+    logic signed [PARTIAL_BITS-1:0] partial_i [NIBBLES];
+    logic signed [PARTIAL_BITS-1:0] partial_q [NIBBLES];
+    logic signed [ACC_BITS-1:0]     acc_i;
+    logic signed [ACC_BITS-1:0]     acc_q;
+    logic signed [ACC_BITS-1:0]     base_i;
+    logic signed [ACC_BITS-1:0]     base_q;
+
+    // select the tap of the stream's class
+    assign tap = snr_class ? coef[TAP_BITS*(W + w) +: TAP_BITS] : coef[TAP_BITS*w +: TAP_BITS];
+
+    // multiply by each nibble as a sum of shifted taps, the top nibble signed
+    for (genvar n = 0; n < NIBBLES; n++) begin : g_nibble
+      localparam bit TOP = n == NIBBLES - 1;
+
+      logic [3:0] nibble_i;
+      logic [3:0] nibble_q;
+
+      assign nibble_i = in_i[4*n +: 4];
+      assign nibble_q = in_q[4*n +: 4];
+
+      always_ff @(posedge clk) begin
+        partial_i[n] <= nibble_product(tap, nibble_i, TOP);
+        partial_q[n] <= nibble_product(tap, nibble_q, TOP);
+      end
+    end
+
+    // accumulate, restarting at the window's first tone
+    assign base_i = restart_s1[w] ? '0 : acc_i;
+    assign base_q = restart_s1[w] ? '0 : acc_q;
+
+    always_ff @(posedge clk) begin
+      if (valid_s1) begin
+        acc_i <= base_i + ACC_BITS'(partial_i[0]) + (ACC_BITS'(partial_i[1]) <<< 4)
+                 + (ACC_BITS'(partial_i[2]) <<< 8) + (ACC_BITS'(partial_i[3]) <<< 12);
+        acc_q <= base_q + ACC_BITS'(partial_q[0]) + (ACC_BITS'(partial_q[1]) <<< 4)
+                 + (ACC_BITS'(partial_q[2]) <<< 8) + (ACC_BITS'(partial_q[3]) <<< 12);
+      end
+    end
+
+    assign acc_top_i[w] = acc_i[ACC_BITS-1:16];
+    assign acc_top_q[w] = acc_q[ACC_BITS-1:16];
+  end
+
+  // hold window 16 for one cycle when it ends with window 15
+  if (SHARED_END) begin : g_shared
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_due <= 1'b0;
+      end else begin
+        held_due <= finish_s2 && shared_s2;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (finish_s2 && shared_s2) begin
+        held_i <= acc_top_i[LAST_GROUP % W];
+        held_q <= acc_top_q[LAST_GROUP % W];
+      end
+    end
+  end else begin : g_single
+    assign held_due = 1'b0;
+    assign held_i   = '0;
+    assign held_q   = '0;
+  end
+
+  assign pick_i = held_due ? held_i : acc_top_i[slot_s2];
+  assign pick_q = held_due ? held_q : acc_top_q[slot_s2];
+
+  // round and saturate
+  function automatic logic [EST_BITS-1:0] round_saturate(input logic signed [ROUND_BITS-1:0] top);
+    logic signed [ROUND_BITS-1:0] rounded;
+    rounded = (top + ROUND_BITS'(1)) >>> 1;
+    if (rounded[ROUND_BITS-1:EST_BITS-1] == '0 || rounded[ROUND_BITS-1:EST_BITS-1] == '1) begin
+      return rounded[EST_BITS-1:0];
+    end else begin
+      return {rounded[ROUND_BITS-1], {(EST_BITS-1){~rounded[ROUND_BITS-1]}}};
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= finish_s2 || held_due;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    v_i     <= round_saturate(pick_i);
+    v_q     <= round_saturate(pick_q);
+    v_group <= held_due ? 5'(LAST_GROUP) : group_s2;
+    v_last  <= held_due || (finish_s2 && !shared_s2 && group_s2 == 5'(LAST_GROUP));
+  end
+
+endmodule
