@@ -133,6 +133,21 @@ class Layout:
         box = item.getBBox()
         return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
+    def legalised(self):
+        rows = list(self.block.getRows())
+        if not rows:
+            return False
+        site = rows[0].getSite().getWidth()
+        origin = rows[0].getOrigin()[0] % site
+        heights = {row.getOrigin()[1] for row in rows}
+        for inst in self.insts:
+            if inst.getMaster().isBlock():
+                continue
+            x, y = inst.getLocation()
+            if (x - origin) % site or y not in heights:
+                return False
+        return True
+
     def routed(self):
         for net in self.block.getNets():
             if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None:
@@ -186,7 +201,9 @@ def check_keepouts(layout, figures):
     width = round(halo * layout.dbu)
     blockages = [layout.box(blockage) for blockage in layout.block.getBlockages() if not blockage.isSoft()]
     cells = [(inst, layout.box(inst)) for inst in layout.insts if not inst.getMaster().isBlock()]
+    legal = layout.legalised()
     misses = []
+    early = []
     for sram in layout.srams:
         outline = layout.box(sram)
         keepout = (outline[0] - width, outline[1] - width, outline[2] + width, outline[3] + width)
@@ -198,16 +215,20 @@ def check_keepouts(layout, figures):
             misses.append(f"{sram.getName()} has no blockage or halo of {halo:g} um")
         intruders = [inst.getName() for inst, box in cells if overlap(box, keepout)]
         if intruders:
-            misses.append(f"{len(intruders)} cells inside the keep-out of {sram.getName()}, "
-                          f"e.g. {intruders[0]}")
+            (misses if legal else early).append(f"{len(intruders)} cells inside the keep-out of "
+                                                f"{sram.getName()}, e.g. {intruders[0]}")
     for partition in layout.partitions:
         outline = layout.box(partition)
         intruders = [inst.getName() for inst, box in cells if overlap(box, outline)]
         if intruders:
             misses.append(f"{len(intruders)} cells on {partition.getName()}, e.g. {intruders[0]}")
+    if early:
+        note("keep-outs", "cells are not legalised yet, so overlaps are judged on a legalised database: "
+             + "; ".join(early))
     clear = f", {len(layout.partitions)} partitions clear" if layout.partitions else ""
+    kept = ", clear of cells" if legal else ""
     report(not misses, "keep-outs",
-           "; ".join(misses) if misses else f"{len(layout.srams)} SRAMs keep {halo:g} um clear{clear}")
+           "; ".join(misses) if misses else f"{len(layout.srams)} SRAMs have keep-outs of {halo:g} um{kept}{clear}")
 
 
 def pin_edge(layout, box):
@@ -564,7 +585,8 @@ def main():
         _, block = load(args)
         layout = Layout(block)
         routed = layout.routed()
-        print(f"checking {args.level} ({'routed' if routed else 'placed, not routed'}), "
+        stage = "routed" if routed else "legalised, not routed" if layout.legalised() else "not legalised"
+        print(f"checking {args.level} ({stage}), "
               f"die {layout.um(layout.die.dx()):.2f} x {layout.um(layout.die.dy()):.2f} um", flush=True)
         if settings is None:
             note("settings", "no --config given, so the flow's routing-layer setting is not read")

@@ -55,8 +55,15 @@ needs() {
   [ "$(cat "$out/$1.result" 2> /dev/null)" = passed ] || { echo "not run: $1 did not pass"; return 1; }
 }
 
+# Compare every committed case with a fresh one
 check_cases() {
-  python3 model/gen_cases.py --out "$out/cases" && diff -r tests/cases "$out/cases"
+  python3 model/gen_cases.py --out "$out/cases" || return 1
+  local name
+  local differ=0
+  for name in $(python3 model/gen_cases.py --list); do
+    diff -r -q "tests/cases/$name" "$out/cases/$name" && echo "case $name is as committed" || differ=1
+  done
+  return $differ
 }
 
 mutants() {
@@ -77,11 +84,11 @@ targets_part() {
 }
 
 # Start the partition through global placement and the top's synthesis
-background flow-sce_part make "$PWD/build/sce_part/stamps/global_place" NUM_CORES=$flow_cores
+background flow-sce_part make ci-flow NUM_CORES=$flow_cores
 background synth-sce_top make "$PWD/build/sce_top/stamps/synth" NUM_CORES=2
 
 # Model, cases and the target check's own test
-step model-test python3 model/sce_model.py --self-test
+step model-test python3 model/test_model.py
 step cases check_cases
 step targets-test python3 tests/test_check_targets.py
 

@@ -13,6 +13,8 @@ UM = 1000
 SRAM_WIDTH = 16.72
 SRAM_HEIGHT = 84.0
 HALO = 1.0
+SITE = 0.054
+ROW = 0.27
 
 
 def sram_row(die_width, inset, flip=False):
@@ -35,9 +37,10 @@ def partition_def(variant):
              f"UNITS DISTANCE MICRONS {UM} ;",
              f"DIEAREA ( 0 0 ) ( {round(width * UM)} {round(height * UM)} ) ;"]
 
-    # Rows set the core
-    sites = int((width - 2 * inset) / 0.054)
-    for row, y in enumerate((inset, height - inset - 0.27)):
+    # Rows fill the core
+    sites = int((width - 2 * inset) / SITE)
+    for row in range(int((height - 2 * inset) / ROW)):
+        y = inset + row * ROW
         lines.append(f"ROW row_{row} asap7sc7p5t {round(inset * UM)} {round(y * UM)} N DO {sites} BY 1 STEP 54 0 ;")
 
     # SRAMs and their keep-outs
@@ -61,6 +64,8 @@ def partition_def(variant):
         flop_places[0] = (srams[0][2] + SRAM_WIDTH + 0.3, 50.0)
     plain = flops[3] if variant == "plain_flop" else None
     for name, (x, y) in zip(flops, flop_places):
+        x = inset + round((x - inset) / SITE) * SITE
+        y = inset + round((y - inset) / ROW) * ROW
         master = "DFFHQNx1_ASAP7_75t_R" if name == plain else "SDFHx1_ASAP7_75t_R"
         components.append(f"- {name} {master} + PLACED ( {round(x * UM)} {round(y * UM)} ) N ;")
 
