@@ -44,4 +44,346 @@ module sce_part
   output logic [3:0]             scan_out
 );
 
+  logic rst_n;
+  logic reset_hold;
+
+  logic                     tone_valid_q;
+  logic [TONE_WIDTH-1:0]    tone_data_q;
+  logic [TAG_WIDTH-1:0]     tone_tag_q;
+  logic                     hop_valid_q;
+  logic                     hop_first_q;
+  logic                     hop_last_q;
+  logic [4:0]               hop_stream_q;
+  logic [1:0]               hop_part_q;
+  logic [2:0]               hop_symbol_q;
+  logic                     hop_ref_valid_q;
+  logic [REF_WIDTH-1:0]     ref_data_q;
+  logic [COEF_WIDTH-1:0]    coef_data_q;
+  logic [2:0]               cfg_shift_q;
+  logic [STREAMS-1:0]       cfg_snr_class_q;
+
+  logic                     cleared;
+  logic                     ls_valid;
+  logic                     buffer_write;
+  logic [8:0]               buffer_index;
+  logic                     buffer_half;
+  logic                     slope_first;
+  logic                     slope_last;
+  logic                     read_start;
+  logic                     read_half;
+  logic                     rotate_start;
+  logic                     wiener_first;
+  logic                     wiener_class;
+
+  logic                     ref_request;
+  logic [10:0]              ref_word;
+  logic                     ref_load;
+  logic                     decided_use_sum;
+  logic                     decided_anchor;
+  logic                     decided_keep;
+  logic                     decided_fold;
+  logic                     decided_aligned;
+  logic [3:0]               decided_count;
+  logic [3:0]               decided_count_next;
+  logic [4:0]               decided_stream;
+  logic [6:0]               decided_group_base;
+  logic [2:0]               decided_symbol;
+  logic [10:0]              decided_word_base;
+
+  logic                     ls_out_valid;
+  logic [H_BITS-1:0]        h_i;
+  logic [H_BITS-1:0]        h_q;
+  logic                     slope_valid;
+  logic [ANGLE_BITS-1:0]    slope;
+  logic                     buffer_valid;
+  logic [2*H_BITS-1:0]      buffer_data;
+  logic [8:0]               buffer_read_index;
+  logic                     rotated_valid;
+  logic [H_BITS-1:0]        rotated_i;
+  logic [H_BITS-1:0]        rotated_q;
+  logic                     v_valid;
+  logic [EST_BITS-1:0]      v_i;
+  logic [EST_BITS-1:0]      v_q;
+  logic [4:0]               v_group;
+  logic                     v_last;
+
+  logic [SRAM_BITS-1:0]     store_data;
+  logic [SRAM_BITS/2-1:0]   ref_entry;
+  logic [SUM_BITS-1:0]      ref_i;
+  logic [SUM_BITS-1:0]      ref_q;
+  logic                     early_valid;
+  logic [4:0]               early_group;
+  logic                     e_valid;
+  logic [EST_BITS-1:0]      e_i;
+  logic [EST_BITS-1:0]      e_q;
+  logic [4:0]               e_group;
+  logic                     e_last;
+  logic                     read_request;
+  logic [10:0]              read_word;
+  logic                     write_request;
+  logic [10:0]              write_word;
+  logic [SRAM_BITS-1:0]     write_data;
+
+  // Register the reset; scan mode hands it to the tester
+  always_ff @(posedge core_clk) begin
+    reset_hold <= core_rst_n;
+  end
+
+  assign rst_n = scan_mode ? core_rst_n : reset_hold;
+
+  // Register the inputs
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      tone_valid_q <= 1'b0;
+      hop_valid_q  <= 1'b0;
+    end else begin
+      tone_valid_q <= tone_valid;
+      hop_valid_q  <= hop_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    tone_data_q     <= tone_data;
+    tone_tag_q      <= tone_tag;
+    hop_first_q     <= hop_first;
+    hop_last_q      <= hop_last;
+    hop_stream_q    <= hop_stream;
+    hop_part_q      <= hop_part;
+    hop_symbol_q    <= hop_symbol;
+    hop_ref_valid_q <= hop_ref_valid;
+    ref_data_q      <= ref_data;
+    coef_data_q     <= coef_data;
+    cfg_shift_q     <= cfg_shift;
+    cfg_snr_class_q <= cfg_snr_class;
+  end
+
+  // Schedule hops, keep the flags and decide
+  sce_part_ctrl u_ctrl (
+    .clk                (core_clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .hop_valid          (hop_valid_q),
+    .hop_first          (hop_first_q),
+    .hop_last           (hop_last_q),
+    .hop_stream         (hop_stream_q),
+    .hop_part           (hop_part_q),
+    .hop_symbol         (hop_symbol_q),
+    .hop_ref_valid      (hop_ref_valid_q),
+    .tone_valid         (tone_valid_q),
+    .tone_tag           (tone_tag_q),
+    .cfg_snr_class      (cfg_snr_class_q),
+    .cleared            (cleared),
+    .ls_valid           (ls_valid),
+    .buffer_write       (buffer_write),
+    .buffer_index       (buffer_index),
+    .buffer_half        (buffer_half),
+    .slope_first        (slope_first),
+    .slope_last         (slope_last),
+    .read_start         (read_start),
+    .read_half          (read_half),
+    .rotate_start       (rotate_start),
+    .wiener_first       (wiener_first),
+    .wiener_class       (wiener_class),
+    .ref_request        (ref_request),
+    .ref_word           (ref_word),
+    .ref_load           (ref_load),
+    .decided_use_sum    (decided_use_sum),
+    .decided_anchor     (decided_anchor),
+    .decided_keep       (decided_keep),
+    .decided_fold       (decided_fold),
+    .decided_aligned    (decided_aligned),
+    .decided_count      (decided_count),
+    .decided_count_next (decided_count_next),
+    .decided_stream     (decided_stream),
+    .decided_group_base (decided_group_base),
+    .decided_symbol     (decided_symbol),
+    .decided_word_base  (decided_word_base),
+    .stat_lane_drops    (stat_lane_drops),
+    .stat_left_out      (stat_left_out)
+  );
+
+  // Estimate each tone
+  sce_ls u_ls (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_valid  (ls_valid),
+    .tone      (tone_data_q),
+    .ref_value (ref_data_q),
+    .out_valid (ls_out_valid),
+    .h_i       (h_i),
+    .h_q       (h_q)
+  );
+
+  // Find the slope of the hop
+  sce_slope u_slope (
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .in_valid    (buffer_write),
+    .h_i         (h_i),
+    .h_q         (h_q),
+    .first       (slope_first),
+    .last        (slope_last),
+    .slope_valid (slope_valid),
+    .slope       (slope)
+  );
+
+  // Buffer the hop until its slope is known
+  sce_hop_buffer u_hop_buffer (
+    .clk      (core_clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .wr_valid (buffer_write),
+    .wr_index (buffer_index),
+    .wr_half  (buffer_half),
+    .wr_data  ({h_i, h_q}),
+    .rd_start (read_start),
+    .rd_half  (read_half),
+    .rd_valid (buffer_valid),
+    .rd_data  (buffer_data),
+    .rd_index (buffer_read_index)
+  );
+
+  // Remove the slope
+  sce_derotate u_derotate (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .start     (rotate_start),
+    .slope     (slope),
+    .in_valid  (buffer_valid),
+    .in_i      (buffer_data[2*H_BITS-1:H_BITS]),
+    .in_q      (buffer_data[H_BITS-1:0]),
+    .out_valid (rotated_valid),
+    .d_i       (rotated_i),
+    .d_q       (rotated_q)
+  );
+
+  // Interpolate onto the group grid
+  sce_wiener u_wiener (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_valid  (rotated_valid),
+    .in_i      (rotated_i),
+    .in_q      (rotated_q),
+    .in_first  (wiener_first),
+    .coef      (coef_data_q),
+    .snr_class (wiener_class),
+    .out_valid (v_valid),
+    .v_i       (v_i),
+    .v_q       (v_q),
+    .v_group   (v_group),
+    .v_last    (v_last)
+  );
+
+  // Pick the phase reference from the stored entry
+  assign ref_entry = decided_stream[4] ? store_data[SRAM_BITS-1:SRAM_BITS/2] : store_data[SRAM_BITS/2-1:0];
+  assign ref_i     = decided_use_sum ? ref_entry[33:17] : SUM_BITS'(signed'(ref_entry[63:49]));
+  assign ref_q     = decided_use_sum ? ref_entry[16:0]  : SUM_BITS'(signed'(ref_entry[48:34]));
+
+  // Remove the phase step of the hop
+  sce_phase u_phase (
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ref_load    (ref_load),
+    .ref_anchor  (decided_anchor),
+    .ref_i       (ref_i),
+    .ref_q       (ref_q),
+    .v_valid     (v_valid),
+    .v_i         (v_i),
+    .v_q         (v_q),
+    .v_group     (v_group),
+    .v_last      (v_last),
+    .early_valid (early_valid),
+    .early_group (early_group),
+    .e_valid     (e_valid),
+    .e_i         (e_i),
+    .e_q         (e_q),
+    .e_group     (e_group),
+    .e_last      (e_last)
+  );
+
+  // Combine into the average store
+  sce_combine u_combine (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .hop_keep       (decided_keep),
+    .hop_fold       (decided_fold),
+    .hop_aligned    (decided_aligned),
+    .hop_count      (decided_count),
+    .hop_count_next (decided_count_next),
+    .hop_stream     (decided_stream),
+    .hop_group_base (decided_group_base),
+    .hop_symbol     (decided_symbol),
+    .hop_word_base  (decided_word_base),
+    .cfg_shift      (cfg_shift_q),
+    .early_valid    (early_valid),
+    .early_group    (early_group),
+    .e_valid        (e_valid),
+    .e_i            (e_i),
+    .e_q            (e_q),
+    .e_group        (e_group),
+    .e_last         (e_last),
+    .read_request   (read_request),
+    .read_word      (read_word),
+    .store_data     (store_data),
+    .write_request  (write_request),
+    .write_word     (write_word),
+    .write_data     (write_data),
+    .est_valid      (est_valid),
+    .est_data       (est_data),
+    .est_tag        (est_tag)
+  );
+
+  // Keep the running averages and slot sums
+  sce_part_store u_store (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .cleared       (cleared),
+    .ref_request   (ref_request),
+    .ref_word      (ref_word),
+    .read_request  (read_request),
+    .read_word     (read_word),
+    .write_request (write_request),
+    .write_word    (write_word),
+    .write_data    (write_data),
+    .store_data    (store_data)
+  );
+
+  // Leave the scan chains to the flow
+  assign scan_out = '0;
+
+  // Check the readback schedule against the datapath
+  logic rotate_start_last;
+
+  always_ff @(posedge core_clk) begin
+    rotate_start_last <= rotate_start;
+  end
+
+  check_least_squares: assert property (@(posedge core_clk) disable iff (!rst_n)
+    ls_out_valid == buffer_write);
+  check_slope_ready: assert property (@(posedge core_clk) disable iff (!rst_n)
+    !rotate_start || slope_valid);
+  check_readback_start: assert property (@(posedge core_clk) disable iff (!rst_n)
+    !rotate_start_last || (buffer_valid && buffer_read_index == 9'd0));
+  check_first_tap: assert property (@(posedge core_clk) disable iff (!rst_n)
+    !wiener_first || rotated_valid);
+
+  // Check that a reference read follows the previous hop's last write
+  logic writes_owed;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      writes_owed <= 1'b0;
+    end else if (read_request && early_group == 5'd0) begin
+      writes_owed <= 1'b1;
+    end else if (write_request && e_last) begin
+      writes_owed <= 1'b0;
+    end
+  end
+
+  check_reference_after_write: assert property (@(posedge core_clk) disable iff (!rst_n)
+    !(ref_request && writes_owed));
+
 endmodule

@@ -59,6 +59,8 @@ package sce_pkg;
   localparam int REF_WORDS_PER_PART = 51;
 
   // Cycles from hop_last at the partition pins to coef_data of readback tone 0 at the pins
-  localparam int READBACK_DELAY = 24;
+  // The readback starts as the slope leaves sce_slope, and the taps then meet
+  // the derotated tone at the Wiener input behind the partition's input register.
+  localparam int READBACK_DELAY = 1 + LS_LATENCY + SLOPE_LATENCY + DEROTATE_LATENCY;
 
 endpackage
