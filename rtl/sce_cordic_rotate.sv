@@ -22,10 +22,25 @@ module sce_cordic_rotate
   localparam int STEPS       = CORDIC_ITERATIONS / 2;
   localparam int SCALED_BITS = XY_BITS + 17;
 
-  localparam logic [ANGLE_BITS-1:0] ATAN [CORDIC_ITERATIONS] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163,
-    16'd81,   16'd41,   16'd20,   16'd10,   16'd5,   16'd3,   16'd1
-  };
+  // arctangent table
+  function automatic logic [ANGLE_BITS-1:0] atan(input int iteration);
+    case (iteration)
+      0:       return 16'd8192;
+      1:       return 16'd4836;
+      2:       return 16'd2555;
+      3:       return 16'd1297;
+      4:       return 16'd651;
+      5:       return 16'd326;
+      6:       return 16'd163;
+      7:       return 16'd81;
+      8:       return 16'd41;
+      9:       return 16'd20;
+      10:      return 16'd10;
+      11:      return 16'd5;
+      12:      return 16'd3;
+      default: return 16'd1;
+    endcase
+  endfunction
 
   // bitwise inversion on request
   function automatic logic signed [XY_BITS-1:0] invert(
@@ -41,12 +56,12 @@ module sce_cordic_rotate
     input logic                         clockwise,
     input int                           iteration
   );
-    return clockwise ? z + ANGLE_BITS'(ATAN[iteration]) : z - ANGLE_BITS'(ATAN[iteration]);
+    return clockwise ? z + ANGLE_BITS'(atan(iteration)) : z - ANGLE_BITS'(atan(iteration));
   endfunction
 
   // residual angle after an iteration stays within its table entry
   function automatic int residual_bits(input int iteration);
-    return $clog2(int'(ATAN[iteration]) + 1) + 1;
+    return $clog2(int'(atan(iteration)) + 1) + 1;
   endfunction
 
   logic [ROTATE_LATENCY-1:0]     valid_pipe;

@@ -18,10 +18,25 @@ module sce_cordic_vector
   localparam int XY_BITS   = WIDTH + 2;
   localparam int LAST_STEP = CORDIC_ITERATIONS - 1;
 
-  localparam logic [ANGLE_BITS-1:0] ATAN [CORDIC_ITERATIONS] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163,
-    16'd81,   16'd41,   16'd20,   16'd10,   16'd5,   16'd3,   16'd1
-  };
+  // arctangent table
+  function automatic logic [ANGLE_BITS-1:0] atan(input logic [3:0] iteration);
+    case (iteration)
+      4'd0:     return 16'd8192;
+      4'd1:     return 16'd4836;
+      4'd2:     return 16'd2555;
+      4'd3:     return 16'd1297;
+      4'd4:     return 16'd651;
+      4'd5:     return 16'd326;
+      4'd6:     return 16'd163;
+      4'd7:     return 16'd81;
+      4'd8:     return 16'd41;
+      4'd9:     return 16'd20;
+      4'd10:    return 16'd10;
+      4'd11:    return 16'd5;
+      4'd12:    return 16'd3;
+      default:  return 16'd1;
+    endcase
+  endfunction
 
   // one adder with the operand inverted for a subtraction
   function automatic logic signed [XY_BITS-1:0] add_or_subtract(
@@ -54,7 +69,7 @@ module sce_cordic_vector
   assign below  = y_reg[XY_BITS-1];
   assign x_next = add_or_subtract(x_reg, y_reg >>> step, below);
   assign y_next = add_or_subtract(y_reg, x_reg >>> step, !below);
-  assign z_next = below ? z_reg - ATAN[step] : z_reg + ATAN[step];
+  assign z_next = below ? z_reg - atan(step) : z_reg + atan(step);
 
   // sequence the iterations
   // A start while busy is ignored, so that a result in progress is never lost.

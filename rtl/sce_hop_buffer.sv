@@ -164,17 +164,13 @@ module sce_hop_buffer
     rd_data       <= read_word[TONE_BITS*tone_index_d2[1:0] +: TONE_BITS];
   end
 
-  // a waiting write is never overwritten by the next word
-  write_not_lost: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    !(write_waiting && wr_valid && wr_index[1:0] != 2'd0)
-  );
-
-  // a write never lands on a word that the readback has still to read
-  write_behind_read: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    !(ram_enable && ram_write && reading && ram_address[7] == read_half
-      && ram_address[6:0] > read_tone[8:2])
-  );
+  // check that no write is lost or lands ahead of the readback
+  always @(posedge clk) begin
+    if (rst_n) begin
+      write_not_lost: assert (!(write_waiting && wr_valid && wr_index[1:0] != 2'd0));
+      write_behind_read: assert (!(ram_enable && ram_write && reading && ram_address[7] == read_half
+                                   && ram_address[6:0] > read_tone[8:2]));
+    end
+  end
 
 endmodule
