@@ -35,7 +35,11 @@ reports = $(BUILD)/$(1)/reports
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES='$(abspath $(RTL))' SDC_FILE=$(abspath $($(1)_SDC)) SCE_SDC_USE=flow \
-  DONT_USE_CELLS='$(2)'
+  DONT_USE_CELLS='$(2)' $($(1)_ORFS)
+
+# The top reads the partition's views from this build, but not before the floorplan
+sce_top_ORFS = PARTITION_DIR=$(BUILD)/sce_part/views
+early_views = $(if $(filter sce_top,$(1)),PARTITION_VIEWS=0)
 
 files = $(foreach file,$(1),--file $(file))
 
@@ -46,7 +50,7 @@ FLOORPLAN_INPUTS = $(call COMMON_MK,$(1)) flow/common/floorplan.mk $($(1)_SDC) \
   $(foreach name,$(FLOORPLAN_TCL),flow/common/$(name).tcl) $(wildcard flow/$(1)/*.tcl)
 PLACE_INPUTS = $(call COMMON_MK,$(1)) flow/common/place.mk flow/common/supplies.tcl $($(1)_SDC)
 
-.PHONY: all sce_part sce_top kit counts banned ci-flow clean-stamps FORCE
+.PHONY: all sce_part sce_top kit counts banned pictures ci-flow clean-stamps FORCE
 all: sce_part sce_top counts banned
 
 sce_part: $(call stamps,sce_part)/views
@@ -57,7 +61,7 @@ sce_top: $(call stamps,sce_top)/place
 $(BUILD)/%/stamps/rtl: FORCE
 	$(STAMP) $@ $(call files,$(RTL) $(call SYNTH_INPUTS,$*)) --text "$(TOOLS)" \
 	  --output $(call results,$*)/1_1_yosys_canonicalize.rtlil \
-	  -- $(call orfs,$*,$(SYNTH_DONT_USE)) do-yosys-canonicalize
+	  -- $(call orfs,$*,$(SYNTH_DONT_USE)) $(call early_views,$*) do-yosys-canonicalize
 
 # Synthesise the partition, SRAMs as macros
 $(call stamps,sce_part)/synth: $(call stamps,sce_part)/rtl FORCE
@@ -70,7 +74,7 @@ $(call stamps,sce_part)/synth: $(call stamps,sce_part)/rtl FORCE
 $(call stamps,sce_top)/synth: $(call stamps,sce_top)/rtl FORCE
 	$(STAMP) $@ $(call files,$(call results,sce_top)/1_1_yosys_canonicalize.rtlil $(call SYNTH_INPUTS,sce_top)) \
 	  --text "$(TOOLS)" --text "dont-use $(SYNTH_DONT_USE)" --output $(call results,sce_top)/1_2_yosys.v \
-	  -- $(call orfs,sce_top,$(SYNTH_DONT_USE)) PARTITION_VIEWS=0 do-yosys
+	  -- $(call orfs,sce_top,$(SYNTH_DONT_USE)) $(call early_views,sce_top) do-yosys
 	ln -sf results/asap7/sce_top/base/1_2_yosys.v $(BUILD)/sce_top/1_2_yosys.v
 
 # Floorplan: outline, pins, macros, taps, power grid and scan flip-flops
@@ -128,6 +132,13 @@ counts: $(call stamps,sce_part)/place $(call stamps,sce_top)/place
 	  $(PYTHON_EXE) scripts/count_cells.py $(BUILD)/$$level/reports/placed.v --json $(BUILD)/$$level/reports/place_counts.json; \
 	done
 	$(PYTHON_EXE) scripts/project_cells.py $(BUILD)
+
+# Pictures of the placed levels
+pictures: $(call stamps,sce_part)/place $(call stamps,sce_top)/place
+	for level in sce_part sce_top; do \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/$$level/results/asap7/$$level/base/3_place.odb \
+	    PICTURE=$(BUILD)/$$level/reports/layout.png $(OPENROAD_EXE) -exit -no_splash flow/common/picture.tcl; \
+	done
 
 # Checks of the partition after global placement, run in CI
 ci-flow: $(call stamps,sce_part)/global_place

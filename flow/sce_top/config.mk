@@ -10,7 +10,7 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/sce_top.func.sdc
 # Partitions are hardened blocks, read from their placed views after synthesis
 export SYNTH_BLACKBOXES = sce_part
 PARTITION_VIEWS ?= 1
-PARTITION_DIR = $(PROJECT_DIR)/build/sce_part/views
+PARTITION_DIR ?= $(PROJECT_DIR)/build/sce_part/views
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
