@@ -495,10 +495,11 @@ module sce_tb;
     // Follow each reset edge at the pin
     if (!level && core_reset_level) begin
       core_resets++;
-      $display("sce_tb: core reset asserted at core cycle %0d (lane cycle %0d)", core_cycle, lane_now);
+      if (!sweep_active)
+        $display("sce_tb: core reset asserted at core cycle %0d (lane cycle %0d)", core_cycle, lane_now);
     end
     if (level && !core_reset_level) begin
-      if (est_checks_on)
+      if (est_checks_on && !sweep_active)
         $display("sce_tb: core reset released at core cycle %0d (lane cycle %0d)", core_cycle, lane_now);
       est_checks_on = 1'b1;
       if (sweep_active)
@@ -664,7 +665,8 @@ module sce_tb;
   task automatic serve_core_release;
     if (core_release_pending) begin
       core_release_pending = 1'b0;
-      $display("sce_tb: STATUS read in the first reg_clk cycle after the core reset");
+      if (!sweep_active)
+        $display("sce_tb: STATUS read in the first reg_clk cycle after the core reset");
       read_check(ADDR_STATUS, 32'd0, BANK_STATE, "STATUS bank state in the first cycle after a core reset");
     end
   endtask
@@ -910,7 +912,8 @@ module sce_tb;
                  $sformatf("ID read after a core reset %0d cycles into the previous read", offset));
     end
     sweep_active = 1'b0;
-    $display("sce_tb: acknowledge window swept, %0d of %0d reads cut by the core reset", cut, last + 1);
+    $display("sce_tb: acknowledge window swept, %0d of %0d reads cut by the core reset, %0d fill tones in all",
+             cut, last + 1, fill_tones);
   endtask
 
   // end of run
