@@ -103,12 +103,13 @@ module sce_cordic_rotate
   assign z_fold = {angle[14], angle[14:0]};
 
   // two iterations a stage
-  // Each stage forms both iterations in one carry-save sum. The first
-  // iteration's result is x1 = x_base + x_cross + x_carry_in (y1 likewise),
-  // and its shifted value in the second iteration is split into the shifted
-  // parts plus the carry out of the bits shifted away, which keeps the
-  // rounding of the plain two-adder form exactly. The directions of a stage
-  // come from flip-flops: the angle runs one iteration ahead.
+  // Two chained adders miss the period at the slow corner, so each stage forms
+  // both iterations in one carry-save sum. The first iteration gives
+  // x1 = x_base + x_cross + x_carry_in (y1 likewise). The second iteration
+  // shifts x1 as its parts shifted separately plus the carry out of the bits
+  // shifted away, which keeps the floor of each iteration exact. The angle
+  // runs one iteration ahead, so both directions of a stage come from
+  // flip-flops.
   for (genvar s = 0; s < STEPS; s++) begin : g_step
     localparam int SHIFT = 2 * s + 1;
 
