@@ -30,4 +30,4 @@ name = "fakeram_256x128"
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis"
+reason = "The flow adds the scan flip-flops and chains after synthesis."

@@ -86,17 +86,34 @@ lib = { slow = "build/sce_part/views/sce_part_ss.lib", typical = "build/sce_part
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis"
+reason = "The flow adds the scan flip-flops and chains after synthesis."
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xfer_req", "u_regfile.core_done", "u_reset.core_ready"]
+gated_by = ["u_reset.core_ready"]
+reason = "The request into core_clk, and the done pulse and core-in-reset status into reg_clk, each pass a two-stage sce_sync. The stretched core reset clears the core side's synchroniser."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_we", "u_reg_port.xfer_addr", "u_reg_port.xfer_wdata"]
+reason = "The reg_clk side holds them from request to acknowledge, and the core takes them only after the synchronised request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.core_rdata"]
+reason = "The core's read holding register is stable before its done pulse, which the reg_clk side synchronises before it captures the data."
 
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each through its own two-stage synchroniser"
+reason = "Asynchronous reset pins, each through its own two-stage synchroniser."
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["shift"]
-reason = "scan_mode routes the reset pins past their synchronisers, so that the tester drives every reset"
+reason = "scan_mode routes the reset pins past their synchronisers, so that the tester drives every reset."
