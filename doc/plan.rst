@@ -198,9 +198,11 @@ partition), and its windows use that class's taps.
    acc_Q(g) = sum over the window's tones of  tap * D_Q(k)
    V(g)     = sat_14((acc + 2^16) >> 17)        for I and Q
 
-The estimate of group ``g`` leaves the unit after its window's last tone.
-Where two windows end on the same tone (groups 15 and 16 at ``W = 3``), group
-16 leaves one cycle later.
+Groups leave the unit on a fixed grid, 24 cycles apart: group ``g`` leaves a
+fixed number of cycles after readback tone ``24g + 23 + 12(W-1)``. Group 16,
+whose clipped window ends earlier (tone 407), waits for its place on the
+grid. With no gap between hops the grid runs on from one hop to the next, so
+every later unit sees at most one group in 24 cycles.
 
 The top sends, with readback tone ``k`` of every hop, the taps of both classes
 for the windows that tone feeds: slot ``w`` (0 to ``W - 1``) of a class carries
@@ -297,15 +299,12 @@ part        condition                                    reference ``F``
 
 Part 0 is the anchor of the stream's phase. Parts 1 to 3 always follow the
 last group of their lower neighbour, aligned or not, so that a phase that
-drifts across the band is followed at every part's edge. The reference values
-are those stored when the hop is decided: a pending fold of the reference's
-own part is not applied to it first. The read sees every store write of every
-earlier hop. With no gap between hops, group 16 of one hop reaches the phase
-unit ``12W + 12`` cycles before group 0 of the next, and the partition's fixed
-delays are chosen so that the previous hop's last write still comes before
-the next hop's reference read, at ``W = 2`` and ``W = 3``, whatever the gaps.
-At ``W = 1`` that margin would be negative, so the phase unit does not
-support ``W = 1`` (see Known limits).
+drifts across the band is followed at every part's edge. The reference is
+the stored value as it stands when the hop is decided, with one exception:
+where the hop combined just before it in the partition is of the same stream
+and of part ``p - 1``, the reference is the value of group ``17p - 1`` from
+before that hop, whose last group may still be on its way to the store. A
+pending fold of the reference's own part is not applied to it first.
 
 Reference banks
 ~~~~~~~~~~~~~~~
@@ -497,7 +496,8 @@ the RTL at both levels and stitched by the flow.
 Known limits
 ------------
 
-- ``W = 1`` is not supported: the reference read of a part could come before
-  the write of its lower neighbour's last group in zero-gap traffic.
 - A phase reference of an aligned part is the stored running average, which
   may be one slot older than the fold that is pending for it.
+- A part whose lower neighbour's hop came just before it takes its reference
+  without that hop. In the first slot after reset the neighbour's slot sum is
+  then one hop short.
