@@ -302,9 +302,11 @@ last group of their lower neighbour, aligned or not, so that a phase that
 drifts across the band is followed at every part's edge. The reference is
 the stored value as it stands when the hop is decided, with one exception:
 where the hop combined just before it in the partition is of the same stream
-and of part ``p - 1``, the reference is the value of group ``17p - 1`` from
-before that hop, whose last group may still be on its way to the store. A
-pending fold of the reference's own part is not applied to it first.
+and of part ``p - 1``, that hop is not seen. The row of the table is chosen
+with part ``p - 1``'s flags from before that hop, and the reference is the
+value of group ``17p - 1`` from before it, because its last group may still
+be on its way to the store. A pending fold of the reference's own part is
+not applied to it first.
 
 Reference banks
 ~~~~~~~~~~~~~~~
