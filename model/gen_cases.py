@@ -5,7 +5,7 @@ import argparse
 import itertools
 import sys
 import time
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from pathlib import Path
 
 import numpy as np
@@ -324,6 +324,7 @@ class Case:
     registers: Registers
     result: model.Result = None
     lanes: int = 0
+    notes: list = field(default_factory=list)
 
 
 def slot_traffic(traffic, rng, streams, channels, table, symbols=range(8), orders=None, gap=(0, 0),
@@ -361,6 +362,37 @@ def finish(case, windows):
 
 def decisions_with(case, **fields):
     return [d for d in case.result.decisions if all(getattr(d, key) == value for key, value in fields.items())]
+
+
+def hidden_hop_forms(case):
+    # Count, lane by lane, the parts whose lower neighbour's hop combined
+    # just before them was not seen, and those that saw it because exactly
+    # one other combined hop came between.
+    forms = dict.fromkeys(("sum", "left out", "fold of an unaligned part", "fold of an aligned part",
+                           "past a hop not combined", "seen past one hop"), 0)
+    for lane in range(LANES):
+        combined = []
+        previous = None
+        for decision in decisions_with(case, lane=lane):
+            if decision.hidden == "fold" and decision.reference == "sum":
+                forms["fold of an unaligned part"] += 1
+            elif decision.hidden == "fold" and decision.reference == "average":
+                forms["fold of an aligned part"] += 1
+            elif decision.hidden == "hop" and decision.reference == "sum":
+                forms["sum"] += 1
+            elif decision.hidden == "hop" and decision.outcome == "left out, no reference":
+                forms["left out"] += 1
+            if decision.hidden and previous is not None and previous.outcome != "combined":
+                forms["past a hop not combined"] += 1
+            if not decision.hidden and decision.part > 0 and decision.outcome == "combined" and len(combined) > 1:
+                lower = combined[-2]
+                if ((lower.stream, lower.part) == (decision.stream, decision.part - 1)
+                        and (lower.fold or not lower.aligned)):
+                    forms["seen past one hop"] += 1
+            if decision.outcome == "combined":
+                combined.append(decision)
+            previous = decision
+    return forms
 
 
 def require(condition, message):
@@ -1041,9 +1073,10 @@ def case_phase_reference(windows):
     registers.start()
 
     # Orders of (slot, symbol) that leave parts without a reference in the
-    # first slot, and (slot, part, symbol) that a stream sends twice.
-    orders = {(0, 0): [2, 0, 1, 3], (0, 1): [3, 1, 0, 2], (0, 2): [1, 3, 2, 0], (1, 0): [1, 0, 3, 2],
-              (2, 0): [3, 2, 1, 0]}
+    # first slot, put a part straight after its lower neighbour's fold, and
+    # (slot, part, symbol) that a stream sends twice.
+    orders = {(0, 0): [2, 0, 1, 3], (0, 1): [3, 1, 0, 2], (0, 2): [1, 3, 2, 0], (1, 0): [1, 2, 0, 3],
+              (2, 0): [3, 0, 1, 2]}
     repeats = {(0, 0, 5), (1, 3, 3)}
     base = rng.uniform(0, 2 * np.pi)
 
@@ -1083,6 +1116,16 @@ def case_phase_reference(windows):
     require(decisions_with(case, reference="sum", fold=True), "a fold against a slot sum")
     require(decisions_with(case, fold=True, count_before=7), "a fold after a dropped symbol-7 hop")
     require(decisions_with(case, fold=True, aligned=True), "folds of aligned parts")
+
+    # check every form of the hidden lower neighbour's hop
+    forms = hidden_hop_forms(case)
+    case.notes.append("hidden hop: " + ", ".join(f"{name} {count}" for name, count in forms.items()))
+    require(forms["sum"], "a part that sees its lower neighbour's slot sum without the hop just before")
+    require(forms["left out"], "a part left out because its lower neighbour's hop just before was the first")
+    require(forms["fold of an unaligned part"], "a part after its lower neighbour's first fold")
+    require(forms["fold of an aligned part"], "a part after its aligned lower neighbour's fold")
+    require(forms["seen past one hop"], "a lower neighbour's hop seen because one other hop came between")
+    require(forms["past a hop not combined"], "a hop not combined between a part and its lower neighbour")
     return case
 
 
@@ -1132,6 +1175,8 @@ def main(argv=None):
         case = CASES[name](windows)
         write_case(case, options.out / name)
         print(f"{summary(case)}  ({time.time() - started:.1f} s)")
+        for note in case.notes:
+            print(f"  {note}")
     return 0
 
 

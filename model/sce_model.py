@@ -324,7 +324,20 @@ class Decision:
     count_before: int = 0
     count_after: int = 0
     reference: str = ""
+    reference_value: tuple | None = None
+    hidden: str = ""
     groups: list = field(default_factory=list)
+
+
+@dataclass
+class CombinedHop:
+    stream: int
+    part: int
+    fold: bool
+    aligned: bool
+    count: int
+    edge_average: tuple
+    edge_total: tuple
 
 
 class Partition:
@@ -339,23 +352,47 @@ class Partition:
         self.count = np.zeros((STREAMS, PARTS), dtype=np.int64)
         self.pending = np.zeros((STREAMS, PARTS), dtype=bool)
         self.slot_started = False
+        self.last_combined = None
         self.lane_drops = 0
         self.left_out = 0
+
+    def entry(self, stream, group):
+        return (tuple(int(v) for v in self.average[stream, group]),
+                tuple(int(v) for v in self.total[stream, group]))
+
+    def hidden_hop(self, stream, part):
+        last = self.last_combined
+        if part > 0 and last is not None and (last.stream, last.part) == (stream, part - 1):
+            return last
+        return None
+
+    def lower_neighbour(self, stream, part):
+        # The lower part's hop combined just before this one is not seen,
+        # because its last group may still be on its way to the store.
+        hidden = self.hidden_hop(stream, part)
+        if hidden is not None:
+            return hidden.aligned, hidden.count, hidden.edge_average, hidden.edge_total
+        lower = part - 1
+        average, total = self.entry(stream, GROUPS_PER_PART * part - 1)
+        return bool(self.aligned[stream, lower]), int(self.count[stream, lower]), average, total
 
     def reference(self, stream, part):
         if part == 0:
             if self.aligned[stream, 0]:
-                return "average", tuple(int(v) for v in self.average[stream, 0])
+                return "average", self.entry(stream, 0)[0]
             if self.count[stream, 0] > 0:
-                return "sum", tuple(int(v) for v in self.total[stream, 0])
+                return "sum", self.entry(stream, 0)[1]
             return "anchor", None
-        lower = part - 1
-        edge = GROUPS_PER_PART * part - 1
-        if self.aligned[stream, lower]:
-            return "average", tuple(int(v) for v in self.average[stream, edge])
-        if self.count[stream, lower] > 0:
-            return "sum", tuple(int(v) for v in self.total[stream, edge])
+        aligned, count, average, total = self.lower_neighbour(stream, part)
+        if aligned:
+            return "average", average
+        if count > 0:
+            return "sum", total
         return "none", None
+
+    def remember(self, stream, part, fold, aligned, count):
+        average, total = self.entry(stream, GROUPS_PER_PART * part + GROUPS_PER_PART - 1)
+        self.last_combined = CombinedHop(stream, part, fold, aligned, count, average, total)
 
     def decide(self, stream, part, symbol, armed, v_i, v_q, shift):
         decision = Decision(self.lane, stream, part, symbol, "combined")
@@ -373,8 +410,11 @@ class Partition:
         count = int(self.count[stream, part])
         fold = bool(self.pending[stream, part])
         kind, reference = self.reference(stream, part)
+        hidden = self.hidden_hop(stream, part)
         decision.fold, decision.aligned, decision.count_before = fold, aligned, count
-        decision.reference = kind
+        decision.reference, decision.reference_value = kind, reference
+        if hidden is not None:
+            decision.hidden = "fold" if hidden.fold else "hop"
 
         if kind == "none" or (not fold and count == MAX_HOPS_PER_SLOT):
             decision.outcome = "left out, no reference" if kind == "none" else "left out, full"
@@ -387,6 +427,7 @@ class Partition:
             e_i, e_q, _ = phase_step(v_i, v_q, reference)
 
         new_count = (0 if fold else count) + 1
+        self.remember(stream, part, fold, aligned, count)
         for group in range(GROUPS_PER_PART):
             band_group = GROUPS_PER_PART * part + group
             estimate = []

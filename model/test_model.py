@@ -5,6 +5,7 @@ import shutil
 import sys
 import tempfile
 import unittest
+from unittest import mock
 from pathlib import Path
 
 import numpy as np
@@ -43,6 +44,125 @@ def estimate_problems(estimates, truth, tolerance=0.03):
 def count_problems(partition):
     over = np.argwhere(partition.count > model.MAX_HOPS_PER_SLOT)
     return [f"stream {s} part {p}: n = {partition.count[s, p]}" for s, p in over]
+
+
+def flat_hop(part, phase):
+    tone_i, tone_q, ref_i, ref_q, _ = clean_hop(part=part, phase=phase, slope=0.0)
+    v_i, v_q, _ = model.hop_groups(tone_i, tone_q, ref_i, ref_q, unity_matrix())
+    return v_i, v_q
+
+
+def reference_problems(name, decision, expected, hidden):
+    seen = (decision.reference, decision.reference_value)
+    if decision.reference == "none":
+        seen = ("none", decision.outcome)
+    if seen != expected or decision.hidden != hidden:
+        return [f"{name}: reference {seen}, hidden '{decision.hidden}', expected {expected}, hidden '{hidden}'"]
+    return []
+
+
+# Part 1 straight after part 0 in the first slot
+def first_slot_problems(kind):
+    partition = kind(0)
+    stream = 6
+    partition.decide(stream, 0, 0, True, *flat_hop(0, 0.4), 2)
+    decision = partition.decide(stream, 1, 0, True, *flat_hop(1, 1.9), 2)
+    problems = reference_problems("part 1 after part 0's first hop", decision,
+                                  ("none", "left out, no reference"), "hop")
+    if partition.left_out != 1:
+        problems.append(f"left-out counter {partition.left_out}, expected 1")
+
+    # A part-0 hop at a right angle moves the edge sum, which part 1 must not see.
+    edge_sum = partition.entry(stream, 16)[1]
+    partition.decide(stream, 0, 1, True, *flat_hop(0, 0.4 + math.pi / 2), 2)
+    if partition.entry(stream, 16)[1] == edge_sum:
+        problems.append("the second part-0 hop left the edge sum unchanged")
+    decision = partition.decide(stream, 1, 1, True, *flat_hop(1, 2.7), 2)
+    problems += reference_problems("part 1 after part 0's second hop", decision, ("sum", edge_sum), "hop")
+    return problems
+
+
+# Part 0 folds in the hop just before part 1, unaligned and then aligned
+def fold_problems(kind):
+    problems = []
+    stream = 9
+    for aligned, expected in ((False, ("sum", (4000, -2400))), (True, ("average", (900, 350)))):
+        partition = kind(0)
+        partition.count[stream, :2] = 8
+        partition.aligned[stream, :2] = aligned
+        partition.total[stream, [0, 16, 33]] = (4000, -2400)
+        partition.average[stream, [0, 16, 33]] = (900, 350)
+        partition.slot_started = True
+        lower = partition.decide(stream, 0, 0, True, *flat_hop(0, 0.4), 2)
+        if not lower.fold or partition.entry(stream, 16) == ((900, 350), (4000, -2400)):
+            problems.append(f"part 0 (aligned {aligned}) did not fold or left its edge unchanged")
+        decision = partition.decide(stream, 1, 0, True, *flat_hop(1, 1.3), 2)
+        problems += reference_problems(f"part 1 after a fold (aligned {aligned})", decision, expected, "fold")
+    return problems
+
+
+# Part 0 comes between part 1 and part 2, so part 2 sees part 1's hop
+def between_problems(kind):
+    partition = kind(0)
+    stream = 12
+    partition.count[stream, :2] = 1
+    partition.total[stream, [0, 16, 33]] = (3000, 1000)
+    partition.decide(stream, 1, 1, True, *flat_hop(1, 0.9), 2)
+    edge_sum = partition.entry(stream, 33)[1]
+    partition.decide(stream, 0, 1, True, *flat_hop(0, 0.2), 2)
+    decision = partition.decide(stream, 2, 1, True, *flat_hop(2, 2.2), 2)
+    problems = reference_problems("part 2 with part 0 between", decision, ("sum", edge_sum), "")
+    if edge_sum == (3000, 1000):
+        problems.append("part 1's hop left its edge sum unchanged")
+    return problems
+
+
+# A left-out hop between part 0 and part 1 does not count as combined
+def left_out_between_problems(kind):
+    partition = kind(0)
+    stream = 14
+    partition.count[stream, 0] = 1
+    partition.total[stream, [0, 16]] = (3000, 1000)
+    partition.decide(stream, 0, 1, True, *flat_hop(0, 0.9), 2)
+    skipped = partition.decide(stream, 3, 1, True, *flat_hop(3, 0.1), 2)
+    problems = [] if skipped.outcome == "left out, no reference" else [f"part 3: {skipped.outcome}"]
+    decision = partition.decide(stream, 1, 1, True, *flat_hop(1, 1.5), 2)
+    return problems + reference_problems("part 1 with a left-out hop between", decision,
+                                         ("sum", (3000, 1000)), "hop")
+
+
+# Wrong partitions, each of which one of the checks above must catch
+
+class NothingHidden(model.Partition):
+    def hidden_hop(self, stream, part):
+        return None
+
+
+class FlagsAfterHop(model.Partition):
+    def lower_neighbour(self, stream, part):
+        _, _, average, total = super().lower_neighbour(stream, part)
+        return bool(self.aligned[stream, part - 1]), int(self.count[stream, part - 1]), average, total
+
+
+class LastHopOfEachPart(model.Partition):
+    def clear(self):
+        super().clear()
+        self.combined = {}
+
+    def remember(self, stream, part, fold, aligned, count):
+        super().remember(stream, part, fold, aligned, count)
+        self.combined[stream, part] = self.last_combined
+
+    def hidden_hop(self, stream, part):
+        return self.combined.get((stream, part - 1)) if part > 0 else None
+
+
+class EveryHopCounts(model.Partition):
+    def decide(self, stream, part, symbol, armed, v_i, v_q, shift):
+        decision = super().decide(stream, part, symbol, armed, v_i, v_q, shift)
+        if decision.outcome != "combined":
+            self.last_combined = None
+        return decision
 
 
 def check_case(directory, lane_limit=gen_cases.LANE_LIMIT, init_limit=gen_cases.INIT_LIMIT):
@@ -272,6 +392,9 @@ class HopTest(unittest.TestCase):
         anchor = clean_hop(part=0, phase=0.3, slope=0.0)
         v_i, v_q, _ = model.hop_groups(*anchor[:4], matrix)
         lower = partition.decide(5, 0, 0, True, v_i, v_q, 2)
+
+        # Put another stream's hop between them, so that part 1 sees part 0's hop.
+        partition.decide(8, 0, 0, True, v_i, v_q, 2)
         upper = clean_hop(part=1, phase=2.5, slope=0.0)
         v_i, v_q, _ = model.hop_groups(*upper[:4], matrix)
         decision = partition.decide(5, 1, 0, True, v_i, v_q, 2)
@@ -356,6 +479,48 @@ class HopTest(unittest.TestCase):
         self.assertEqual(decision.count_after, 1)
         self.assertEqual(estimate_problems(decision.groups, truth), [])
         self.assertEqual(partition.decide(4, 0, 1, True, v_i, v_q, 2).reference, "average")
+
+
+class HiddenHopTest(unittest.TestCase):
+    def test_first_slot(self):
+        print("checking part 1 straight after part 0 in the first slot")
+        self.assertEqual(first_slot_problems(model.Partition), [])
+
+    def test_first_slot_detects_wrong_rule(self):
+        print("checking that the first-slot check catches a partition that sees the hop or its flags")
+        self.assertNotEqual(first_slot_problems(NothingHidden), [])
+        self.assertNotEqual(first_slot_problems(FlagsAfterHop), [])
+
+    def test_fold(self):
+        print("checking part 1 straight after a fold of part 0")
+        self.assertEqual(fold_problems(model.Partition), [])
+
+    def test_fold_detects_wrong_rule(self):
+        print("checking that the fold check catches a partition that takes the flags after the fold")
+        self.assertNotEqual(fold_problems(FlagsAfterHop), [])
+        self.assertNotEqual(fold_problems(NothingHidden), [])
+
+    def test_hop_between(self):
+        print("checking that a hop between part 1 and part 2 lets part 2 see part 1's hop")
+        self.assertEqual(between_problems(model.Partition), [])
+
+    def test_hop_between_detects_wrong_rule(self):
+        print("checking that the hop-between check catches a partition that hides any earlier hop")
+        self.assertNotEqual(between_problems(LastHopOfEachPart), [])
+
+    def test_left_out_between(self):
+        print("checking that a left-out hop between part 0 and part 1 does not count")
+        self.assertEqual(left_out_between_problems(model.Partition), [])
+
+    def test_left_out_between_detects_wrong_rule(self):
+        print("checking that the left-out check catches a partition that counts every decided hop")
+        self.assertNotEqual(left_out_between_problems(EveryHopCounts), [])
+
+    def test_case_without_hidden_hops_rejected(self):
+        print("checking that the generator rejects a phase_reference case with no hidden hop")
+        with mock.patch.object(model, "Partition", NothingHidden):
+            with self.assertRaisesRegex(model.ModelError, "lower neighbour"):
+                gen_cases.CASES["phase_reference"](WINDOWS)
 
 
 class RegisterTest(unittest.TestCase):
