@@ -56,6 +56,11 @@ all: sce_part sce_top counts banned
 sce_part: $(call stamps,sce_part)/views
 sce_top: $(call stamps,sce_top)/place
 
+# Single stages, e.g. make sce_top-synth
+STAGES := rtl synth floorplan global_place place
+$(foreach level,sce_part sce_top,$(foreach stage,$(STAGES),\
+  $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(call stamps,$(level))/$(stage))))
+
 # Elaborate: canonical RTLIL, without source locations, so that comments alone
 # do not start synthesis again
 $(BUILD)/%/stamps/rtl: FORCE
@@ -140,15 +145,35 @@ pictures: $(call stamps,sce_part)/place $(call stamps,sce_top)/place
 	    PICTURE=$(BUILD)/$$level/reports/layout.png $(OPENROAD_EXE) -exit -no_splash flow/common/picture.tcl; \
 	done
 
-# Checks of the partition after global placement, run in CI
-ci-flow: $(call stamps,sce_part)/global_place
-	failed=0; \
+# Partition through global placement for CI, from the main build's netlist.
+# CI has about 12 minutes, so this copy skips the floorplan's timing repair
+# and places without timing or routability passes. What it checks does not
+# depend on them: constraints, endpoints, macros and supplies.
+CI_WORK := $(BUILD)/ci/sce_part
+CI_RESULTS := $(CI_WORK)/results/asap7/sce_part/base
+CI_FAST := REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+orfs_ci = $(call orfs,sce_part,$(DONT_USE)) WORK_HOME=$(CI_WORK) $(CI_FAST)
+
+$(CI_WORK)/stamps/global_place: $(call stamps,sce_part)/synth FORCE
+	$(STAMP) $@ $(call files,$< $(call FLOORPLAN_INPUTS,sce_part) $(call PLACE_INPUTS,sce_part)) \
+	  --text "$(TOOLS)" --text "dont-use $(DONT_USE)" --text "$(CI_FAST)" --output $(CI_RESULTS)/3_3_place_gp.odb \
+	  -- $(MAKE) ci_global_place
+
+.PHONY: ci_global_place
+ci_global_place:
+	mkdir -p $(CI_RESULTS)
+	cp $(call results,sce_part)/1_synth.odb $(call results,sce_part)/1_synth.sdc $(CI_RESULTS)/
+	$(orfs_ci) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+ci-flow: $(CI_WORK)/stamps/global_place
+	rm -f $(CI_WORK)/checks.log; failed=0; \
 	for check in "$(sce_part_SDC) flow" "$(sce_part_SDC) signoff" "constraints/sce_part.shift.sdc signoff"; do \
 	  set -- $$check; \
-	  $(call orfs,sce_part,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
+	  $(orfs_ci) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
 	    RUN_LOG_NAME_STEM=ci_checks_$$2_$$(basename $$1 .sdc) CI_SDC=$(CURDIR)/$$1 CI_SDC_USE=$$2 \
-	    | grep -E "^(PASS|FAIL)  |^ci_checks" || failed=1; \
+	    | grep -E "^(PASS|FAIL)  |^ci_checks" | tee -a $(CI_WORK)/checks.log || failed=1; \
 	done; \
+	echo "ci-flow: $$(grep -c '^PASS' $(CI_WORK)/checks.log) passed, $$(grep -c '^FAIL' $(CI_WORK)/checks.log) failed"; \
 	exit $$failed
 
 clean-stamps:

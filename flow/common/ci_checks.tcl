@@ -105,9 +105,9 @@ if { $mode == "flow" } {
   verdict [expr { [llength $misses] == 0 }] "supply pins" \
     [expr { [llength $misses] ? "[llength $misses] unconnected, e.g. [join [lrange $misses 0 4] {, }]" : "all $pins connected" }]
 
-  # Check that the grid reaches every instance
+  # Check that each grid is connected in itself; cells are not on rows until detailed placement
   foreach net {VDD VSS} {
-    set grid_error [catch { check_power_grid -net $net } message]
+    set grid_error [catch { check_power_grid -net $net -floorplanning } message]
     verdict [expr { !$grid_error }] "power grid $net" [expr { $grid_error ? $message : "connected" }]
   }
 }
