@@ -113,8 +113,6 @@ module sce_tb;
   bit  lanes_start_request;
   bit  lanes_started;
   bit  lanes_ended;
-  int  lanes_start_cycle;
-  int  lanes_end_cycle;
   int  bench_reset_cycles;
   bit  core_reset_level;
   bit  est_checks_on;
@@ -255,8 +253,6 @@ module sce_tb;
     lanes_start_request = 1'b0;
     lanes_started = 1'b0;
     lanes_ended = 1'b0;
-    lanes_start_cycle = 0;
-    lanes_end_cycle = 0;
     bench_reset_cycles = RESET_CYCLES;
     core_reset_level = 1'b0;
     est_checks_on = 1'b0;
@@ -454,7 +450,6 @@ module sce_tb;
     // Start the lanes when the register side asks
     if (lanes_start_request && !lanes_started) begin
       lanes_started = 1'b1;
-      lanes_start_cycle = core_cycle;
       $display("sce_tb: lanes start at core cycle %0d", core_cycle);
     end
 
@@ -469,7 +464,6 @@ module sce_tb;
         from_case = 1'b1;
       end else if (!lanes_ended) begin
         lanes_ended = 1'b1;
-        lanes_end_cycle = core_cycle;
         $display("sce_tb: lanes end at lane cycle %0d, %0d of %0d estimates checked",
                  lane_now, expect_done[0] + expect_done[1] + expect_done[2] + expect_done[3], expect_count);
       end
@@ -938,8 +932,9 @@ module sce_tb;
                                lane, expect_total[lane] - expect_done[lane], expect_total[lane],
                                tag_text(expect_lines[expect_next[lane]][43:28]),
                                expect_lines[expect_next[lane]][27:0]));
-    $display("sce_tb: drained at core cycle %0d, %0d estimates checked, %0d core resets, %0d fill tones",
-             core_cycle, expect_done[0] + expect_done[1] + expect_done[2] + expect_done[3], core_resets, fill_tones);
+    $display("sce_tb: drained at core cycle %0d, %0d estimates checked, %0d core resets, %0d port resets, %0d fill tones",
+             core_cycle, expect_done[0] + expect_done[1] + expect_done[2] + expect_done[3], core_resets, port_resets,
+             fill_tones);
 
     if (test_name == "ack_window") begin
       sweep_request = 1'b1;
