@@ -36,6 +36,10 @@ module sce_combine
   output logic [10:0]              write_word,
   output logic [SRAM_BITS-1:0]     write_data,
 
+  // last group of the hop as read, before its write
+  output logic [SUM_BITS-1:0]      shadow_i,
+  output logic [SUM_BITS-1:0]      shadow_q,
+
   // estimates, registered at the partition boundary
   output logic                     est_valid,
   output logic [EST_WIDTH-1:0]     est_data,
@@ -131,6 +135,8 @@ module sce_combine
 
   logic [OUTPUT:1] stage_valid;
   logic [OUTPUT:1] stage_slot;
+  logic [LOAD:1]   stage_edge;
+  logic            shadow_clk;
 
   logic [1:0] load_slot;
   logic [1:0] fold_slot;
@@ -201,6 +207,7 @@ module sce_combine
 
   always_ff @(posedge clk) begin
     stage_slot <= {stage_slot[OUTPUT-1:1], early_group[0]};
+    stage_edge <= {stage_edge[LOAD-1:1], early_group == 5'(GROUPS_PER_PART - 1)};
   end
 
   always_comb begin
@@ -311,6 +318,21 @@ module sce_combine
     assign slot_average_q[k] = average_q;
     assign slot_sum_i[k]     = sum_i;
     assign slot_sum_q[k]     = sum_q;
+  end
+
+  // Keep the last group's reference value from before its write
+  // The next hop may take its reference from here: the value the hop's own
+  // flags point at, the running average if aligned, else the slot sum.
+  sce_clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    (stage_valid[LOAD] & stage_edge[LOAD]),
+    .scan_en   (scan_en),
+    .gated_clk (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    shadow_i <= current_aligned ? SUM_BITS'(signed'(entry[63:49])) : entry[33:17];
+    shadow_q <= current_aligned ? SUM_BITS'(signed'(entry[48:34])) : entry[16:0];
   end
 
   // Share one multiplier between the old and the new mean

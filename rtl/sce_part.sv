@@ -77,8 +77,13 @@ module sce_part
 
   logic                     ref_request;
   logic [10:0]              ref_word;
+  logic                     ref_issued;
+  logic [2:0]               ref_arriving;
   logic                     ref_load;
+  logic                     edge_written;
   logic                     decided_use_sum;
+  logic                     decided_hidden;
+  logic                     decided_shadow;
   logic                     decided_anchor;
   logic                     decided_keep;
   logic                     decided_fold;
@@ -111,6 +116,8 @@ module sce_part
   logic [SRAM_BITS/2-1:0]   ref_entry;
   logic [SUM_BITS-1:0]      ref_i;
   logic [SUM_BITS-1:0]      ref_q;
+  logic [SUM_BITS-1:0]      shadow_i;
+  logic [SUM_BITS-1:0]      shadow_q;
   logic                     early_valid;
   logic [4:0]               early_group;
   logic                     e_valid;
@@ -173,6 +180,8 @@ module sce_part
     .tone_tag           (tone_tag_q),
     .cfg_snr_class      (cfg_snr_class_q),
     .cleared            (cleared),
+    .edge_written       (edge_written),
+    .ref_issued         (ref_issued),
     .ls_valid           (ls_valid),
     .buffer_write       (buffer_write),
     .buffer_index       (buffer_index),
@@ -186,8 +195,9 @@ module sce_part
     .wiener_class       (wiener_class),
     .ref_request        (ref_request),
     .ref_word           (ref_word),
-    .ref_load           (ref_load),
     .decided_use_sum    (decided_use_sum),
+    .decided_hidden     (decided_hidden),
+    .decided_shadow     (decided_shadow),
     .decided_anchor     (decided_anchor),
     .decided_keep       (decided_keep),
     .decided_fold       (decided_fold),
@@ -274,10 +284,32 @@ module sce_part
     .v_last    (v_last)
   );
 
-  // Pick the phase reference from the stored entry
+  // Load the reference three cycles after its read is issued
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ref_arriving <= '0;
+    end else begin
+      ref_arriving <= {ref_arriving[1:0], ref_issued};
+    end
+  end
+
+  assign ref_load = ref_arriving[2];
+
+  // Pick the phase reference from the stored entry or the shadow
   assign ref_entry = decided_stream[4] ? store_data[SRAM_BITS-1:SRAM_BITS/2] : store_data[SRAM_BITS/2-1:0];
-  assign ref_i     = decided_use_sum ? ref_entry[33:17] : SUM_BITS'(signed'(ref_entry[63:49]));
-  assign ref_q     = decided_use_sum ? ref_entry[16:0]  : SUM_BITS'(signed'(ref_entry[48:34]));
+
+  always_comb begin
+    if (decided_shadow) begin
+      ref_i = shadow_i;
+      ref_q = shadow_q;
+    end else if (decided_use_sum) begin
+      ref_i = ref_entry[33:17];
+      ref_q = ref_entry[16:0];
+    end else begin
+      ref_i = SUM_BITS'(signed'(ref_entry[63:49]));
+      ref_q = SUM_BITS'(signed'(ref_entry[48:34]));
+    end
+  end
 
   // Remove the phase step of the hop
   sce_phase u_phase (
@@ -301,6 +333,9 @@ module sce_part
     .e_group     (e_group),
     .e_last      (e_last)
   );
+
+  // Count the last write of each hop for the reference choice
+  assign edge_written = write_request && e_last;
 
   // Combine into the average store
   sce_combine u_combine (
@@ -330,6 +365,8 @@ module sce_part
     .write_request  (write_request),
     .write_word     (write_word),
     .write_data     (write_data),
+    .shadow_i       (shadow_i),
+    .shadow_q       (shadow_q),
     .est_valid      (est_valid),
     .est_data       (est_data),
     .est_tag        (est_tag)
@@ -343,6 +380,7 @@ module sce_part
     .cleared       (cleared),
     .ref_request   (ref_request),
     .ref_word      (ref_word),
+    .ref_issued    (ref_issued),
     .read_request  (read_request),
     .read_word     (read_word),
     .write_request (write_request),
@@ -370,20 +408,44 @@ module sce_part
   check_first_tap: assert property (@(posedge core_clk) disable iff (!rst_n)
     !wiener_first || rotated_valid);
 
-  // Check that a reference read follows the previous hop's last write
-  logic writes_owed;
+  // Check the reference choice against the store's own accesses
+  // From the last combined hop's first group on, follow the read and then the
+  // write of its last group's word. A hidden hop must take the shadow exactly
+  // when that write was issued before its reference read.
+  logic        hop_start;
+  logic        edge_read_seen;
+  logic        edge_write_seen;
+  logic [10:0] edge_word;
+  logic        written_at_issue;
+  logic        ref_issued_last;
+
+  assign hop_start = early_valid && early_group == 5'd0 && decided_keep;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      writes_owed <= 1'b0;
-    end else if (read_request && early_group == 5'd0) begin
-      writes_owed <= 1'b1;
-    end else if (write_request && e_last) begin
-      writes_owed <= 1'b0;
+    if (!rst_n || hop_start) begin
+      edge_read_seen  <= 1'b0;
+      edge_write_seen <= 1'b0;
+    end else begin
+      if (read_request && read_word == edge_word) begin
+        edge_read_seen <= 1'b1;
+      end
+      if (write_request && write_word == edge_word && edge_read_seen) begin
+        edge_write_seen <= 1'b1;
+      end
     end
   end
 
-  check_reference_after_write: assert property (@(posedge core_clk) disable iff (!rst_n)
-    !(ref_request && writes_owed));
+  always_ff @(posedge core_clk) begin
+    if (hop_start) begin
+      edge_word <= decided_word_base + 11'(GROUPS_PER_PART - 1);
+    end
+    if (ref_issued) begin
+      written_at_issue <= edge_write_seen;
+    end
+    ref_issued_last <= ref_issued;
+  end
+
+  check_reference_source: assert property (@(posedge core_clk) disable iff (!rst_n)
+    !ref_issued_last || decided_shadow == (decided_hidden && written_at_issue));
 
 endmodule

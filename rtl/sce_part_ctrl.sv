@@ -19,8 +19,10 @@ module sce_part_ctrl
   input  logic [TAG_WIDTH-1:0]  tone_tag,
   input  logic [STREAMS-1:0]    cfg_snr_class,
 
-  // average store swept
+  // average store swept, and the last group of a hop written
   input  logic                  cleared,
+  input  logic                  edge_written,
+  input  logic                  ref_issued,
 
   // least-squares input
   output logic                  ls_valid,
@@ -42,8 +44,9 @@ module sce_part_ctrl
   // reference read and hop decision
   output logic                  ref_request,
   output logic [10:0]           ref_word,
-  output logic                  ref_load,
   output logic                  decided_use_sum,
+  output logic                  decided_hidden,
+  output logic                  decided_shadow,
   output logic                  decided_anchor,
   output logic                  decided_keep,
   output logic                  decided_fold,
@@ -70,17 +73,18 @@ module sce_part_ctrl
   endfunction
 
   // Schedule, in cycles after the hop's last tone is in the input register
-  // Group 0 reaches the phase unit at GROUP_ZERO. Its reference is read four
-  // cycles earlier, so that F is registered as V(0) arrives.
+  // Group 0 reaches the phase unit at GROUP_ZERO. Its reference is read five
+  // cycles earlier, or six when the store port is taken, so that F is
+  // registered before V(0) arrives.
   localparam int READ_START   = READBACK_DELAY - DEROTATE_LATENCY - HOP_BUFFER_LATENCY - 1;
   localparam int ROTATE_START = READBACK_DELAY - DEROTATE_LATENCY - 1;
   localparam int FIRST_TAP    = READBACK_DELAY;
   localparam int GROUP_ZERO   = FIRST_TAP + 12 * WIENER_WINDOWS + 11 + WIENER_TAIL;
-  localparam int DECIDE       = GROUP_ZERO - 4;
+  localparam int DECIDE       = GROUP_ZERO - 5;
   localparam int FETCH_LOWER  = DECIDE - 2;
   localparam int FETCH_OWN    = DECIDE - 1;
-  localparam int REF_LOAD     = GROUP_ZERO - 1;
-  localparam int TIME_BITS    = width_of(REF_LOAD);
+  localparam int OWE          = DECIDE + 3;
+  localparam int TIME_BITS    = width_of(OWE);
 
   localparam int LAST_TONE = TONES_PER_HOP - 1;
   localparam int FLAGS     = STREAMS * PARTS;
@@ -143,6 +147,18 @@ module sce_part_ctrl
   logic [3:0]           own_count;
   logic                 lower_aligned;
   logic [3:0]           lower_count;
+
+  // last hop combined, with its own flags from before it
+  logic                 last_valid;
+  logic [4:0]           last_stream;
+  logic [1:0]           last_part;
+  logic                 last_aligned;
+  logic [3:0]           last_count;
+  logic [1:0]           edges_owed;
+  logic                 hidden;
+  logic                 hidden_now;
+  logic                 neighbour_aligned;
+  logic [3:0]           neighbour_count;
 
   logic                 decide;
   logic                 fold;
@@ -274,7 +290,7 @@ module sce_part_ctrl
       scheduled     <= 1'b1;
       schedule_time <= TIME_BITS'(1);
     end else if (scheduled) begin
-      scheduled     <= schedule_time != TIME_BITS'(REF_LOAD);
+      scheduled     <= schedule_time != TIME_BITS'(OWE);
       schedule_time <= schedule_time + TIME_BITS'(1);
     end
   end
@@ -296,7 +312,6 @@ module sce_part_ctrl
   assign wiener_first = scheduled && schedule_time == TIME_BITS'(FIRST_TAP);
   assign decide       = scheduled && schedule_time == TIME_BITS'(DECIDE);
   assign ref_request  = decide;
-  assign ref_load     = scheduled && schedule_time == TIME_BITS'(REF_LOAD);
 
   // Select the SNR class of the hop at the Wiener input
   // The stream changes one cycle before the hop's first tap, which is the
@@ -331,6 +346,16 @@ module sce_part_ctrl
     end
   end
 
+  // Hide the lower part's hop when it was the last one combined
+  // Its last group may still be on its way to the store, so the reference
+  // row takes that part's flags from before the hop, and the reference value
+  // comes from before it as well.
+  assign hidden = last_valid && closed_part != 2'd0 && last_stream == closed_stream
+               && last_part == closed_part - 2'd1;
+
+  assign neighbour_aligned = hidden ? last_aligned : lower_aligned;
+  assign neighbour_count   = hidden ? last_count : lower_count;
+
   // Decide the hop: pending, fold, reference and left out
   assign fold = own_pending || (closed_slot_start && own_count != 4'd0);
 
@@ -340,9 +365,9 @@ module sce_part_ctrl
       anchor        = !own_aligned && own_count == 4'd0;
       use_sum       = !own_aligned;
     end else begin
-      has_reference = lower_aligned || lower_count != 4'd0;
+      has_reference = neighbour_aligned || neighbour_count != 4'd0;
       anchor        = 1'b0;
-      use_sum       = !lower_aligned;
+      use_sum       = !neighbour_aligned;
     end
   end
 
@@ -362,8 +387,47 @@ module sce_part_ctrl
     end
   end
 
+  // Follow the last hop combined and whether its last group is written
+  // A hop owes its last write from OWE on, after its own reference read, so
+  // that the count seen by that read covers only the hops before it. At most
+  // two hops owe it: with no gap between hops, the one before the last is
+  // still writing when the last is decided.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      edges_owed <= '0;
+    end else begin
+      if (decide && !left_out) begin
+        last_valid <= 1'b1;
+      end
+      edges_owed <= edges_owed + 2'(scheduled && schedule_time == TIME_BITS'(OWE) && decided_keep)
+                  - 2'(edge_written);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide && !left_out) begin
+      last_stream  <= closed_stream;
+      last_part    <= closed_part;
+      last_aligned <= own_aligned;
+      last_count   <= own_count;
+    end
+  end
+
+  // Take the reference from the shadow once the store holds the newer value
+  // The store may delay the read by one cycle, so the choice is made when it
+  // is issued.
+  assign hidden_now = decide ? hidden : decided_hidden;
+
+  always_ff @(posedge clk) begin
+    if (ref_issued) begin
+      decided_shadow <= hidden_now && edges_owed == 2'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (decide) begin
+      decided_hidden     <= hidden;
       decided_fold       <= fold;
       decided_aligned    <= own_aligned;
       decided_count      <= own_count;
@@ -422,8 +486,10 @@ module sce_part_ctrl
     end
   end
 
-  // Check that one hop is scheduled at a time
+  // Check that one hop is scheduled at a time and the last writes are owed by two at most
   check_one_scheduled: assert property (@(posedge clk) disable iff (!rst_n)
     !(accepted && scheduled));
+  check_edges_owed: assert property (@(posedge clk) disable iff (!rst_n)
+    edges_owed != 2'd3 && !(edges_owed == 2'd0 && edge_written));
 
 endmodule

@@ -10,22 +10,25 @@ module sce_part_store
   // clear sweep
   output logic                 cleared,
 
-  // accesses, at most one a cycle, performed in the next cycle
+  // accesses, performed in the next cycle, where a reference read waits for
+  // a cycle with no combining access
   input  logic                 ref_request,
   input  logic [10:0]          ref_word,
+  output logic                 ref_issued,
   input  logic                 read_request,
   input  logic [10:0]          read_word,
   input  logic                 write_request,
   input  logic [10:0]          write_word,
   input  logic [SRAM_BITS-1:0] write_data,
 
-  // word of the read requested three cycles earlier
+  // word of the read issued three cycles earlier
   output logic [SRAM_BITS-1:0] store_data
 );
 
   logic                      sweeping;
   logic [SRAM_ADDR_BITS-1:0] sweep_address;
 
+  logic                      ref_waiting;
   logic                      access;
   logic [10:0]               access_word;
   logic [AVG_SRAMS-1:0]      access_select;
@@ -56,9 +59,22 @@ module sce_part_store
     end
   end
 
+  // Let a reference read wait for a free cycle
+  // Reads and writes of one hop come at least eight cycles apart, and those
+  // of the next hop start later still, so the wait is one cycle at most.
+  assign ref_issued = (ref_request | ref_waiting) & !read_request & !write_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ref_waiting <= 1'b0;
+    end else begin
+      ref_waiting <= (ref_request | ref_waiting) & !ref_issued;
+    end
+  end
+
   // Select the access of this cycle
-  assign access      = ref_request | read_request | write_request;
-  assign access_word = write_request ? write_word : (ref_request ? ref_word : read_word);
+  assign access      = ref_issued | read_request | write_request;
+  assign access_word = write_request ? write_word : (read_request ? read_word : ref_word);
 
   always_comb begin
     for (int k = 0; k < AVG_SRAMS; k++) begin
@@ -138,9 +154,11 @@ module sce_part_store
     end
   end
 
-  // Check for one access a cycle and none during the sweep
+  // Check for one combining access a cycle, a short wait and no access during the sweep
   check_one_access: assert property (@(posedge clk) disable iff (!rst_n)
-    32'(ref_request) + 32'(read_request) + 32'(write_request) <= 1);
+    !(read_request && write_request));
+  check_short_wait: assert property (@(posedge clk) disable iff (!rst_n)
+    !(ref_waiting && (ref_request || !ref_issued)));
   check_no_access_in_sweep: assert property (@(posedge clk) disable iff (!rst_n)
     !(sweeping && access));
 

@@ -9,7 +9,7 @@ module sce_phase
   input  logic                rst_n,
   input  logic                scan_en,
 
-  // reference of the hop, in the cycle before its group 0
+  // reference of the hop, one or two cycles before its group 0
   input  logic                ref_load,
   input  logic                ref_anchor,
   input  logic [SUM_BITS-1:0] ref_i,
@@ -49,12 +49,10 @@ module sce_phase
   localparam int EARLY_AGE  = OUTPUT_AGE - EARLY_LEAD;
   localparam int AGE_BITS   = width_of(OUTPUT_AGE);
 
-  // Groups wait in slots indexed by group number. Two groups of one parity
-  // are at least 24 cycles plus the gap from group 15 to group 16 apart
-  // (groups 14 and 16). A longer wait needs three slots, indexed modulo 3,
-  // whose groups are at least 48 cycles apart.
-  localparam int GAP_LAST   = (36 - 12 * WIENER_WINDOWS > 1) ? 36 - 12 * WIENER_WINDOWS : 1;
-  localparam int SLOTS      = (OUTPUT_AGE < TONES_PER_GROUP + GAP_LAST) ? 2 : 3;
+  // Groups wait in slots indexed by group number modulo 3. Groups come 24
+  // cycles apart, also from group 16 to the next hop's group 0, so two groups
+  // of one slot are at least 48 cycles apart.
+  localparam int SLOTS      = 3;
   localparam int SLOT_BITS  = width_of(SLOTS - 1);
 
   localparam int PARTIAL_BITS = EST_BITS + 9;
@@ -88,6 +86,7 @@ module sce_phase
   logic [EST_BITS-1:0]        slot_q     [SLOTS];
   logic [4:0]                 slot_group [SLOTS];
   logic [SLOTS-1:0]           slot_last;
+  logic [SLOTS-1:0]           slot_anchor;
 
   logic [SLOTS-1:0]           slot_rotate;
   logic [SLOTS-1:0]           slot_output;
@@ -213,11 +212,12 @@ module sce_phase
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
       if (v_valid && arrival_slot == SLOT_BITS'(k)) begin
-        slot_age[k]   <= AGE_BITS'(1);
-        slot_i[k]     <= v_i;
-        slot_q[k]     <= v_q;
-        slot_group[k] <= v_group;
-        slot_last[k]  <= v_last;
+        slot_age[k]    <= AGE_BITS'(1);
+        slot_i[k]      <= v_i;
+        slot_q[k]      <= v_q;
+        slot_group[k]  <= v_group;
+        slot_last[k]   <= v_last;
+        slot_anchor[k] <= anchor;
       end else if (slot_busy[k]) begin
         slot_age[k] <= slot_age[k] + AGE_BITS'(1);
       end
@@ -263,8 +263,8 @@ module sce_phase
 
   // Send the anchor unrotated
   assign e_valid = |slot_output;
-  assign e_i     = anchor ? slot_i[output_slot] : rotated_i;
-  assign e_q     = anchor ? slot_q[output_slot] : rotated_q;
+  assign e_i     = slot_anchor[output_slot] ? slot_i[output_slot] : rotated_i;
+  assign e_q     = slot_anchor[output_slot] ? slot_q[output_slot] : rotated_q;
   assign e_group = slot_group[output_slot];
   assign e_last  = slot_last[output_slot];
 
@@ -272,11 +272,11 @@ module sce_phase
   assign early_group = slot_group[early_slot];
 
   // Check the fixed schedule
-  logic       ref_load_last;
+  logic [1:0] ref_load_last;
   logic [4:0] rotate_group;
 
   always_ff @(posedge clk) begin
-    ref_load_last <= ref_load;
+    ref_load_last <= {ref_load_last[0], ref_load};
   end
 
   assign rotate_group = slot_group[rotate_slot];
@@ -286,7 +286,7 @@ module sce_phase
   check_rotated: assert property (@(posedge clk) disable iff (!rst_n)
     rotated_valid == e_valid);
   check_reference: assert property (@(posedge clk) disable iff (!rst_n)
-    group_zero == ref_load_last);
+    !group_zero || (|ref_load_last));
   check_angle: assert property (@(posedge clk) disable iff (!rst_n)
     vector_done == (|slot_rotate && rotate_group == 5'd0));
 

@@ -30,6 +30,8 @@ module sce_wiener
   // window ends
   localparam int FIRST_END  = 12 * W + 11;
   localparam bit SHARED_END = TONES_PER_GROUP * (LAST_GROUP - 1) + FIRST_END >= LAST_TONE;
+  localparam int HOLD       = 12 * (W - 1);
+  localparam int HOLD_BITS  = $clog2(HOLD + 1);
 
   // first tone of the first window of a slot
   function automatic int slot_start(input int slot);
@@ -79,11 +81,11 @@ module sce_wiener
   logic [SLOT_BITS-1:0] slot_s2;
 
   // output selection
+  logic                         last_finish;
+  logic                         group_due;
   logic                         held_due;
-  logic signed [ROUND_BITS-1:0] held_i;
-  logic signed [ROUND_BITS-1:0] held_q;
-  logic signed [ROUND_BITS-1:0] pick_i;
-  logic signed [ROUND_BITS-1:0] pick_q;
+  logic [EST_BITS-1:0]          held_i;
+  logic [EST_BITS-1:0]          held_q;
   logic signed [ROUND_BITS-1:0] acc_top_i [W];
   logic signed [ROUND_BITS-1:0] acc_top_q [W];
 
@@ -209,31 +211,6 @@ module sce_wiener
     assign acc_top_q[w] = acc_q[ACC_BITS-1:16];
   end
 
-  // hold window 16 for one cycle when it ends with window 15
-  if (SHARED_END) begin : g_shared
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        held_due <= 1'b0;
-      end else begin
-        held_due <= finish_s2 && shared_s2;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (finish_s2 && shared_s2) begin
-        held_i <= acc_top_i[LAST_GROUP % W];
-        held_q <= acc_top_q[LAST_GROUP % W];
-      end
-    end
-  end else begin : g_single
-    assign held_due = 1'b0;
-    assign held_i   = '0;
-    assign held_q   = '0;
-  end
-
-  assign pick_i = held_due ? held_i : acc_top_i[slot_s2];
-  assign pick_q = held_due ? held_q : acc_top_q[slot_s2];
-
   // round and saturate
   function automatic logic [EST_BITS-1:0] round_saturate(input logic signed [ROUND_BITS-1:0] top);
     logic signed [ROUND_BITS-1:0] rounded;
@@ -245,19 +222,68 @@ module sce_wiener
     end
   endfunction
 
+  // Hold the last group for its place on the grid
+  // Window 16 is clipped at the last tone but leaves 12(W-1) cycles later, as
+  // if it ran its full length, so that every group follows the one before by
+  // exactly 24 cycles and the grid runs on into the next hop.
+  assign last_finish = finish_s2 && (group_s2 == 5'(LAST_GROUP) || shared_s2);
+
+  if (HOLD > 0) begin : g_hold
+    logic                 holding;
+    logic [HOLD_BITS-1:0] hold_count;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        holding    <= 1'b0;
+        hold_count <= '0;
+      end else if (last_finish) begin
+        holding    <= 1'b1;
+        hold_count <= HOLD_BITS'(HOLD - 1);
+      end else if (holding) begin
+        holding    <= hold_count != '0;
+        hold_count <= hold_count - 1'b1;
+      end
+    end
+
+    assign held_due = holding && hold_count == '0;
+
+    always_ff @(posedge clk) begin
+      if (last_finish) begin
+        held_i <= round_saturate(acc_top_i[LAST_GROUP % W]);
+        held_q <= round_saturate(acc_top_q[LAST_GROUP % W]);
+      end
+    end
+  end else begin : g_no_hold
+    assign held_due = 1'b0;
+    assign held_i   = '0;
+    assign held_q   = '0;
+  end
+
+  // Send each group as it is due
+  // The estimate register then keeps the group until the next one, at least
+  // 24 cycles, and the phase unit reads it from here.
+  assign group_due = finish_s2 && !(HOLD > 0 && group_s2 == 5'(LAST_GROUP));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= finish_s2 || held_due;
+      out_valid <= group_due || held_due;
     end
   end
 
   always_ff @(posedge clk) begin
-    v_i     <= round_saturate(pick_i);
-    v_q     <= round_saturate(pick_q);
-    v_group <= held_due ? 5'(LAST_GROUP) : group_s2;
-    v_last  <= held_due || (finish_s2 && !shared_s2 && group_s2 == 5'(LAST_GROUP));
+    if (held_due) begin
+      v_i     <= held_i;
+      v_q     <= held_q;
+      v_group <= 5'(LAST_GROUP);
+      v_last  <= 1'b1;
+    end else if (group_due) begin
+      v_i     <= round_saturate(acc_top_i[slot_s2]);
+      v_q     <= round_saturate(acc_top_q[slot_s2]);
+      v_group <= group_s2;
+      v_last  <= HOLD == 0 && group_s2 == 5'(LAST_GROUP);
+    end
   end
 
 endmodule
