@@ -48,7 +48,8 @@ SYNTH_INPUTS = $(call COMMON_MK,$(1)) flow/common/synth.mk $($(1)_SDC)
 FLOORPLAN_TCL := figures pins keepouts scan_flops tapcell
 FLOORPLAN_INPUTS = $(call COMMON_MK,$(1)) flow/common/floorplan.mk $($(1)_SDC) \
   $(foreach name,$(FLOORPLAN_TCL),flow/common/$(name).tcl) $(wildcard flow/$(1)/*.tcl)
-PLACE_INPUTS = $(call COMMON_MK,$(1)) flow/common/place.mk flow/common/supplies.tcl $($(1)_SDC)
+PLACE_INPUTS = $(call COMMON_MK,$(1)) flow/common/place.mk flow/common/supplies.tcl $($(1)_SDC) \
+  $(wildcard flow/$(1)/*.tcl)
 
 .PHONY: all sce_part sce_top kit counts banned pictures ci-flow clean-stamps FORCE
 all: sce_part sce_top counts banned

@@ -1,4 +1,4 @@
-# Top partitions, reference banks and crossing region
+# Top partitions and reference banks
 
 source [file join [file dirname [info script]] .. common figures.tcl]
 
@@ -50,29 +50,3 @@ set bank_height [expr { [[$db findMaster fakeram_256x128] getHeight] / double($d
 place_macro -macro_name [lindex $banks 0] -location [list $core_left $core_bottom] -orientation MY
 place_macro -macro_name [lindex $banks 1] \
   -location [list $core_left [expr { $core_top - $bank_height }]] -orientation R180
-
-# Spread the crossing stages along the row channel on both sides of the column channel.
-# The region is long enough to hold their flip-flops at the channel's target density.
-set crossing_density 0.6
-set channel_bottom [expr { $south + $height + $::macro_halo }]
-set channel_top [expr { $north - $::macro_halo }]
-set crossing_cells {}
-set crossing_area 0.0
-foreach inst [$block getInsts] {
-  if { [string match u_channel_in.* [$inst getName]] || [string match u_channel_out.* [$inst getName]] } {
-    lappend crossing_cells $inst
-    set crossing_area [expr { $crossing_area + [master_area [$inst getMaster]] }]
-  }
-}
-set reach [expr { $crossing_area / ($channel_top - $channel_bottom) / $crossing_density / 2 }]
-set reach [expr { max(25.0, $reach - ($east - $west - $width) / 2) }]
-set region_box [list [expr { $west + $width - $reach }] $channel_bottom [expr { $east + $reach }] $channel_top]
-
-set region [odb::dbRegion_create $block channel_crossing]
-odb::dbBox_create $region {*}[lmap value $region_box { expr { round($value * $dbu) } }]
-set group [odb::dbGroup_create $region channel_crossing]
-foreach inst $crossing_cells {
-  $group addInst $inst
-}
-utl::info FLW 953 [format "Crossing region (%.2f %.2f %.2f %.2f) um holds %d cells of %.0f um2, %.1f um each side" \
-  {*}$region_box [llength $crossing_cells] $crossing_area $reach]
