@@ -1,5 +1,5 @@
 # Channel estimator top sign-off
-include = "signoff/sce_top.limits.toml"
+include = ["signoff/sce_top.limits.toml", "signoff/sce_top.bumps.toml"]
 design = "design.json"
 
 [files]
