@@ -187,6 +187,8 @@ def check_utilisation(layout, level, routed, figures):
     else:
         note("utilisation", f"{detail}, reported only: the top has no utilisation target")
 
+    if level != "sce_part":
+        return
     target = figures.get("utilisation_target")
     report(target is not None and abs(100.0 * target - UTILISATION_PCT) < 1e-6, "utilisation setting",
            f"the flow sizes the core for {'none' if target is None else f'{100.0 * target:.1f}%'}, "
@@ -406,8 +408,7 @@ def check_scan(layout, target, allow_unstitched):
 
     inputs = sorted((bterm for bterm in layout.block.getBTerms() if matches(bterm.getName(), "scan_in")),
                     key=lambda bterm: int(re.search(r"\[(\d+)\]", bterm.getName()).group(1)))
-    stitched = any(kind == "flop" or kind == "partition"
-                   for bterm in inputs for kind, _ in scan_successors(bterm.getNet()))
+    stitched = any(kind == "flop" for bterm in inputs for kind, _ in scan_successors(bterm.getNet()))
     if not stitched:
         if allow_unstitched:
             note("scan chains", "not stitched yet, so chains are not counted (the flow stitches after "
