@@ -52,13 +52,13 @@ PLACE_INPUTS = $(call COMMON_MK,$(1)) flow/common/place.mk flow/common/supplies.
   $(wildcard flow/$(1)/*.tcl)
 
 .PHONY: all sce_part sce_top kit counts banned pictures ci-flow clean-stamps FORCE
-all: sce_part sce_top counts banned
+all: sce_part sce_top counts banned pictures
 
-sce_part: $(call stamps,sce_part)/views
-sce_top: $(call stamps,sce_top)/place
+sce_part: $(call stamps,sce_part)/views $(call stamps,sce_part)/place_report
+sce_top: $(call stamps,sce_top)/place_report
 
 # Single stages, e.g. make sce_top-synth
-STAGES := rtl synth floorplan global_place place
+STAGES := rtl synth floorplan global_place place place_report
 $(foreach level,sce_part sce_top,$(foreach stage,$(STAGES),\
   $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(call stamps,$(level))/$(stage))))
 
@@ -101,12 +101,17 @@ $(BUILD)/%/stamps/global_place: $(BUILD)/%/stamps/floorplan FORCE
 	  -- $(call orfs,$*,$(DONT_USE)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(BUILD)/%/stamps/place: $(BUILD)/%/stamps/global_place FORCE
-	$(STAMP) $@ $(call files,$< $(call PLACE_INPUTS,$*) flow/common/report_place.tcl) \
+	$(STAMP) $@ $(call files,$< $(call PLACE_INPUTS,$*)) \
 	  --text "$(TOOLS)" --text "dont-use $(DONT_USE)" --output $(call results,$*)/3_place.odb \
-	  -- $(call orfs,$*,$(DONT_USE)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
-	     run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report \
-	     LEVEL_REPORTS=$(call reports,$*)
+	  -- $(call orfs,$*,$(DONT_USE)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -sf results/asap7/$*/base/3_place.odb $(BUILD)/$*/3_place.odb
+
+# Placement figures, worst paths and the placed netlist
+$(BUILD)/%/stamps/place_report: $(BUILD)/%/stamps/place FORCE
+	$(STAMP) $@ $(call files,$< flow/common/report_place.tcl $($*_SDC)) --text "$(TOOLS)" \
+	  --output $(call reports,$*)/place.json \
+	  -- $(call orfs,$*,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl \
+	     RUN_LOG_NAME_STEM=3_report LEVEL_REPORTS=$(call reports,$*)
 
 # Partition views from the placed block, one session a corner
 $(call stamps,sce_part)/views: $(call stamps,sce_part)/place FORCE
@@ -132,7 +137,7 @@ banned: $(BUILD)/kit/banned_cells.txt $(call stamps,sce_part)/synth $(call stamp
 	$(PYTHON_EXE) scripts/banned_cells.py --list $< $(BUILD)/sce_part/1_2_yosys.v $(BUILD)/sce_top/1_2_yosys.v
 
 # Cell counts at synthesis and placement, with the projection
-counts: $(call stamps,sce_part)/place $(call stamps,sce_top)/place
+counts: $(call stamps,sce_part)/place_report $(call stamps,sce_top)/place_report
 	for level in sce_part sce_top; do \
 	  $(PYTHON_EXE) scripts/count_cells.py $(BUILD)/$$level/1_2_yosys.v --json $(BUILD)/$$level/reports/synth_counts.json; \
 	  $(PYTHON_EXE) scripts/count_cells.py $(BUILD)/$$level/reports/placed.v --json $(BUILD)/$$level/reports/place_counts.json; \

@@ -47,7 +47,7 @@ close $out
 
 # Write the worst endpoints and paths
 set paths $report_dir/place_paths.rpt
-report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format summary > $paths
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -format summary > $paths
 report_checks -path_delay max -group_path_count 3 -fields {slew cap input_pins fanout} -digits 1 >> $paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.rpt
 
