@@ -155,7 +155,7 @@ pictures: $(call stamps,sce_part)/place $(call stamps,sce_top)/place
 # CI has about 12 minutes, so this copy skips the floorplan's timing repair
 # and places without timing or routability passes. What it checks does not
 # depend on them: constraints, endpoints, macros and supplies.
-CI_WORK := $(BUILD)/ci/sce_part
+CI_WORK := $(BUILD)/sce_part/ci
 CI_RESULTS := $(CI_WORK)/results/asap7/sce_part/base
 CI_FAST := REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 orfs_ci = $(call orfs,sce_part,$(DONT_USE)) WORK_HOME=$(CI_WORK) $(CI_FAST)
