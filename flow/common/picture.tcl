@@ -19,7 +19,6 @@ if { ![info exists ::picture_drawn] } {
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 
-  # Keep the picture about 2,000 pixels wide
-  set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-  save_image -resolution [expr { $width / 2000.0 }] $::env(PICTURE)
+  # Draw at most 0.13 um a pixel, or the GUI leaves out cells a row high
+  save_image -resolution 0.13 $::env(PICTURE)
 }
