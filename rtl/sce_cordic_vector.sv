@@ -3,52 +3,69 @@
 module sce_cordic_vector
   import sce_pkg::*;
 #(
-  parameter int WIDTH = 30
+  parameter int WIDTH = 32
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    start,
+  input  logic                    negate,
   input  logic [WIDTH-1:0]        x,
   input  logic [WIDTH-1:0]        y,
+  output logic                    busy,
   output logic                    done,
   output logic [ANGLE_BITS-1:0]   angle
 );
 
   // two bits above the input cover the negation and the CORDIC gain
-  localparam int XY_BITS   = WIDTH + 2;
-  localparam int LAST_STEP = CORDIC_ITERATIONS - 1;
+  localparam int XY_BITS    = WIDTH + 2;
+  localparam int ITERATIONS = CORDIC_ITERATIONS;
 
   // arctangent table
-  function automatic logic [ANGLE_BITS-1:0] atan(input logic [3:0] iteration);
+  function automatic logic [ANGLE_BITS-1:0] atan(input int iteration);
     case (iteration)
-      4'd0:     return 16'd8192;
-      4'd1:     return 16'd4836;
-      4'd2:     return 16'd2555;
-      4'd3:     return 16'd1297;
-      4'd4:     return 16'd651;
-      4'd5:     return 16'd326;
-      4'd6:     return 16'd163;
-      4'd7:     return 16'd81;
-      4'd8:     return 16'd41;
-      4'd9:     return 16'd20;
-      4'd10:    return 16'd10;
-      4'd11:    return 16'd5;
-      4'd12:    return 16'd3;
-      default:  return 16'd1;
+      0:       return 16'd8192;
+      1:       return 16'd4836;
+      2:       return 16'd2555;
+      3:       return 16'd1297;
+      4:       return 16'd651;
+      5:       return 16'd326;
+      6:       return 16'd163;
+      7:       return 16'd81;
+      8:       return 16'd41;
+      9:       return 16'd20;
+      10:      return 16'd10;
+      11:      return 16'd5;
+      12:      return 16'd3;
+      default: return 16'd1;
     endcase
   endfunction
 
-  // one adder with the operand inverted for a subtraction
-  function automatic logic signed [XY_BITS-1:0] add_or_subtract(
-    input logic signed [XY_BITS-1:0] base,
-    input logic signed [XY_BITS-1:0] operand,
-    input logic                      subtract
+  // arithmetic shift by the iteration number, as an AND-OR on a one-hot select
+  function automatic logic signed [XY_BITS-1:0] shift_by(
+    input logic signed [XY_BITS-1:0] value,
+    input logic [ITERATIONS-1:0]     select
   );
-    return base + (subtract ? ~operand : operand) + XY_BITS'(subtract);
+    logic signed [XY_BITS-1:0] shifted;
+    logic [XY_BITS-1:0]        result;
+    result = '0;
+    for (int k = 0; k < ITERATIONS; k++) begin
+      shifted = value >>> k;
+      result  = result | (shifted & {XY_BITS{select[k]}});
+    end
+    return result;
   endfunction
 
-  logic                      busy;
-  logic [3:0]                step;
+  function automatic logic [ANGLE_BITS-1:0] atan_of(input logic [ITERATIONS-1:0] select);
+    logic [ANGLE_BITS-1:0] result;
+    result = '0;
+    for (int k = 0; k < ITERATIONS; k++) begin
+      result = result | (atan(k) & {ANGLE_BITS{select[k]}});
+    end
+    return result;
+  endfunction
+
+  logic [ITERATIONS-1:0]     select;
+  logic                      negated;
   logic signed [XY_BITS-1:0] x_reg;
   logic signed [XY_BITS-1:0] y_reg;
   logic [ANGLE_BITS-1:0]     z_reg;
@@ -56,8 +73,11 @@ module sce_cordic_vector
   logic signed [XY_BITS-1:0] x_in;
   logic signed [XY_BITS-1:0] y_in;
   logic                      below;
+  logic signed [XY_BITS-1:0] x_shifted;
+  logic signed [XY_BITS-1:0] y_shifted;
   logic signed [XY_BITS-1:0] x_next;
   logic signed [XY_BITS-1:0] y_next;
+  logic [ANGLE_BITS-1:0]     z_step;
   logic [ANGLE_BITS-1:0]     z_next;
 
   // sign-extend the operands
@@ -65,34 +85,40 @@ module sce_cordic_vector
   assign y_in = {{2{y[WIDTH-1]}}, y};
 
   // one iteration a cycle
-  // Two iterations with variable shifts do not fit the period at the slow corner.
-  assign below  = y_reg[XY_BITS-1];
-  assign x_next = add_or_subtract(x_reg, y_reg >>> step, below);
-  assign y_next = add_or_subtract(y_reg, x_reg >>> step, !below);
-  assign z_next = below ? z_reg - atan(step) : z_reg + atan(step);
+  // The shift comes from a one-hot select that walks up one place a cycle, so
+  // no decoder sits in front of the shifter.
+  assign below     = y_reg[XY_BITS-1];
+  assign x_shifted = shift_by(x_reg, select);
+  assign y_shifted = shift_by(y_reg, select);
+  assign x_next    = below ? x_reg - y_shifted : x_reg + y_shifted;
+  assign y_next    = below ? y_reg + x_shifted : y_reg - x_shifted;
+
+  // The angle may be built negated, turn for turn, which gives -vector(x, y)
+  // exactly, because every step is taken modulo a whole turn.
+  assign z_step = atan_of(select);
+  assign z_next = (below ^ negated) ? z_reg - z_step : z_reg + z_step;
 
   // sequence the iterations
-  // A start while busy is ignored, so that a result in progress is never lost.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= 1'b0;
-      step <= '0;
-      done <= 1'b0;
+      select <= '0;
+      done   <= 1'b0;
     end else begin
-      done <= busy && step == LAST_STEP[3:0];
+      done <= select[ITERATIONS-1];
       if (start && !busy) begin
-        busy <= 1'b1;
-        step <= '0;
-      end else if (busy) begin
-        busy <= step != LAST_STEP[3:0];
-        step <= step + 4'd1;
+        select <= ITERATIONS'(1);
+      end else begin
+        select <= select << 1;
       end
     end
   end
 
+  assign busy = |select;
+
   // load the operand in the right half-plane, then iterate
   always_ff @(posedge clk) begin
     if (start && !busy) begin
+      negated <= negate;
       if (x[WIDTH-1]) begin
         x_reg <= -x_in;
         y_reg <= -y_in;
@@ -111,7 +137,7 @@ module sce_cordic_vector
 
   // hold the angle until the next result
   always_ff @(posedge clk) begin
-    if (busy && step == LAST_STEP[3:0]) begin
+    if (select[ITERATIONS-1]) begin
       angle <= z_next;
     end
   end

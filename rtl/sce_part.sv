@@ -44,6 +44,13 @@ module sce_part
   output logic [3:0]             scan_out
 );
 
+  // P and the hop's correlation share one vectoring CORDIC
+  localparam int VECTOR_WIDTH = 32;
+
+  // The phase unit announces each group this many cycles before it leaves,
+  // so that the combine unit has the stored entry and the old mean ready.
+  localparam int STORE_LEAD = 8;
+
   logic rst_n;
   logic reset_hold;
 
@@ -94,6 +101,21 @@ module sce_part
   logic [6:0]               decided_group_base;
   logic [2:0]               decided_symbol;
   logic [10:0]              decided_word_base;
+
+  logic                     sum_valid;
+  logic [29:0]              sum_i;
+  logic [29:0]              sum_q;
+  logic                     product_valid;
+  logic [VECTOR_WIDTH-1:0]  product_i;
+  logic [VECTOR_WIDTH-1:0]  product_q;
+  logic                     vector_start;
+  logic [VECTOR_WIDTH-1:0]  vector_x;
+  logic [VECTOR_WIDTH-1:0]  vector_y;
+  logic                     vector_busy;
+  logic                     vector_done;
+  logic                     vector_for_phase;
+  logic [ANGLE_BITS-1:0]    vector_angle;
+  logic                     step_done;
 
   logic                     ls_out_valid;
   logic [H_BITS-1:0]        h_i;
@@ -224,18 +246,51 @@ module sce_part
     .h_q       (h_q)
   );
 
-  // Find the slope of the hop
+  // Correlate adjacent tones over the hop
   sce_slope u_slope (
-    .clk         (core_clk),
-    .rst_n       (rst_n),
-    .in_valid    (buffer_write),
-    .h_i         (h_i),
-    .h_q         (h_q),
-    .first       (slope_first),
-    .last        (slope_last),
-    .slope_valid (slope_valid),
-    .slope       (slope)
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .in_valid  (buffer_write),
+    .h_i       (h_i),
+    .h_q       (h_q),
+    .first     (slope_first),
+    .last      (slope_last),
+    .sum_valid (sum_valid),
+    .sum_i     (sum_i),
+    .sum_q     (sum_q)
   );
+
+  // Find the slope and the phase step on one vectoring CORDIC
+  // The slope is found a few cycles after a hop's last tone and the phase
+  // step 60 to 90 cycles later, and hops end at least 408 cycles apart, so the
+  // two never meet.
+  assign vector_start = sum_valid | product_valid;
+  assign vector_x     = product_valid ? product_i : VECTOR_WIDTH'(signed'(sum_i));
+  assign vector_y     = product_valid ? product_q : VECTOR_WIDTH'(signed'(sum_q));
+
+  sce_cordic_vector #(
+    .WIDTH (VECTOR_WIDTH)
+  ) u_vector (
+    .clk    (core_clk),
+    .rst_n  (rst_n),
+    .start  (vector_start),
+    .negate (product_valid),
+    .x      (vector_x),
+    .y      (vector_y),
+    .busy   (vector_busy),
+    .done   (vector_done),
+    .angle  (vector_angle)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (vector_start) begin
+      vector_for_phase <= product_valid;
+    end
+  end
+
+  assign slope_valid = vector_done && !vector_for_phase;
+  assign slope       = vector_angle;
+  assign step_done   = vector_done && vector_for_phase;
 
   // Buffer the hop until its slope is known
   sce_hop_buffer u_hop_buffer (
@@ -312,26 +367,34 @@ module sce_part
   end
 
   // Remove the phase step of the hop
-  sce_phase u_phase (
-    .clk         (core_clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .ref_load    (ref_load),
-    .ref_anchor  (decided_anchor),
-    .ref_i       (ref_i),
-    .ref_q       (ref_q),
-    .v_valid     (v_valid),
-    .v_i         (v_i),
-    .v_q         (v_q),
-    .v_group     (v_group),
-    .v_last      (v_last),
-    .early_valid (early_valid),
-    .early_group (early_group),
-    .e_valid     (e_valid),
-    .e_i         (e_i),
-    .e_q         (e_q),
-    .e_group     (e_group),
-    .e_last      (e_last)
+  sce_phase #(
+    .EARLY_LEAD   (STORE_LEAD),
+    .PRODUCT_BITS (VECTOR_WIDTH)
+  ) u_phase (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .ref_load      (ref_load),
+    .ref_anchor    (decided_anchor),
+    .ref_i         (ref_i),
+    .ref_q         (ref_q),
+    .v_valid       (v_valid),
+    .v_i           (v_i),
+    .v_q           (v_q),
+    .v_group       (v_group),
+    .v_last        (v_last),
+    .product_valid (product_valid),
+    .product_i     (product_i),
+    .product_q     (product_q),
+    .step_done     (step_done),
+    .step_angle    (vector_angle),
+    .early_valid   (early_valid),
+    .early_group   (early_group),
+    .e_valid       (e_valid),
+    .e_i           (e_i),
+    .e_q           (e_q),
+    .e_group       (e_group),
+    .e_last        (e_last)
   );
 
   // Count the last write of each hop for the reference choice
@@ -407,6 +470,8 @@ module sce_part
     !rotate_start_last || (buffer_valid && buffer_read_index == 9'd0));
   check_first_tap: assert property (@(posedge core_clk) disable iff (!rst_n)
     !wiener_first || rotated_valid);
+  check_vector_free: assert property (@(posedge core_clk) disable iff (!rst_n)
+    !(vector_start && (vector_busy || (sum_valid && product_valid))));
 
   // Check the reference choice against the store's own accesses
   // From the last combined hop's first group on, follow the read and then the

@@ -3,67 +3,124 @@
 module sce_phase
   import sce_pkg::*;
 #(
-  parameter int EARLY_LEAD = 8
+  parameter int EARLY_LEAD   = 8,
+  parameter int PRODUCT_BITS = 32
 ) (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                scan_en,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // reference of the hop, one or two cycles before its group 0
-  input  logic                ref_load,
-  input  logic                ref_anchor,
-  input  logic [SUM_BITS-1:0] ref_i,
-  input  logic [SUM_BITS-1:0] ref_q,
+  input  logic                    ref_load,
+  input  logic                    ref_anchor,
+  input  logic [SUM_BITS-1:0]     ref_i,
+  input  logic [SUM_BITS-1:0]     ref_q,
 
-  // Wiener estimates
-  input  logic                v_valid,
-  input  logic [EST_BITS-1:0] v_i,
-  input  logic [EST_BITS-1:0] v_q,
-  input  logic [4:0]          v_group,
-  input  logic                v_last,
+  // Wiener estimates, each held until the next one
+  input  logic                    v_valid,
+  input  logic [EST_BITS-1:0]     v_i,
+  input  logic [EST_BITS-1:0]     v_q,
+  input  logic [4:0]              v_group,
+  input  logic                    v_last,
+
+  // P to the vectoring CORDIC and its negated angle back
+  output logic                    product_valid,
+  output logic [PRODUCT_BITS-1:0] product_i,
+  output logic [PRODUCT_BITS-1:0] product_q,
+  input  logic                    step_done,
+  input  logic [ANGLE_BITS-1:0]   step_angle,
 
   // group that leaves EARLY_LEAD cycles later
-  output logic                early_valid,
-  output logic [4:0]          early_group,
+  output logic                    early_valid,
+  output logic [4:0]              early_group,
 
   // estimates with the phase step removed
-  output logic                e_valid,
-  output logic [EST_BITS-1:0] e_i,
-  output logic [EST_BITS-1:0] e_q,
-  output logic [4:0]          e_group,
-  output logic                e_last
+  output logic                    e_valid,
+  output logic [EST_BITS-1:0]     e_i,
+  output logic [EST_BITS-1:0]     e_q,
+  output logic [4:0]              e_group,
+  output logic                    e_last
 );
 
-  function automatic int width_of(input int value);
-    int width;
-    width = 1;
-    while ((1 << width) <= value) begin
-      width++;
-    end
-    return width;
+  // Every group is loaded into the rotation LOAD_AGE cycles after its arrival,
+  // when the angle of group 0 is just known (P takes five cycles), and leaves
+  // at PHASE_LATENCY.
+  localparam int LOAD_AGE     = 5 + VECTOR_LATENCY;
+  localparam int AGE_BITS     = $clog2(LOAD_AGE);
+  localparam int ITERATIONS   = CORDIC_ITERATIONS;
+  localparam int EARLY_TURN   = PHASE_LATENCY - EARLY_LEAD - LOAD_AGE;
+  localparam int XY_BITS      = EST_BITS + 2;
+  localparam int PARTIAL_BITS = EST_BITS + 9;
+  localparam int SCALED_BITS  = XY_BITS + 17;
+
+  // arctangent table
+  function automatic logic [ANGLE_BITS-1:0] atan(input int iteration);
+    case (iteration)
+      0:       return 16'd8192;
+      1:       return 16'd4836;
+      2:       return 16'd2555;
+      3:       return 16'd1297;
+      4:       return 16'd651;
+      5:       return 16'd326;
+      6:       return 16'd163;
+      7:       return 16'd81;
+      8:       return 16'd41;
+      9:       return 16'd20;
+      10:      return 16'd10;
+      11:      return 16'd5;
+      12:      return 16'd3;
+      default: return 16'd1;
+    endcase
   endfunction
 
-  // ages of a group, counted from its arrival (P takes five cycles)
-  localparam int ROTATE_AGE = VECTOR_LATENCY + 5;
-  localparam int OUTPUT_AGE = ROTATE_AGE + ROTATE_LATENCY;
-  localparam int EARLY_AGE  = OUTPUT_AGE - EARLY_LEAD;
-  localparam int AGE_BITS   = width_of(OUTPUT_AGE);
+  // arithmetic shift by the iteration number, as an AND-OR on a one-hot select
+  function automatic logic signed [XY_BITS-1:0] shift_by(
+    input logic signed [XY_BITS-1:0] value,
+    input logic [ITERATIONS-1:1]     select
+  );
+    logic signed [XY_BITS-1:0] shifted;
+    logic [XY_BITS-1:0]        result;
+    result = '0;
+    for (int k = 1; k < ITERATIONS; k++) begin
+      shifted = value >>> k;
+      result  = result | (shifted & {XY_BITS{select[k]}});
+    end
+    return result;
+  endfunction
 
-  // Groups wait in slots indexed by group number modulo 3. Groups come 24
-  // cycles apart, also from group 16 to the next hop's group 0, so two groups
-  // of one slot are at least 48 cycles apart.
-  localparam int SLOTS      = 3;
-  localparam int SLOT_BITS  = width_of(SLOTS - 1);
+  function automatic logic [ANGLE_BITS-1:0] atan_of(input logic [ITERATIONS-1:1] select);
+    logic [ANGLE_BITS-1:0] result;
+    result = '0;
+    for (int k = 1; k < ITERATIONS; k++) begin
+      result = result | (atan(k) & {ANGLE_BITS{select[k]}});
+    end
+    return result;
+  endfunction
 
-  localparam int PARTIAL_BITS = EST_BITS + 9;
-  localparam int PRODUCT_BITS = 32;
+  // bitwise inversion on request
+  function automatic logic signed [XY_BITS-1:0] invert(
+    input logic signed [XY_BITS-1:0] value,
+    input logic                      enable
+  );
+    return enable ? ~value : value;
+  endfunction
 
-  logic                       group_zero;
-  logic                       anchor;
-  logic                       reference_clk;
-  logic                       mult_clk;
-  logic [4:0]                 mult_step;
-  logic                       vector_start;
+  // saturate to the estimate width
+  function automatic logic [EST_BITS-1:0] saturate(input logic signed [SCALED_BITS-17:0] value);
+    logic [SCALED_BITS-16-EST_BITS:0] top;
+    top = value[SCALED_BITS-17:EST_BITS-1];
+    if (top == '0 || top == '1) begin
+      return value[EST_BITS-1:0];
+    end else begin
+      return {value[SCALED_BITS-17], {(EST_BITS-1){~value[SCALED_BITS-17]}}};
+    end
+  endfunction
+
+  logic                           group_zero;
+  logic                           anchor;
+  logic                           reference_clk;
+  logic                           mult_clk;
+  logic [4:0]                     mult_step;
 
   logic signed [SUM_BITS-1:0]     reference_i;
   logic signed [SUM_BITS-1:0]     reference_q;
@@ -73,31 +130,41 @@ module sce_phase
   logic signed [PARTIAL_BITS-1:0] partial_low;
   logic signed [PRODUCT_BITS-1:0] product;
   logic signed [PRODUCT_BITS-1:0] product_first;
-  logic signed [PRODUCT_BITS-1:0] product_i;
-  logic signed [PRODUCT_BITS-1:0] product_q;
 
-  logic                       vector_done;
-  logic [ANGLE_BITS-1:0]      vector_angle;
+  logic                           waiting;
+  logic [AGE_BITS-1:0]            wait_count;
+  logic                           load;
+  logic [ANGLE_BITS-1:0]          hop_angle;
+  logic [ANGLE_BITS-1:0]          load_angle;
 
-  logic [SLOT_BITS-1:0]       arrival_slot;
-  logic [SLOTS-1:0]           slot_busy;
-  logic [AGE_BITS-1:0]        slot_age   [SLOTS];
-  logic [EST_BITS-1:0]        slot_i     [SLOTS];
-  logic [EST_BITS-1:0]        slot_q     [SLOTS];
-  logic [4:0]                 slot_group [SLOTS];
-  logic [SLOTS-1:0]           slot_last;
-  logic [SLOTS-1:0]           slot_anchor;
+  logic [ITERATIONS-1:1]          turn;
+  logic                           finishing;
+  logic                           engine_anchor;
+  logic [4:0]                     engine_group;
+  logic                           engine_last;
+  logic signed [XY_BITS-1:0]      x_reg;
+  logic signed [XY_BITS-1:0]      y_reg;
+  logic signed [ANGLE_BITS-1:0]   z_reg;
 
-  logic [SLOTS-1:0]           slot_rotate;
-  logic [SLOTS-1:0]           slot_output;
-  logic [SLOTS-1:0]           slot_early;
-  logic [SLOT_BITS-1:0]       rotate_slot;
-  logic [SLOT_BITS-1:0]       output_slot;
-  logic [SLOT_BITS-1:0]       early_slot;
+  logic                           fold;
+  logic signed [ANGLE_BITS-1:0]   z_fold;
+  logic                           clockwise_first;
+  logic                           cross_negated;
+  logic signed [XY_BITS-1:0]      v_x;
+  logic signed [XY_BITS-1:0]      v_y;
+  logic                           clockwise;
+  logic signed [XY_BITS-1:0]      x_base;
+  logic signed [XY_BITS-1:0]      x_cross;
+  logic [1:0]                     x_carry;
+  logic signed [XY_BITS-1:0]      y_base;
+  logic signed [XY_BITS-1:0]      y_cross;
+  logic [1:0]                     y_carry;
+  logic signed [ANGLE_BITS-1:0]   z_next;
 
-  logic                       rotated_valid;
-  logic [EST_BITS-1:0]        rotated_i;
-  logic [EST_BITS-1:0]        rotated_q;
+  logic signed [SCALED_BITS-1:0]  x_wide;
+  logic signed [SCALED_BITS-1:0]  y_wide;
+  logic signed [SCALED_BITS-1:0]  x_scaled;
+  logic signed [SCALED_BITS-1:0]  y_scaled;
 
   assign group_zero = v_valid && v_group == 5'd0;
 
@@ -122,8 +189,8 @@ module sce_phase
 
   // Step one multiplier through the four products of V(0) x conj(F)
   // P is formed once a hop, so the products take turns: V_I F_I, V_Q F_Q,
-  // V_Q F_I and V_I F_Q, one a cycle from group 0 on. V(0) waits in slot 0
-  // from the second product on.
+  // V_Q F_I and V_I F_Q, one a cycle from group 0 on. V(0) stays at the
+  // input until the next group.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mult_step <= '0;
@@ -132,17 +199,17 @@ module sce_phase
     end
   end
 
-  assign vector_start = mult_step[4];
+  assign product_valid = mult_step[4];
 
   always_comb begin
     if (mult_step[0]) begin
-      factor_sample    = slot_q[0];
+      factor_sample    = v_q;
       factor_reference = reference_q;
     end else if (mult_step[1]) begin
-      factor_sample    = slot_q[0];
+      factor_sample    = v_q;
       factor_reference = reference_i;
     end else if (mult_step[2]) begin
-      factor_sample    = slot_i[0];
+      factor_sample    = v_i;
       factor_reference = reference_q;
     end else begin
       factor_sample    = v_i;
@@ -179,115 +246,138 @@ module sce_phase
     end
   end
 
-  // Measure the phase step
-  sce_cordic_vector #(
-    .WIDTH (PRODUCT_BITS)
-  ) u_vector (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (vector_start),
-    .x     (product_i),
-    .y     (product_q),
-    .done  (vector_done),
-    .angle (vector_angle)
-  );
+  // Wait for the angle, a fixed time from each group's arrival
+  // Groups come at least 24 cycles apart, so one count serves them all.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting    <= 1'b0;
+      wait_count <= '0;
+    end else if (v_valid) begin
+      waiting    <= 1'b1;
+      wait_count <= AGE_BITS'(LOAD_AGE - 1);
+    end else if (waiting) begin
+      waiting    <= wait_count != '0;
+      wait_count <= wait_count - 1'b1;
+    end
+  end
 
-  // Hold each group until the step is known
-  assign arrival_slot = SLOT_BITS'(v_group % 5'(SLOTS));
+  assign load = waiting && wait_count == '0;
+
+  // Keep the negated step for the later groups of the hop
+  always_ff @(posedge clk) begin
+    if (step_done) begin
+      hop_angle <= step_angle;
+    end
+  end
+
+  assign load_angle = v_group == 5'd0 ? step_angle : hop_angle;
+
+  // Fold the angle into -90 to +90 degrees and take the first iteration with
+  // the load, as a base, a cross term and a carry of up to two
+  assign v_x             = XY_BITS'(signed'(v_i));
+  assign v_y             = XY_BITS'(signed'(v_q));
+  assign fold            = load_angle[15] ^ load_angle[14];
+  assign z_fold          = {load_angle[14], load_angle[14:0]};
+  assign clockwise_first = z_fold[ANGLE_BITS-1];
+  assign cross_negated   = clockwise_first ^ fold;
+
+  // one iteration a cycle on one engine for every group
+  assign clockwise = z_reg[ANGLE_BITS-1];
+
+  always_comb begin
+    if (load) begin
+      x_base  = invert(v_x, fold);
+      x_cross = invert(v_y, !cross_negated);
+      x_carry = {1'b0, fold} + {1'b0, !cross_negated};
+      y_base  = invert(v_y, fold);
+      y_cross = invert(v_x, cross_negated);
+      y_carry = {1'b0, fold} + {1'b0, cross_negated};
+      z_next  = clockwise_first ? z_fold + signed'(atan(0)) : z_fold - signed'(atan(0));
+    end else begin
+      x_base  = x_reg;
+      x_cross = invert(shift_by(y_reg, turn), !clockwise);
+      x_carry = {1'b0, !clockwise};
+      y_base  = y_reg;
+      y_cross = invert(shift_by(x_reg, turn), clockwise);
+      y_carry = {1'b0, clockwise};
+      z_next  = clockwise ? z_reg + signed'(atan_of(turn)) : z_reg - signed'(atan_of(turn));
+    end
+  end
+
+  // The anchor is loaded as it is and kept, since it takes no rotation
+  always_ff @(posedge clk) begin
+    if (load && anchor) begin
+      x_reg <= v_x;
+      y_reg <= v_y;
+    end else if (load || (|turn && !engine_anchor)) begin
+      x_reg <= x_base + x_cross + XY_BITS'(x_carry);
+      y_reg <= y_base + y_cross + XY_BITS'(y_carry);
+      z_reg <= z_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_busy <= '0;
+      turn      <= '0;
+      finishing <= 1'b0;
     end else begin
-      for (int k = 0; k < SLOTS; k++) begin
-        if (v_valid && arrival_slot == SLOT_BITS'(k)) begin
-          slot_busy[k] <= 1'b1;
-        end else if (slot_output[k]) begin
-          slot_busy[k] <= 1'b0;
-        end
-      end
+      turn      <= load ? (ITERATIONS-1)'(1) : turn << 1;
+      finishing <= turn[ITERATIONS-1];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < SLOTS; k++) begin
-      if (v_valid && arrival_slot == SLOT_BITS'(k)) begin
-        slot_age[k]    <= AGE_BITS'(1);
-        slot_i[k]      <= v_i;
-        slot_q[k]      <= v_q;
-        slot_group[k]  <= v_group;
-        slot_last[k]   <= v_last;
-        slot_anchor[k] <= anchor;
-      end else if (slot_busy[k]) begin
-        slot_age[k] <= slot_age[k] + AGE_BITS'(1);
-      end
+    if (load) begin
+      engine_anchor <= anchor;
+      engine_group  <= v_group;
+      engine_last   <= v_last;
     end
   end
 
-  // Pick the slot at each fixed age
-  always_comb begin
-    rotate_slot = '0;
-    output_slot = '0;
-    early_slot  = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      slot_rotate[k] = slot_busy[k] && slot_age[k] == AGE_BITS'(ROTATE_AGE);
-      slot_output[k] = slot_busy[k] && slot_age[k] == AGE_BITS'(OUTPUT_AGE);
-      slot_early[k]  = slot_busy[k] && slot_age[k] == AGE_BITS'(EARLY_AGE);
-      if (slot_rotate[k]) begin
-        rotate_slot = SLOT_BITS'(k);
-      end
-      if (slot_output[k]) begin
-        output_slot = SLOT_BITS'(k);
-      end
-      if (slot_early[k]) begin
-        early_slot = SLOT_BITS'(k);
-      end
+  // Scale by the inverse gain and saturate in one stage
+  // 39797 = 2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 1, with the rounding
+  // constant 2^15.
+  assign x_wide   = SCALED_BITS'(x_reg);
+  assign y_wide   = SCALED_BITS'(y_reg);
+  assign x_scaled = (x_wide <<< 15) + (x_wide <<< 13) - (x_wide <<< 10) - (x_wide <<< 7)
+                  - (x_wide <<< 4) + (x_wide <<< 2) + x_wide + SCALED_BITS'(32768);
+  assign y_scaled = (y_wide <<< 15) + (y_wide <<< 13) - (y_wide <<< 10) - (y_wide <<< 7)
+                  - (y_wide <<< 4) + (y_wide <<< 2) + y_wide + SCALED_BITS'(32768);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e_valid <= 1'b0;
+    end else begin
+      e_valid <= finishing;
     end
   end
 
-  // Rotate by the negated step
-  sce_cordic_rotate #(
-    .IN_BITS  (EST_BITS),
-    .OUT_BITS (EST_BITS)
-  ) u_rotate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (|slot_rotate),
-    .x         (slot_i[rotate_slot]),
-    .y         (slot_q[rotate_slot]),
-    .angle     (ANGLE_BITS'(0) - vector_angle),
-    .out_valid (rotated_valid),
-    .x_out     (rotated_i),
-    .y_out     (rotated_q)
-  );
+  always_ff @(posedge clk) begin
+    if (finishing) begin
+      e_i     <= engine_anchor ? x_reg[EST_BITS-1:0] : saturate(x_scaled[SCALED_BITS-1:16]);
+      e_q     <= engine_anchor ? y_reg[EST_BITS-1:0] : saturate(y_scaled[SCALED_BITS-1:16]);
+      e_group <= engine_group;
+      e_last  <= engine_last;
+    end
+  end
 
-  // Send the anchor unrotated
-  assign e_valid = |slot_output;
-  assign e_i     = slot_anchor[output_slot] ? slot_i[output_slot] : rotated_i;
-  assign e_q     = slot_anchor[output_slot] ? slot_q[output_slot] : rotated_q;
-  assign e_group = slot_group[output_slot];
-  assign e_last  = slot_last[output_slot];
-
-  assign early_valid = |slot_early;
-  assign early_group = slot_group[early_slot];
+  assign early_valid = turn[EARLY_TURN];
+  assign early_group = engine_group;
 
   // Check the fixed schedule
   logic [1:0] ref_load_last;
-  logic [4:0] rotate_group;
 
   always_ff @(posedge clk) begin
     ref_load_last <= {ref_load_last[0], ref_load};
   end
 
-  assign rotate_group = slot_group[rotate_slot];
-
-  check_slot_free: assert property (@(posedge clk) disable iff (!rst_n)
-    !v_valid || !slot_busy[arrival_slot] || slot_output[arrival_slot]);
-  check_rotated: assert property (@(posedge clk) disable iff (!rst_n)
-    rotated_valid == e_valid);
   check_reference: assert property (@(posedge clk) disable iff (!rst_n)
     !group_zero || (|ref_load_last));
+  check_group_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    !(v_valid && waiting));
+  check_engine_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !(load && (|turn || finishing)));
   check_angle: assert property (@(posedge clk) disable iff (!rst_n)
-    vector_done == (|slot_rotate && rotate_group == 5'd0));
+    !(load && v_group == 5'd0) || step_done);
 
 endmodule

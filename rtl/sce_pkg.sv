@@ -49,6 +49,7 @@ package sce_pkg;
   localparam int HOP_BUFFER_LATENCY = 3;
   localparam int DEROTATE_LATENCY   = ROTATE_LATENCY;
   localparam int WIENER_TAIL        = 3;
+  localparam int PHASE_LATENCY      = 5 + VECTOR_LATENCY + CORDIC_ITERATIONS + 1;
 
   // memories
   localparam int SRAM_WORDS      = 256;

@@ -2,7 +2,9 @@
 
 module sce_slope
   import sce_pkg::*;
-(
+#(
+  parameter int CORRELATION_BITS = 30
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  in_valid,
@@ -10,14 +12,16 @@ module sce_slope
   input  logic [H_BITS-1:0]     h_q,
   input  logic                  first,
   input  logic                  last,
-  output logic                  slope_valid,
-  output logic [ANGLE_BITS-1:0] slope
+
+  // correlation of the whole hop, for the vectoring CORDIC
+  output logic                        sum_valid,
+  output logic [CORRELATION_BITS-1:0] sum_i,
+  output logic [CORRELATION_BITS-1:0] sum_q
 );
 
   localparam int COARSE_BITS      = H_BITS - 6;
   localparam int PRODUCT_BITS     = 2 * COARSE_BITS;
   localparam int TERM_BITS        = PRODUCT_BITS + 1;
-  localparam int CORRELATION_BITS = 30;
 
   logic signed [COARSE_BITS-1:0]  coarse_i;
   logic signed [COARSE_BITS-1:0]  coarse_q;
@@ -38,9 +42,6 @@ module sce_slope
   logic signed [TERM_BITS-1:0]    term_i;
   logic signed [TERM_BITS-1:0]    term_q;
 
-  logic                           sum_last;
-  logic signed [CORRELATION_BITS-1:0] sum_i;
-  logic signed [CORRELATION_BITS-1:0] sum_q;
 
   // keep the coarse estimate of the previous valid tone
   assign coarse_i = h_i[H_BITS-1:6];
@@ -94,9 +95,9 @@ module sce_slope
   // sum over the hop, restarting at its first tone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sum_last <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
-      sum_last <= term_last;
+      sum_valid <= term_last;
     end
   end
 
@@ -109,18 +110,5 @@ module sce_slope
       sum_q <= sum_q + CORRELATION_BITS'(term_q);
     end
   end
-
-  // angle of the correlation
-  sce_cordic_vector #(
-    .WIDTH (CORRELATION_BITS)
-  ) u_vector (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (sum_last),
-    .x     (sum_i),
-    .y     (sum_q),
-    .done  (slope_valid),
-    .angle (slope)
-  );
 
 endmodule
