@@ -2,7 +2,10 @@
 
 module sce_combine
   import sce_pkg::*;
-(
+#(
+  // at least SUM_DONE + 1, so that S x R(n') is formed before E arrives
+  parameter int LEAD = 9
+) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
@@ -19,7 +22,7 @@ module sce_combine
   input  logic [10:0]              hop_word_base,
   input  logic [2:0]               cfg_shift,
 
-  // groups from the phase unit
+  // groups from the phase unit, announced LEAD cycles ahead
   input  logic                     early_valid,
   input  logic [4:0]               early_group,
   input  logic                     e_valid,
@@ -46,17 +49,21 @@ module sce_combine
   output logic [EST_TAG_WIDTH-1:0] est_tag
 );
 
-  // stages of a group, in cycles after its read request (E arrives at SUM)
-  localparam int LOAD        = 3;
-  localparam int OLD_PRODUCT = 4;
-  localparam int OLD_MEAN    = 5;
-  localparam int FOLD_STEP   = 6;
-  localparam int FOLD        = 7;
-  localparam int SUM         = 8;
-  localparam int NEW_PRODUCT = 9;
-  localparam int NEW_MEAN    = 10;
-  localparam int BLEND_STEP  = 11;
-  localparam int OUTPUT      = 12;
+  // stages of a group, in cycles after its read request
+  // The multiplier forms one 17 x 18 product a cycle: the old mean's S x R(n)
+  // for I and Q, then S x R(n'), then E x R(n') once E is there, because
+  // M = ((S + E) x R(n') + 2^15) >> 16 splits into the two. Groups come 24
+  // cycles apart and one takes 13, so a single set of registers serves.
+  localparam int LOAD     = 3;
+  localparam int OLD_I    = 4;
+  localparam int OLD_Q    = 5;
+  localparam int SUM_I    = 6;
+  localparam int SUM_Q    = 7;
+  localparam int SUM_DONE = 8;
+  localparam int ARRIVE   = LEAD;
+  localparam int ARRIVE_Q = LEAD + 1;
+  localparam int MEAN_I   = LEAD + 2;
+  localparam int OUTPUT   = LEAD + 3;
 
   localparam int ENTRY_BITS   = 2 * AVG_BITS + 2 * SUM_BITS;
   localparam int PARTIAL_BITS = SUM_BITS + 10;
@@ -99,127 +106,72 @@ module sce_combine
     end
   endfunction
 
-  // (target - average + 2^(m-1)) >> m
-  function automatic logic [STEP_BITS-1:0] blend_step(
-    input logic signed [AVG_BITS-1:0] target,
-    input logic signed [AVG_BITS-1:0] average,
-    input logic [2:0]                 shift
-  );
-    logic signed [STEP_BITS-1:0] difference;
-    difference = STEP_BITS'(target) - STEP_BITS'(average) + STEP_BITS'((1 << shift) >> 1);
-    return difference >>> shift;
-  endfunction
-
-  // (S x R + 2^15) >> 16, saturated to 15 bits
-  function automatic logic [AVG_BITS-1:0] finish_mean(
-    input logic signed [PARTIAL_BITS-1:0] high,
-    input logic signed [PARTIAL_BITS-1:0] low
-  );
-    logic signed [PRODUCT_BITS-1:0] product;
-    product = (PRODUCT_BITS'(high) <<< 9) + PRODUCT_BITS'(low) + PRODUCT_BITS'(1 << 15);
-    return saturate_average(product >>> 16);
-  endfunction
-
   logic                           hop_start;
   logic                           keep;
   logic [10:0]                    word_base;
   logic                           current_keep;
   logic                           current_fold;
   logic                           current_aligned;
-  logic [3:0]                     current_count;
-  logic [3:0]                     current_count_next;
+  logic                           current_restart;
+  logic [17:0]                    old_reciprocal;
+  logic [17:0]                    new_reciprocal;
   logic [4:0]                     current_stream;
   logic [6:0]                     current_group_base;
   logic [2:0]                     current_symbol;
   logic [10:0]                    current_word_base;
 
-  logic [OUTPUT:1] stage_valid;
-  logic [OUTPUT:1] stage_slot;
-  logic [LOAD:1]   stage_edge;
-  logic            shadow_clk;
-
-  logic [1:0] load_slot;
-  logic [1:0] fold_slot;
-  logic [1:0] sum_slot;
-  logic [1:0] mean_slot;
-  logic [1:0] step_slot;
-
-  // entries of the groups in flight, by the parity of the group
-  // A group holds its entry for ten cycles, and groups of one parity are at
-  // least 24 cycles apart, so two entries are enough.
-  logic [ENTRY_BITS-1:0]       slot_mate      [2];
-  logic signed [AVG_BITS-1:0]  slot_average_i [2];
-  logic signed [AVG_BITS-1:0]  slot_average_q [2];
-  logic signed [SUM_BITS-1:0]  slot_sum_i     [2];
-  logic signed [SUM_BITS-1:0]  slot_sum_q     [2];
-  logic signed [AVG_BITS-1:0]  slot_mean_i    [2];
-  logic signed [AVG_BITS-1:0]  slot_mean_q    [2];
-  logic signed [STEP_BITS-1:0] slot_step_i    [2];
-  logic signed [STEP_BITS-1:0] slot_step_q    [2];
-  logic [2:0]                  slot_shift     [2];
-  logic [4:0]                  slot_group     [2];
-  logic [1:0]                  slot_last;
-
+  logic [OUTPUT:1]                stage;
+  logic [LOAD:1]                  stage_edge;
+  logic                           entry_clk;
+  logic                           shadow_clk;
   logic [ENTRY_BITS-1:0]          entry;
   logic [ENTRY_BITS-1:0]          mate;
+  logic [ENTRY_BITS-1:0]          mate_hold;
+  logic signed [AVG_BITS-1:0]     average_i;
+  logic signed [AVG_BITS-1:0]     average_q;
+  logic signed [SUM_BITS-1:0]     sum_i;
+  logic signed [SUM_BITS-1:0]     sum_q;
 
-  logic                           multiply_new;
-  logic                           multiply_slot;
-  logic signed [SUM_BITS-1:0]     factor_i;
-  logic signed [SUM_BITS-1:0]     factor_q;
+  logic signed [SUM_BITS-1:0]     factor;
   logic [17:0]                    factor_reciprocal;
-  logic signed [9:0]              reciprocal_high;
-  logic signed [9:0]              reciprocal_low;
-  logic signed [PARTIAL_BITS-1:0] partial_i_high;
-  logic signed [PARTIAL_BITS-1:0] partial_i_low;
-  logic signed [PARTIAL_BITS-1:0] partial_q_high;
-  logic signed [PARTIAL_BITS-1:0] partial_q_low;
-  logic [AVG_BITS-1:0]            mean_i;
-  logic [AVG_BITS-1:0]            mean_q;
+  logic signed [PARTIAL_BITS-1:0] partial_high;
+  logic signed [PARTIAL_BITS-1:0] partial_low;
+  logic signed [PRODUCT_BITS-1:0] product_base;
+  logic signed [PRODUCT_BITS-1:0] product_sum;
+  logic signed [PRODUCT_BITS-1:0] scaled_i;
+  logic signed [PRODUCT_BITS-1:0] scaled_q;
+  logic [AVG_BITS-1:0]            mean;
+  logic signed [AVG_BITS-1:0]     mean_i;
+  logic signed [AVG_BITS-1:0]     mean_q;
 
-  logic                           step_parity;
-  logic [2:0]                     step_shift;
-  logic [STEP_BITS-1:0]           step_i;
-  logic [STEP_BITS-1:0]           step_q;
+  logic [2:0]                     shift;
+  logic [2:0]                     shift_held;
+  logic [2:0]                     blend_shift;
+  logic signed [AVG_BITS-1:0]     blend_average;
+  logic signed [AVG_BITS-1:0]     blend_mean;
+  logic signed [STEP_BITS-1:0]    difference;
+  logic signed [OUT_BITS-1:0]     blended;
+  logic [AVG_BITS-1:0]            folded;
+  logic [EST_BITS-1:0]            estimate;
+  logic [EST_BITS-1:0]            estimate_i;
 
-  logic                           fold_parity;
-  logic signed [AVG_BITS-1:0]     fold_i;
-  logic signed [AVG_BITS-1:0]     fold_q;
-
-  logic                           sum_parity;
   logic signed [SUM_BITS-1:0]     new_sum_i;
   logic signed [SUM_BITS-1:0]     new_sum_q;
   logic [ENTRY_BITS-1:0]          new_entry;
+  logic [4:0]                     group;
+  logic                           group_last;
 
-  logic                           output_parity;
-  logic                           blend_on;
-  logic signed [OUT_BITS-1:0]     combined_i;
-  logic signed [OUT_BITS-1:0]     combined_q;
-
-  // Track the stages of each group
+  // Track the stages of the group in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= '0;
+      stage <= '0;
     end else begin
-      stage_valid <= {stage_valid[OUTPUT-1:1], read_request};
+      stage <= {stage[OUTPUT-1:1], read_request};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_slot <= {stage_slot[OUTPUT-1:1], early_group[0]};
     stage_edge <= {stage_edge[LOAD-1:1], early_group == 5'(GROUPS_PER_PART - 1)};
-  end
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      load_slot[k] = stage_valid[LOAD] && stage_slot[LOAD] == k[0];
-      fold_slot[k] = stage_valid[FOLD] && stage_slot[FOLD] == k[0];
-      sum_slot[k]  = stage_valid[SUM] && stage_slot[SUM] == k[0];
-      mean_slot[k] = (stage_valid[OLD_MEAN] && stage_slot[OLD_MEAN] == k[0])
-                  || (stage_valid[NEW_MEAN] && stage_slot[NEW_MEAN] == k[0]);
-      step_slot[k] = (stage_valid[FOLD_STEP] && stage_slot[FOLD_STEP] == k[0])
-                  || (stage_valid[BLEND_STEP] && stage_slot[BLEND_STEP] == k[0]);
-    end
   end
 
   // Take the decision over at the hop's first group
@@ -239,8 +191,9 @@ module sce_combine
     if (hop_start) begin
       current_fold       <= hop_fold;
       current_aligned    <= hop_aligned;
-      current_count      <= hop_count;
-      current_count_next <= hop_count_next;
+      current_restart    <= hop_count_next == 4'd1;
+      old_reciprocal     <= reciprocal(hop_count);
+      new_reciprocal     <= reciprocal(hop_count_next);
       current_stream     <= hop_stream;
       current_group_base <= hop_group_base;
       current_symbol     <= hop_symbol;
@@ -258,66 +211,28 @@ module sce_combine
   assign entry = current_stream[4] ? store_data[2*ENTRY_BITS-1:ENTRY_BITS] : store_data[ENTRY_BITS-1:0];
   assign mate  = current_stream[4] ? store_data[ENTRY_BITS-1:0] : store_data[2*ENTRY_BITS-1:ENTRY_BITS];
 
-  for (genvar k = 0; k < 2; k++) begin : g_slot
-    logic                       mate_clk;
-    logic                       average_clk;
-    logic                       sum_clk;
-    logic [ENTRY_BITS-1:0]      mate_hold;
-    logic signed [AVG_BITS-1:0] average_i;
-    logic signed [AVG_BITS-1:0] average_q;
-    logic signed [SUM_BITS-1:0] sum_i;
-    logic signed [SUM_BITS-1:0] sum_q;
+  sce_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (stage[LOAD]),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
 
-    sce_clock_gate u_mate_gate (
-      .clk       (clk),
-      .enable    (load_slot[k]),
-      .scan_en   (scan_en),
-      .gated_clk (mate_clk)
-    );
+  always_ff @(posedge entry_clk) begin
+    mate_hold <= mate;
+    sum_i     <= entry[33:17];
+    sum_q     <= entry[16:0];
+  end
 
-    sce_clock_gate u_average_gate (
-      .clk       (clk),
-      .enable    (load_slot[k] | fold_slot[k]),
-      .scan_en   (scan_en),
-      .gated_clk (average_clk)
-    );
-
-    sce_clock_gate u_sum_gate (
-      .clk       (clk),
-      .enable    (load_slot[k] | sum_slot[k]),
-      .scan_en   (scan_en),
-      .gated_clk (sum_clk)
-    );
-
-    always_ff @(posedge mate_clk) begin
-      mate_hold <= mate;
+  always_ff @(posedge clk) begin
+    if (stage[LOAD]) begin
+      average_i <= entry[63:49];
+      average_q <= entry[48:34];
+    end else if (stage[SUM_I] && current_fold) begin
+      average_i <= folded;
+    end else if (stage[SUM_Q] && current_fold) begin
+      average_q <= folded;
     end
-
-    always_ff @(posedge average_clk) begin
-      if (load_slot[k]) begin
-        average_i <= entry[63:49];
-        average_q <= entry[48:34];
-      end else begin
-        average_i <= fold_i;
-        average_q <= fold_q;
-      end
-    end
-
-    always_ff @(posedge sum_clk) begin
-      if (load_slot[k]) begin
-        sum_i <= entry[33:17];
-        sum_q <= entry[16:0];
-      end else begin
-        sum_i <= new_sum_i;
-        sum_q <= new_sum_q;
-      end
-    end
-
-    assign slot_mate[k]      = mate_hold;
-    assign slot_average_i[k] = average_i;
-    assign slot_average_q[k] = average_q;
-    assign slot_sum_i[k]     = sum_i;
-    assign slot_sum_q[k]     = sum_q;
   end
 
   // Keep the last group's reference value from before its write
@@ -325,7 +240,7 @@ module sce_combine
   // flags point at, the running average if aligned, else the slot sum.
   sce_clock_gate u_shadow_gate (
     .clk       (clk),
-    .enable    (stage_valid[LOAD] & stage_edge[LOAD]),
+    .enable    (stage[LOAD] & stage_edge[LOAD]),
     .scan_en   (scan_en),
     .gated_clk (shadow_clk)
   );
@@ -335,165 +250,147 @@ module sce_combine
     shadow_q <= current_aligned ? SUM_BITS'(signed'(entry[48:34])) : entry[16:0];
   end
 
-  // Share one multiplier between the old and the new mean
-  // A group uses it four cycles before its E and one cycle after. Groups are
-  // never five cycles apart, so the two uses never meet.
-  assign multiply_new      = stage_valid[NEW_PRODUCT];
-  assign multiply_slot     = multiply_new ? stage_slot[NEW_PRODUCT] : stage_slot[OLD_PRODUCT];
-  assign factor_i          = slot_sum_i[multiply_slot];
-  assign factor_q          = slot_sum_q[multiply_slot];
-  assign factor_reciprocal = reciprocal(multiply_new ? current_count_next : current_count);
-  assign reciprocal_high   = {1'b0, factor_reciprocal[17:9]};
-  assign reciprocal_low    = {1'b0, factor_reciprocal[8:0]};
-
-  always_ff @(posedge clk) begin
-    partial_i_high <= factor_i * reciprocal_high;
-    partial_i_low  <= factor_i * reciprocal_low;
-    partial_q_high <= factor_q * reciprocal_high;
-    partial_q_low  <= factor_q * reciprocal_low;
-  end
-
-  // Round the mean
-  assign mean_i = finish_mean(partial_i_high, partial_i_low);
-  assign mean_q = finish_mean(partial_q_high, partial_q_low);
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (mean_slot[k]) begin
-        slot_mean_i[k] <= mean_i;
-        slot_mean_q[k] <= mean_q;
-      end
+  // Multiply one operand a cycle by the reciprocal
+  // A restart (n' = 1) takes no part of the stored sum.
+  always_comb begin
+    factor            = '0;
+    factor_reciprocal = new_reciprocal;
+    if (stage[OLD_I]) begin
+      factor            = sum_i;
+      factor_reciprocal = old_reciprocal;
+    end else if (stage[OLD_Q]) begin
+      factor            = sum_q;
+      factor_reciprocal = old_reciprocal;
+    end else if (stage[SUM_I] && !current_restart) begin
+      factor = sum_i;
+    end else if (stage[SUM_Q] && !current_restart) begin
+      factor = sum_q;
+    end else if (stage[ARRIVE]) begin
+      factor = SUM_BITS'(signed'(e_i));
+    end else if (stage[ARRIVE_Q]) begin
+      factor = SUM_BITS'(signed'(e_q));
     end
   end
 
-  // Step from the average towards the mean
-  // The shift is sampled once a group, at its first step, and kept for the
-  // second, so that a CONTROL write applies to whole groups.
-  assign step_parity = stage_valid[FOLD_STEP] ? stage_slot[FOLD_STEP] : stage_slot[BLEND_STEP];
-  assign step_shift  = stage_valid[FOLD_STEP] ? cfg_shift : slot_shift[step_parity];
-  assign step_i      = blend_step(slot_mean_i[step_parity], slot_average_i[step_parity], step_shift);
-  assign step_q      = blend_step(slot_mean_q[step_parity], slot_average_q[step_parity], step_shift);
-
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (stage_valid[FOLD_STEP] && stage_slot[FOLD_STEP] == k[0]) begin
-        slot_shift[k] <= cfg_shift;
-      end
-      if (step_slot[k]) begin
-        slot_step_i[k] <= step_i;
-        slot_step_q[k] <= step_q;
-      end
+    partial_high <= factor * signed'({1'b0, factor_reciprocal[17:9]});
+    partial_low  <= factor * signed'({1'b0, factor_reciprocal[8:0]});
+  end
+
+  // Add the partial products, to a mean or to the kept S x R(n')
+  always_comb begin
+    if (stage[ARRIVE_Q]) begin
+      product_base = scaled_i + PRODUCT_BITS'(1 << 15);
+    end else if (stage[MEAN_I]) begin
+      product_base = scaled_q + PRODUCT_BITS'(1 << 15);
+    end else if (stage[SUM_Q] || stage[SUM_DONE]) begin
+      product_base = '0;
+    end else begin
+      product_base = PRODUCT_BITS'(1 << 15);
     end
   end
 
-  // Fold the previous slot into the running average
-  assign fold_parity = stage_slot[FOLD];
+  assign product_sum = product_base + (PRODUCT_BITS'(partial_high) <<< 9) + PRODUCT_BITS'(partial_low);
+  assign mean        = saturate_average(product_sum >>> 16);
+
+  always_ff @(posedge clk) begin
+    if (stage[SUM_Q]) begin
+      scaled_i <= product_sum;
+    end
+    if (stage[SUM_DONE]) begin
+      scaled_q <= product_sum;
+    end
+    if (stage[OLD_Q] || stage[ARRIVE_Q]) begin
+      mean_i <= mean;
+    end
+    if (stage[SUM_I] || stage[MEAN_I]) begin
+      mean_q <= mean;
+    end
+  end
+
+  // Blend the average towards the mean, one axis a cycle
+  // A + ((M - A + 2^(m-1)) >> m) serves the fold, saturated to 15 bits, and
+  // the estimate, as sat_14((C + 1) >> 1), which is the same whether or not C
+  // was saturated first. m = 0 leaves the plain mean, as the rules ask for an
+  // unaligned part.
+  always_ff @(posedge clk) begin
+    if (stage[SUM_I]) begin
+      shift_held <= cfg_shift;
+    end
+  end
+
+  assign shift = stage[SUM_I] ? cfg_shift : shift_held;
 
   always_comb begin
-    if (!current_fold) begin
-      fold_i = slot_average_i[fold_parity];
-      fold_q = slot_average_q[fold_parity];
-    end else if (!current_aligned || slot_shift[fold_parity] == 3'd0) begin
-      fold_i = slot_mean_i[fold_parity];
-      fold_q = slot_mean_q[fold_parity];
+    if (stage[SUM_I] || stage[MEAN_I]) begin
+      blend_average = average_i;
+      blend_mean    = mean_i;
     end else begin
-      fold_i = saturate_average(PRODUCT_BITS'(slot_average_i[fold_parity]) + PRODUCT_BITS'(slot_step_i[fold_parity]));
-      fold_q = saturate_average(PRODUCT_BITS'(slot_average_q[fold_parity]) + PRODUCT_BITS'(slot_step_q[fold_parity]));
+      blend_average = average_q;
+      blend_mean    = mean_q;
+    end
+    if (stage[SUM_I] || stage[SUM_Q]) begin
+      blend_shift = current_aligned ? shift : 3'd0;
+    end else begin
+      blend_shift = (current_aligned || current_fold) ? shift : 3'd0;
+    end
+  end
+
+  assign difference = STEP_BITS'(blend_mean) - STEP_BITS'(blend_average) + STEP_BITS'((1 << blend_shift) >> 1);
+  assign blended    = OUT_BITS'(blend_average) + OUT_BITS'(difference >>> blend_shift);
+  assign folded     = saturate_average(PRODUCT_BITS'(blended));
+  assign estimate   = saturate_estimate((blended + OUT_BITS'(1)) >>> 1);
+
+  always_ff @(posedge clk) begin
+    if (stage[MEAN_I]) begin
+      estimate_i <= estimate;
     end
   end
 
   // Add E into the slot sum and write the word back
-  assign sum_parity = stage_slot[SUM];
+  assign new_sum_i = current_restart ? SUM_BITS'(signed'(e_i)) : sum_i + SUM_BITS'(signed'(e_i));
+  assign new_sum_q = current_restart ? SUM_BITS'(signed'(e_q)) : sum_q + SUM_BITS'(signed'(e_q));
 
-  always_comb begin
-    if (current_count_next == 4'd1) begin
-      new_sum_i = SUM_BITS'(signed'(e_i));
-      new_sum_q = SUM_BITS'(signed'(e_q));
-    end else begin
-      new_sum_i = slot_sum_i[sum_parity] + SUM_BITS'(signed'(e_i));
-      new_sum_q = slot_sum_q[sum_parity] + SUM_BITS'(signed'(e_q));
-    end
-  end
-
-  assign new_entry     = {slot_average_i[sum_parity], slot_average_q[sum_parity], new_sum_i, new_sum_q};
-  assign write_request = stage_valid[SUM];
+  assign new_entry     = {average_i, average_q, new_sum_i, new_sum_q};
+  assign write_request = stage[ARRIVE];
   assign write_word    = current_word_base + 11'(e_group);
-  assign write_data    = current_stream[4] ? {new_entry, slot_mate[sum_parity]}
-                                       : {slot_mate[sum_parity], new_entry};
+  assign write_data    = current_stream[4] ? {new_entry, mate_hold} : {mate_hold, new_entry};
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (sum_slot[k]) begin
-        slot_group[k] <= e_group;
-        slot_last[k]  <= e_last;
-      end
+    if (stage[ARRIVE]) begin
+      group      <= e_group;
+      group_last <= e_last;
     end
   end
 
-  // Blend the new mean and round the estimate
-  // sat_14((C + 1) >> 1) gives the same result whether or not C was first
-  // saturated to 15 bits, so the blend is not saturated here.
-  assign output_parity = stage_slot[OUTPUT];
-  assign blend_on      = (current_aligned || current_fold) && slot_shift[output_parity] != 3'd0;
-
-  always_comb begin
-    if (blend_on) begin
-      combined_i = OUT_BITS'(slot_average_i[output_parity]) + OUT_BITS'(slot_step_i[output_parity]) + OUT_BITS'(1);
-      combined_q = OUT_BITS'(slot_average_q[output_parity]) + OUT_BITS'(slot_step_q[output_parity]) + OUT_BITS'(1);
-    end else begin
-      combined_i = OUT_BITS'(slot_mean_i[output_parity]) + OUT_BITS'(1);
-      combined_q = OUT_BITS'(slot_mean_q[output_parity]) + OUT_BITS'(1);
-    end
-  end
-
+  // Send the estimate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       est_valid <= 1'b0;
     end else begin
-      est_valid <= stage_valid[OUTPUT];
+      est_valid <= stage[OUTPUT];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[OUTPUT]) begin
-      est_data <= {saturate_estimate(combined_i >>> 1), saturate_estimate(combined_q >>> 1)};
-      est_tag  <= {current_stream, current_group_base + 7'(slot_group[output_parity]), current_symbol,
-                   slot_last[output_parity]};
+    if (stage[OUTPUT]) begin
+      est_data <= {estimate_i, estimate};
+      est_tag  <= {current_stream, current_group_base + 7'(group), current_symbol, group_last};
     end
   end
 
   // Check the schedule against the phase unit
-  check_sum_meets_e: assert property (@(posedge clk) disable iff (!rst_n)
-    !stage_valid[SUM] || (e_valid && e_group[0] == stage_slot[SUM]));
-  check_multiplier: assert property (@(posedge clk) disable iff (!rst_n)
-    !(stage_valid[OLD_PRODUCT] && stage_valid[NEW_PRODUCT]));
-  check_step: assert property (@(posedge clk) disable iff (!rst_n)
-    !(stage_valid[FOLD_STEP] && stage_valid[BLEND_STEP]));
-
-  // Check that no two read-modify-writes in flight share a word
-  logic [SUM:1][10:0] flight_word;
+  logic [10:0] flight_word;
 
   always_ff @(posedge clk) begin
-    flight_word[1] <= read_word;
-    for (int k = 2; k <= SUM; k++) begin
-      flight_word[k] <= flight_word[k-1];
+    if (read_request) begin
+      flight_word <= read_word;
     end
   end
 
-  logic word_clash;
-
-  always_comb begin
-    word_clash = 1'b0;
-    for (int k = 1; k <= SUM; k++) begin
-      if (stage_valid[k] && flight_word[k] == read_word) begin
-        word_clash = 1'b1;
-      end
-    end
-  end
-
-  check_word_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
-    !(read_request && word_clash));
-  check_write_word: assert property (@(posedge clk) disable iff (!rst_n)
-    !write_request || flight_word[SUM] == write_word);
+  check_arrival: assert property (@(posedge clk) disable iff (!rst_n)
+    !stage[ARRIVE] || (e_valid && flight_word == write_word));
+  check_one_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+    !(read_request && (|stage)));
 
 endmodule

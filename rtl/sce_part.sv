@@ -49,7 +49,7 @@ module sce_part
 
   // The phase unit announces each group this many cycles before it leaves,
   // so that the combine unit has the stored entry and the old mean ready.
-  localparam int STORE_LEAD = 8;
+  localparam int STORE_LEAD = 9;
 
   logic rst_n;
   logic reset_hold;
@@ -401,7 +401,9 @@ module sce_part
   assign edge_written = write_request && e_last;
 
   // Combine into the average store
-  sce_combine u_combine (
+  sce_combine #(
+    .LEAD (STORE_LEAD)
+  ) u_combine (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
