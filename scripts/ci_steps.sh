@@ -4,11 +4,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/ci
+out=${CI_OUT:-build/ci}
+build=${CI_BUILD:-build}
 flow_cores=${CI_FLOW_CORES:-8}
 signoff_cores=${CI_SIGNOFF_CORES:-6}
-placed=build/sce_part/results/asap7/sce_part/base/3_3_place_gp.odb
-top_netlist=build/sce_top/1_2_yosys.v
+placed=$build/sce_part/ci/results/asap7/sce_part/base/3_3_place_gp.odb
+top_netlist=$build/sce_top/1_2_yosys.v
 rm -rf "$out"
 mkdir -p "$out"
 started=$(date +%s)
@@ -84,8 +85,8 @@ targets_part() {
 }
 
 # Start the partition through global placement and the top's synthesis
-background flow-sce_part make ci-flow NUM_CORES=$flow_cores
-background synth-sce_top make "$PWD/build/sce_top/stamps/synth" NUM_CORES=2
+background flow-sce_part make ci-flow BUILD="$PWD/$build" NUM_CORES=$flow_cores
+background synth-sce_top make "$PWD/$build/sce_top/stamps/synth" BUILD="$PWD/$build" NUM_CORES=1
 
 # Model, cases and the target check's own test
 step model-test python3 model/test_model.py
