@@ -53,3 +53,13 @@ set_input_delay {*}$core -max 550 [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
 set_output_delay {*}$core -max 550 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
+
+# scan enable, free in the flow and the views
+if {$sdc_use ne "signoff"} {
+  set_input_delay {*}$core -max 550 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  # Give scan_en eleven core cycles, one shift period, because it changes only between shifting and capture.
+  set_multicycle_path -setup 11 -from [get_ports scan_en]
+  # Keep the hold check of scan_en on its launch edge.
+  set_multicycle_path -hold 10 -from [get_ports scan_en]
+}
