@@ -51,6 +51,32 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_
 report_checks -path_delay max -group_path_count 3 -fields {slew cap input_pins fanout} -digits 1 >> $paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.rpt
 
+# Sum up failing endpoints by the unit that holds them, with each unit's worst path
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -format summary
+set failing [sta::redirect_string_end]
+set units {}
+foreach line [split $failing "\n"] {
+  if { ![regexp {^(\S+) .*? (\S+) \(\S+\)\s+(-[0-9.]+)$} $line -> start end slack] } {
+    continue
+  }
+  set unit [lindex [regexp -inline {^(u_[^.]+(\.u_[^.]+)*)\.} $end] 1]
+  if { $unit == "" } {
+    set unit "(ports and top cells)"
+  }
+  if { ![dict exists $units $unit] } {
+    dict set units $unit [list 0 $slack $start $end]
+  }
+  dict set units $unit [lreplace [dict get $units $unit] 0 0 [expr { [lindex [dict get $units $unit] 0] + 1 }]]
+}
+set out [open $report_dir/place_units.rpt w]
+puts $out [format "%-28s %9s %10s  %s" unit failing "worst ps" "worst path"]
+dict for {unit figures} $units {
+  lassign $figures count slack start end
+  puts $out [format "%-28s %9d %10.1f  %s -> %s" $unit $count $slack $start $end]
+}
+close $out
+
 # Write the placed netlist for counting
 write_verilog -remove_cells {} $report_dir/placed.v
 
@@ -62,4 +88,4 @@ puts $summary [format {{"die_um": [%.3f, %.3f], "core_um": [%.3f, %.3f], "cell_a
   [expr { $wns * 1e12 }] [expr { $tns * 1e12 }]]
 close $summary
 
-exec cat $report_dir/place.rpt >@ stdout
+exec cat $report_dir/place.rpt $report_dir/place_units.rpt >@ stdout

@@ -9,6 +9,7 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/sce_top.func.sdc
 
 # Partitions are hardened blocks, read from their placed views after synthesis
 export SYNTH_BLACKBOXES = sce_part
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/sce_top/synth_blocks.tcl
 PARTITION_VIEWS ?= 1
 PARTITION_DIR ?= $(PROJECT_DIR)/build/sce_part/views
 

@@ -1,0 +1,14 @@
+# Partition instances without parameters
+
+# The front end writes the partition's local parameters onto its black-box
+# instances, which no netlist reader takes; a hardened block has none.
+set dumped [tee -q -s result.string dump t:sce_part]
+foreach {match name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $dumped] {
+  dict set unique $name 1
+}
+if { [info exists unique] } {
+  foreach name [dict keys $unique] {
+    setparam -unset $name t:sce_part
+  }
+  puts "Removed parameters [dict keys $unique] from the partition instances"
+}
