@@ -52,8 +52,10 @@ module sce_combine
   // stages of a group, in cycles after its read request
   // The multiplier forms one 17 x 18 product a cycle: the old mean's S x R(n)
   // for I and Q, then S x R(n'), then E x R(n') once E is there, because
-  // M = ((S + E) x R(n') + 2^15) >> 16 splits into the two. Groups come 24
-  // cycles apart and one takes 13, so a single set of registers serves.
+  // M = ((S + E) x R(n') + 2^15) >> 16 splits into the two. A blend takes two
+  // cycles, the step and then the sum, and the axes follow one another.
+  // Groups come 24 cycles apart and one takes 14, so a single set of
+  // registers serves.
   localparam int LOAD     = 3;
   localparam int OLD_I    = 4;
   localparam int OLD_Q    = 5;
@@ -63,10 +65,12 @@ module sce_combine
   localparam int ARRIVE   = LEAD;
   localparam int ARRIVE_Q = LEAD + 1;
   localparam int MEAN_I   = LEAD + 2;
-  localparam int OUTPUT   = LEAD + 3;
+  localparam int STEP_Q   = LEAD + 3;
+  localparam int OUTPUT   = LEAD + 4;
 
   localparam int ENTRY_BITS   = 2 * AVG_BITS + 2 * SUM_BITS;
-  localparam int PARTIAL_BITS = SUM_BITS + 10;
+  localparam int PIECE_BITS   = 6;
+  localparam int PARTIAL_BITS = SUM_BITS + PIECE_BITS + 1;
   localparam int PRODUCT_BITS = SUM_BITS + 18;
   localparam int STEP_BITS    = AVG_BITS + 2;
   localparam int OUT_BITS     = AVG_BITS + 3;
@@ -122,8 +126,14 @@ module sce_combine
 
   logic [OUTPUT:1]                stage;
   logic [LOAD:1]                  stage_edge;
+  logic                           hop_clk;
   logic                           entry_clk;
   logic                           shadow_clk;
+  logic                           scaled_i_clk;
+  logic                           scaled_q_clk;
+  logic                           mean_i_clk;
+  logic                           mean_q_clk;
+  logic                           output_clk;
   logic [ENTRY_BITS-1:0]          entry;
   logic [ENTRY_BITS-1:0]          mate;
   logic [ENTRY_BITS-1:0]          mate_hold;
@@ -134,8 +144,7 @@ module sce_combine
 
   logic signed [SUM_BITS-1:0]     factor;
   logic [17:0]                    factor_reciprocal;
-  logic signed [PARTIAL_BITS-1:0] partial_high;
-  logic signed [PARTIAL_BITS-1:0] partial_low;
+  logic signed [PARTIAL_BITS-1:0] partial [3];
   logic signed [PRODUCT_BITS-1:0] product_base;
   logic signed [PRODUCT_BITS-1:0] product_sum;
   logic signed [PRODUCT_BITS-1:0] scaled_i;
@@ -144,12 +153,17 @@ module sce_combine
   logic signed [AVG_BITS-1:0]     mean_i;
   logic signed [AVG_BITS-1:0]     mean_q;
 
+  logic                           step_first;
+  logic                           step_i;
+  logic                           sum_on_i;
   logic [2:0]                     shift;
   logic [2:0]                     shift_held;
   logic [2:0]                     blend_shift;
-  logic signed [AVG_BITS-1:0]     blend_average;
-  logic signed [AVG_BITS-1:0]     blend_mean;
+  logic signed [AVG_BITS-1:0]     step_average;
+  logic signed [AVG_BITS-1:0]     step_mean;
   logic signed [STEP_BITS-1:0]    difference;
+  logic signed [STEP_BITS-1:0]    step;
+  logic signed [AVG_BITS-1:0]     sum_average;
   logic signed [OUT_BITS-1:0]     blended;
   logic [AVG_BITS-1:0]            folded;
   logic [EST_BITS-1:0]            estimate;
@@ -187,18 +201,23 @@ module sce_combine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hop_start) begin
-      current_fold       <= hop_fold;
-      current_aligned    <= hop_aligned;
-      current_restart    <= hop_count_next == 4'd1;
-      old_reciprocal     <= reciprocal(hop_count);
-      new_reciprocal     <= reciprocal(hop_count_next);
-      current_stream     <= hop_stream;
-      current_group_base <= hop_group_base;
-      current_symbol     <= hop_symbol;
-      current_word_base  <= hop_word_base;
-    end
+  sce_clock_gate u_hop_gate (
+    .clk       (clk),
+    .enable    (hop_start),
+    .scan_en   (scan_en),
+    .gated_clk (hop_clk)
+  );
+
+  always_ff @(posedge hop_clk) begin
+    current_fold       <= hop_fold;
+    current_aligned    <= hop_aligned;
+    current_restart    <= hop_count_next == 4'd1;
+    old_reciprocal     <= reciprocal(hop_count);
+    new_reciprocal     <= reciprocal(hop_count_next);
+    current_stream     <= hop_stream;
+    current_group_base <= hop_group_base;
+    current_symbol     <= hop_symbol;
+    current_word_base  <= hop_word_base;
   end
 
   // Request the group's word
@@ -228,9 +247,9 @@ module sce_combine
     if (stage[LOAD]) begin
       average_i <= entry[63:49];
       average_q <= entry[48:34];
-    end else if (stage[SUM_I] && current_fold) begin
-      average_i <= folded;
     end else if (stage[SUM_Q] && current_fold) begin
+      average_i <= folded;
+    end else if (stage[SUM_DONE] && current_fold) begin
       average_q <= folded;
     end
   end
@@ -250,34 +269,25 @@ module sce_combine
     shadow_q <= current_aligned ? SUM_BITS'(signed'(entry[48:34])) : entry[16:0];
   end
 
-  // Multiply one operand a cycle by the reciprocal
-  // A restart (n' = 1) takes no part of the stored sum.
+  // Pick one operand a cycle for the multiplier
+  // The stage register is one-hot, so the choice is a plain AND-OR. A restart
+  // (n' = 1) takes no part of the stored sum.
   always_comb begin
-    factor            = '0;
-    factor_reciprocal = new_reciprocal;
-    if (stage[OLD_I]) begin
-      factor            = sum_i;
-      factor_reciprocal = old_reciprocal;
-    end else if (stage[OLD_Q]) begin
-      factor            = sum_q;
-      factor_reciprocal = old_reciprocal;
-    end else if (stage[SUM_I] && !current_restart) begin
-      factor = sum_i;
-    end else if (stage[SUM_Q] && !current_restart) begin
-      factor = sum_q;
-    end else if (stage[ARRIVE]) begin
-      factor = SUM_BITS'(signed'(e_i));
-    end else if (stage[ARRIVE_Q]) begin
-      factor = SUM_BITS'(signed'(e_q));
+    factor = (sum_i & {SUM_BITS{stage[OLD_I] | (stage[SUM_I] & !current_restart)}})
+           | (sum_q & {SUM_BITS{stage[OLD_Q] | (stage[SUM_Q] & !current_restart)}})
+           | (SUM_BITS'(signed'(e_i)) & {SUM_BITS{stage[ARRIVE]}})
+           | (SUM_BITS'(signed'(e_q)) & {SUM_BITS{stage[ARRIVE_Q]}});
+    factor_reciprocal = (stage[OLD_I] | stage[OLD_Q]) ? old_reciprocal : new_reciprocal;
+  end
+
+  // Multiply by the reciprocal in three six-bit pieces
+  for (genvar k = 0; k < 3; k++) begin : g_piece
+    always_ff @(posedge clk) begin
+      partial[k] <= factor * signed'({1'b0, factor_reciprocal[PIECE_BITS*k +: PIECE_BITS]});
     end
   end
 
-  always_ff @(posedge clk) begin
-    partial_high <= factor * signed'({1'b0, factor_reciprocal[17:9]});
-    partial_low  <= factor * signed'({1'b0, factor_reciprocal[8:0]});
-  end
-
-  // Add the partial products, to a mean or to the kept S x R(n')
+  // Add the pieces, to a mean or to the kept S x R(n')
   always_comb begin
     if (stage[ARRIVE_Q]) begin
       product_base = scaled_i + PRODUCT_BITS'(1 << 15);
@@ -290,59 +300,88 @@ module sce_combine
     end
   end
 
-  assign product_sum = product_base + (PRODUCT_BITS'(partial_high) <<< 9) + PRODUCT_BITS'(partial_low);
+  assign product_sum = product_base + (PRODUCT_BITS'(partial[2]) <<< 12) + (PRODUCT_BITS'(partial[1]) <<< 6)
+                     + PRODUCT_BITS'(partial[0]);
   assign mean        = saturate_average(product_sum >>> 16);
 
-  always_ff @(posedge clk) begin
-    if (stage[SUM_Q]) begin
-      scaled_i <= product_sum;
-    end
-    if (stage[SUM_DONE]) begin
-      scaled_q <= product_sum;
-    end
-    if (stage[OLD_Q] || stage[ARRIVE_Q]) begin
-      mean_i <= mean;
-    end
-    if (stage[SUM_I] || stage[MEAN_I]) begin
-      mean_q <= mean;
-    end
+  sce_clock_gate u_scaled_i_gate (
+    .clk       (clk),
+    .enable    (stage[SUM_Q]),
+    .scan_en   (scan_en),
+    .gated_clk (scaled_i_clk)
+  );
+
+  sce_clock_gate u_scaled_q_gate (
+    .clk       (clk),
+    .enable    (stage[SUM_DONE]),
+    .scan_en   (scan_en),
+    .gated_clk (scaled_q_clk)
+  );
+
+  sce_clock_gate u_mean_i_gate (
+    .clk       (clk),
+    .enable    (stage[OLD_Q] | stage[ARRIVE_Q]),
+    .scan_en   (scan_en),
+    .gated_clk (mean_i_clk)
+  );
+
+  sce_clock_gate u_mean_q_gate (
+    .clk       (clk),
+    .enable    (stage[SUM_I] | stage[MEAN_I]),
+    .scan_en   (scan_en),
+    .gated_clk (mean_q_clk)
+  );
+
+  always_ff @(posedge scaled_i_clk) begin
+    scaled_i <= product_sum;
   end
 
-  // Blend the average towards the mean, one axis a cycle
-  // A + ((M - A + 2^(m-1)) >> m) serves the fold, saturated to 15 bits, and
-  // the estimate, as sat_14((C + 1) >> 1), which is the same whether or not C
-  // was saturated first. m = 0 leaves the plain mean, as the rules ask for an
-  // unaligned part.
+  always_ff @(posedge scaled_q_clk) begin
+    scaled_q <= product_sum;
+  end
+
+  always_ff @(posedge mean_i_clk) begin
+    mean_i <= mean;
+  end
+
+  always_ff @(posedge mean_q_clk) begin
+    mean_q <= mean;
+  end
+
+  // Step from the average towards the mean
+  // (M - A + 2^(m-1)) >> m, one axis a cycle: I then Q for the fold, and again
+  // for the estimate. m = 0 leaves the plain mean, as the rules ask for an
+  // unaligned part. The shift is sampled once a group, at its first step.
+  assign step_first = stage[SUM_I];
+  assign step_i     = stage[SUM_I] | stage[MEAN_I];
+
   always_ff @(posedge clk) begin
-    if (stage[SUM_I]) begin
+    if (step_first) begin
       shift_held <= cfg_shift;
     end
   end
 
-  assign shift = stage[SUM_I] ? cfg_shift : shift_held;
-
-  always_comb begin
-    if (stage[SUM_I] || stage[MEAN_I]) begin
-      blend_average = average_i;
-      blend_mean    = mean_i;
-    end else begin
-      blend_average = average_q;
-      blend_mean    = mean_q;
-    end
-    if (stage[SUM_I] || stage[SUM_Q]) begin
-      blend_shift = current_aligned ? shift : 3'd0;
-    end else begin
-      blend_shift = (current_aligned || current_fold) ? shift : 3'd0;
-    end
-  end
-
-  assign difference = STEP_BITS'(blend_mean) - STEP_BITS'(blend_average) + STEP_BITS'((1 << blend_shift) >> 1);
-  assign blended    = OUT_BITS'(blend_average) + OUT_BITS'(difference >>> blend_shift);
-  assign folded     = saturate_average(PRODUCT_BITS'(blended));
-  assign estimate   = saturate_estimate((blended + OUT_BITS'(1)) >>> 1);
+  assign shift        = step_first ? cfg_shift : shift_held;
+  assign blend_shift  = (current_aligned || (current_fold && !(stage[SUM_I] || stage[SUM_Q]))) ? shift : 3'd0;
+  assign step_average = step_i ? average_i : average_q;
+  assign step_mean    = step_i ? mean_i : mean_q;
+  assign difference   = STEP_BITS'(step_mean) - STEP_BITS'(step_average) + STEP_BITS'((1 << blend_shift) >> 1);
 
   always_ff @(posedge clk) begin
-    if (stage[MEAN_I]) begin
+    step <= difference >>> blend_shift;
+  end
+
+  // Add the step to the average, saturated to 15 bits for the fold
+  // The estimate is sat_14((C + 1) >> 1), which is the same whether or not C
+  // was saturated to 15 bits first.
+  assign sum_on_i    = stage[SUM_Q] | stage[STEP_Q];
+  assign sum_average = sum_on_i ? average_i : average_q;
+  assign blended     = OUT_BITS'(sum_average) + OUT_BITS'(step);
+  assign folded      = saturate_average(PRODUCT_BITS'(blended));
+  assign estimate    = saturate_estimate((blended + OUT_BITS'(1)) >>> 1);
+
+  always_ff @(posedge clk) begin
+    if (stage[STEP_Q]) begin
       estimate_i <= estimate;
     end
   end
@@ -372,11 +411,16 @@ module sce_combine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[OUTPUT]) begin
-      est_data <= {estimate_i, estimate};
-      est_tag  <= {current_stream, current_group_base + 7'(group), current_symbol, group_last};
-    end
+  sce_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (stage[OUTPUT]),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    est_data <= {estimate_i, estimate};
+    est_tag  <= {current_stream, current_group_base + 7'(group), current_symbol, group_last};
   end
 
   // Check the schedule against the phase unit

@@ -7,6 +7,7 @@ module sce_cordic_vector
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic                    negate,
   input  logic [WIDTH-1:0]        x,
@@ -65,6 +66,9 @@ module sce_cordic_vector
   endfunction
 
   logic [ITERATIONS-1:0]     select;
+  logic                      loading;
+  logic                      work_clk;
+  logic                      angle_clk;
   logic                      negated;
   logic signed [XY_BITS-1:0] x_reg;
   logic signed [XY_BITS-1:0] y_reg;
@@ -105,7 +109,7 @@ module sce_cordic_vector
       done   <= 1'b0;
     end else begin
       done <= select[ITERATIONS-1];
-      if (start && !busy) begin
+      if (loading) begin
         select <= ITERATIONS'(1);
       end else begin
         select <= select << 1;
@@ -116,8 +120,17 @@ module sce_cordic_vector
   assign busy = |select;
 
   // load the operand in the right half-plane, then iterate
-  always_ff @(posedge clk) begin
-    if (start && !busy) begin
+  assign loading = start && !busy;
+
+  sce_clock_gate u_work_gate (
+    .clk       (clk),
+    .enable    (loading | busy),
+    .scan_en   (scan_en),
+    .gated_clk (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    if (loading) begin
       negated <= negate;
       if (x[WIDTH-1]) begin
         x_reg <= -x_in;
@@ -128,7 +141,7 @@ module sce_cordic_vector
         y_reg <= y_in;
         z_reg <= '0;
       end
-    end else if (busy) begin
+    end else begin
       x_reg <= x_next;
       y_reg <= y_next;
       z_reg <= z_next;
@@ -136,10 +149,15 @@ module sce_cordic_vector
   end
 
   // hold the angle until the next result
-  always_ff @(posedge clk) begin
-    if (select[ITERATIONS-1]) begin
-      angle <= z_next;
-    end
+  sce_clock_gate u_angle_gate (
+    .clk       (clk),
+    .enable    (select[ITERATIONS-1]),
+    .scan_en   (scan_en),
+    .gated_clk (angle_clk)
+  );
+
+  always_ff @(posedge angle_clk) begin
+    angle <= z_next;
   end
 
 endmodule

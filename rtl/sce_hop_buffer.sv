@@ -39,6 +39,7 @@ module sce_hop_buffer
   logic                      read_due;
   logic [SRAM_ADDR_BITS-1:0] read_address;
   logic                      read_returned;
+  logic                      read_clk;
   logic [SRAM_BITS-1:0]      read_word;
   logic                      tone_valid_d1;
   logic                      tone_valid_d2;
@@ -57,23 +58,30 @@ module sce_hop_buffer
   // edge that writes the waiting word.
   assign word_complete = wr_valid && wr_index[1:0] == 2'd3;
 
-  always_ff @(posedge clk) begin
-    if (wr_valid && wr_index[1:0] == 2'd0) begin
-      first_tone <= wr_data;
-    end
-  end
+  for (genvar k = 0; k < 4; k++) begin : g_gather
+    logic tone_clk;
 
-  always_ff @(posedge clk) begin
-    if (wr_valid && wr_index[1:0] == 2'd1) begin
-      write_word[TONE_BITS +: TONE_BITS] <= wr_data;
-    end
-    if (wr_valid && wr_index[1:0] == 2'd2) begin
-      write_word[2*TONE_BITS +: TONE_BITS] <= wr_data;
-    end
-    if (word_complete) begin
-      write_word[0 +: TONE_BITS]           <= first_tone;
-      write_word[3*TONE_BITS +: TONE_BITS] <= wr_data;
-      write_address                        <= {wr_half, wr_index[8:2]};
+    sce_clock_gate u_tone_gate (
+      .clk       (clk),
+      .enable    (wr_valid && wr_index[1:0] == 2'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (tone_clk)
+    );
+
+    if (k == 0) begin : g_first
+      always_ff @(posedge tone_clk) begin
+        first_tone <= wr_data;
+      end
+    end else if (k < 3) begin : g_middle
+      always_ff @(posedge tone_clk) begin
+        write_word[k*TONE_BITS +: TONE_BITS] <= wr_data;
+      end
+    end else begin : g_last
+      always_ff @(posedge tone_clk) begin
+        write_word[0 +: TONE_BITS]           <= first_tone;
+        write_word[3*TONE_BITS +: TONE_BITS] <= wr_data;
+        write_address                        <= {wr_half, wr_index[8:2]};
+      end
     end
   end
 
@@ -138,10 +146,15 @@ module sce_hop_buffer
   );
 
   // register the read word
-  always_ff @(posedge clk) begin
-    if (read_returned) begin
-      read_word <= ram_rdata;
-    end
+  sce_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_returned),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word <= ram_rdata;
   end
 
   // pick each tone of the word

@@ -271,15 +271,16 @@ module sce_part
   sce_cordic_vector #(
     .WIDTH (VECTOR_WIDTH)
   ) u_vector (
-    .clk    (core_clk),
-    .rst_n  (rst_n),
-    .start  (vector_start),
-    .negate (product_valid),
-    .x      (vector_x),
-    .y      (vector_y),
-    .busy   (vector_busy),
-    .done   (vector_done),
-    .angle  (vector_angle)
+    .clk     (core_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (vector_start),
+    .negate  (product_valid),
+    .x       (vector_x),
+    .y       (vector_y),
+    .busy    (vector_busy),
+    .done    (vector_done),
+    .angle   (vector_angle)
   );
 
   always_ff @(posedge core_clk) begin
@@ -326,6 +327,7 @@ module sce_part
   sce_wiener u_wiener (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (rotated_valid),
     .in_i      (rotated_i),
     .in_q      (rotated_q),

@@ -128,6 +128,8 @@ module sce_part_ctrl
   logic                 closed_slot_start;
   logic                 closed_armed;
   logic [4:0]           wiener_stream;
+  logic                 class_turn;
+  logic [4:0]           class_stream;
 
   // flags of each stream and part, indexed by {stream, part}
   logic [FLAGS-1:0]     flag_aligned;
@@ -313,16 +315,20 @@ module sce_part_ctrl
   assign decide       = scheduled && schedule_time == TIME_BITS'(DECIDE);
   assign ref_request  = decide;
 
-  // Select the SNR class of the hop at the Wiener input
-  // The stream changes one cycle before the hop's first tap, which is the
-  // cycle of the previous hop's last tap when hops follow with no gap.
+  // Register the SNR class of the hop for the Wiener input
+  // The class changes with the hop's first tap, which follows the previous
+  // hop's last tap directly when hops follow with no gap. The 32-way select
+  // is registered to keep it off the tap multiplexers' path, so a class write
+  // reaches the taps one cycle after it reaches this unit.
+  assign class_turn   = scheduled && schedule_time == TIME_BITS'(FIRST_TAP - 1);
+  assign class_stream = class_turn ? closed_stream : wiener_stream;
+
   always_ff @(posedge clk) begin
-    if (scheduled && schedule_time == TIME_BITS'(FIRST_TAP - 1)) begin
+    if (class_turn) begin
       wiener_stream <= closed_stream;
     end
+    wiener_class <= cfg_snr_class[class_stream];
   end
-
-  assign wiener_class = cfg_snr_class[wiener_stream];
 
   // Fetch the flags of the part below, then of the hop's own part
   assign own_index   = {closed_stream, closed_part};
@@ -425,20 +431,19 @@ module sce_part_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      decided_hidden     <= hidden;
-      decided_fold       <= fold;
-      decided_aligned    <= own_aligned;
-      decided_count      <= own_count;
-      decided_count_next <= count_next;
-      decided_anchor     <= anchor;
-      decided_use_sum    <= use_sum;
-      decided_stream     <= closed_stream;
-      decided_group_base <= part_base;
-      decided_symbol     <= closed_symbol;
-      decided_word_base  <= stream_base + 11'(part_base);
-    end
+  // Keep the decision on the flags' gated clock, which also opens in reset
+  always_ff @(posedge flag_clk) begin
+    decided_hidden     <= hidden;
+    decided_fold       <= fold;
+    decided_aligned    <= own_aligned;
+    decided_count      <= own_count;
+    decided_count_next <= count_next;
+    decided_anchor     <= anchor;
+    decided_use_sum    <= use_sum;
+    decided_stream     <= closed_stream;
+    decided_group_base <= part_base;
+    decided_symbol     <= closed_symbol;
+    decided_word_base  <= stream_base + 11'(part_base);
   end
 
   // Update the flags

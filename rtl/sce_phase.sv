@@ -50,7 +50,8 @@ module sce_phase
   localparam int ITERATIONS   = CORDIC_ITERATIONS;
   localparam int EARLY_TURN   = PHASE_LATENCY - EARLY_LEAD - LOAD_AGE;
   localparam int XY_BITS      = EST_BITS + 2;
-  localparam int PARTIAL_BITS = EST_BITS + 9;
+  localparam int PIECE_BITS   = 6;
+  localparam int PARTIAL_BITS = EST_BITS + PIECE_BITS + 1;
   localparam int SCALED_BITS  = XY_BITS + 17;
 
   // arctangent table
@@ -120,14 +121,18 @@ module sce_phase
   logic                           anchor;
   logic                           reference_clk;
   logic                           mult_clk;
+  logic                           product_i_clk;
+  logic                           product_q_clk;
+  logic                           angle_clk;
+  logic                           engine_clk;
+  logic                           output_clk;
   logic [4:0]                     mult_step;
 
   logic signed [SUM_BITS-1:0]     reference_i;
   logic signed [SUM_BITS-1:0]     reference_q;
   logic signed [EST_BITS-1:0]     factor_sample;
   logic signed [SUM_BITS-1:0]     factor_reference;
-  logic signed [PARTIAL_BITS-1:0] partial_high;
-  logic signed [PARTIAL_BITS-1:0] partial_low;
+  logic signed [PARTIAL_BITS-1:0] partial [3];
   logic signed [PRODUCT_BITS-1:0] product;
   logic signed [PRODUCT_BITS-1:0] product_first;
 
@@ -201,23 +206,13 @@ module sce_phase
 
   assign product_valid = mult_step[4];
 
-  always_comb begin
-    if (mult_step[0]) begin
-      factor_sample    = v_q;
-      factor_reference = reference_q;
-    end else if (mult_step[1]) begin
-      factor_sample    = v_q;
-      factor_reference = reference_i;
-    end else if (mult_step[2]) begin
-      factor_sample    = v_i;
-      factor_reference = reference_q;
-    end else begin
-      factor_sample    = v_i;
-      factor_reference = reference_i;
-    end
-  end
+  // The steps are one-hot, so each factor is a plain AND-OR
+  assign factor_sample    = (v_i & {EST_BITS{group_zero | mult_step[2]}})
+                          | (v_q & {EST_BITS{mult_step[0] | mult_step[1]}});
+  assign factor_reference = (reference_i & {SUM_BITS{group_zero | mult_step[1]}})
+                          | (reference_q & {SUM_BITS{mult_step[0] | mult_step[2]}});
 
-  // Form the partial products on the high and low bytes of F
+  // Form the partial products on three six-bit pieces of F
   sce_clock_gate u_mult_gate (
     .clk       (clk),
     .enable    (group_zero | (|mult_step[3:0])),
@@ -225,25 +220,46 @@ module sce_phase
     .gated_clk (mult_clk)
   );
 
-  always_ff @(posedge mult_clk) begin
-    partial_high <= factor_sample * signed'(factor_reference[SUM_BITS-1:8]);
-    partial_low  <= factor_sample * signed'({1'b0, factor_reference[7:0]});
+  for (genvar k = 0; k < 3; k++) begin : g_piece
+    if (k < 2) begin : g_low
+      always_ff @(posedge mult_clk) begin
+        partial[k] <= factor_sample * signed'({1'b0, factor_reference[PIECE_BITS*k +: PIECE_BITS]});
+      end
+    end else begin : g_high
+      always_ff @(posedge mult_clk) begin
+        partial[k] <= factor_sample * signed'(factor_reference[SUM_BITS-1:2*PIECE_BITS]);
+      end
+    end
   end
 
   // Accumulate P_I and P_Q
-  assign product = (PRODUCT_BITS'(partial_high) <<< 8) + PRODUCT_BITS'(partial_low);
+  assign product = (PRODUCT_BITS'(partial[2]) <<< 2 * PIECE_BITS) + (PRODUCT_BITS'(partial[1]) <<< PIECE_BITS)
+                 + PRODUCT_BITS'(partial[0]);
 
   always_ff @(posedge mult_clk) begin
     product_first <= product;
   end
 
-  always_ff @(posedge clk) begin
-    if (mult_step[1]) begin
-      product_i <= product_first + product;
-    end
-    if (mult_step[3]) begin
-      product_q <= product_first - product;
-    end
+  sce_clock_gate u_product_i_gate (
+    .clk       (clk),
+    .enable    (mult_step[1]),
+    .scan_en   (scan_en),
+    .gated_clk (product_i_clk)
+  );
+
+  sce_clock_gate u_product_q_gate (
+    .clk       (clk),
+    .enable    (mult_step[3]),
+    .scan_en   (scan_en),
+    .gated_clk (product_q_clk)
+  );
+
+  always_ff @(posedge product_i_clk) begin
+    product_i <= product_first + product;
+  end
+
+  always_ff @(posedge product_q_clk) begin
+    product_q <= product_first - product;
   end
 
   // Wait for the angle, a fixed time from each group's arrival
@@ -264,10 +280,15 @@ module sce_phase
   assign load = waiting && wait_count == '0;
 
   // Keep the negated step for the later groups of the hop
-  always_ff @(posedge clk) begin
-    if (step_done) begin
-      hop_angle <= step_angle;
-    end
+  sce_clock_gate u_angle_gate (
+    .clk       (clk),
+    .enable    (step_done),
+    .scan_en   (scan_en),
+    .gated_clk (angle_clk)
+  );
+
+  always_ff @(posedge angle_clk) begin
+    hop_angle <= step_angle;
   end
 
   assign load_angle = v_group == 5'd0 ? step_angle : hop_angle;
@@ -304,16 +325,23 @@ module sce_phase
     end
   end
 
-  // The anchor is loaded as it is and kept, since it takes no rotation
-  always_ff @(posedge clk) begin
+  // Load the anchor as it is and keep it, since it takes no rotation
+  sce_clock_gate u_engine_gate (
+    .clk       (clk),
+    .enable    (load | (|turn & !engine_anchor)),
+    .scan_en   (scan_en),
+    .gated_clk (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
     if (load && anchor) begin
       x_reg <= v_x;
       y_reg <= v_y;
-    end else if (load || (|turn && !engine_anchor)) begin
+    end else begin
       x_reg <= x_base + x_cross + XY_BITS'(x_carry);
       y_reg <= y_base + y_cross + XY_BITS'(y_carry);
-      z_reg <= z_next;
     end
+    z_reg <= z_next;
   end
 
   always_ff @(posedge clk) begin
@@ -352,13 +380,18 @@ module sce_phase
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finishing) begin
-      e_i     <= engine_anchor ? x_reg[EST_BITS-1:0] : saturate(x_scaled[SCALED_BITS-1:16]);
-      e_q     <= engine_anchor ? y_reg[EST_BITS-1:0] : saturate(y_scaled[SCALED_BITS-1:16]);
-      e_group <= engine_group;
-      e_last  <= engine_last;
-    end
+  sce_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (finishing),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    e_i     <= engine_anchor ? x_reg[EST_BITS-1:0] : saturate(x_scaled[SCALED_BITS-1:16]);
+    e_q     <= engine_anchor ? y_reg[EST_BITS-1:0] : saturate(y_scaled[SCALED_BITS-1:16]);
+    e_group <= engine_group;
+    e_last  <= engine_last;
   end
 
   assign early_valid = turn[EARLY_TURN];

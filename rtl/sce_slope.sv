@@ -21,7 +21,6 @@ module sce_slope
 
   localparam int COARSE_BITS      = H_BITS - 6;
   localparam int PRODUCT_BITS     = 2 * COARSE_BITS;
-  localparam int TERM_BITS        = PRODUCT_BITS + 1;
 
   logic signed [COARSE_BITS-1:0]  coarse_i;
   logic signed [COARSE_BITS-1:0]  coarse_q;
@@ -35,13 +34,6 @@ module sce_slope
   logic signed [PRODUCT_BITS-1:0] qq_product;
   logic signed [PRODUCT_BITS-1:0] qi_product;
   logic signed [PRODUCT_BITS-1:0] iq_product;
-
-  logic                           term_valid;
-  logic                           term_first;
-  logic                           term_last;
-  logic signed [TERM_BITS-1:0]    term_i;
-  logic signed [TERM_BITS-1:0]    term_q;
-
 
   // keep the coarse estimate of the previous valid tone
   assign coarse_i = h_i[H_BITS-1:6];
@@ -74,40 +66,23 @@ module sce_slope
     iq_product <= coarse_i * previous_q;
   end
 
-  // form the correlation term
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      term_valid <= 1'b0;
-      term_first <= 1'b0;
-      term_last  <= 1'b0;
-    end else begin
-      term_valid <= product_valid;
-      term_first <= product_first;
-      term_last  <= product_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    term_i <= TERM_BITS'(ii_product) + TERM_BITS'(qq_product);
-    term_q <= TERM_BITS'(qi_product) - TERM_BITS'(iq_product);
-  end
-
   // sum over the hop, restarting at its first tone
+  // The two products of a term join the sum in one three-input addition.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= term_last;
+      sum_valid <= product_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (term_first) begin
+    if (product_first) begin
       sum_i <= '0;
       sum_q <= '0;
-    end else if (term_valid) begin
-      sum_i <= sum_i + CORRELATION_BITS'(term_i);
-      sum_q <= sum_q + CORRELATION_BITS'(term_q);
+    end else if (product_valid) begin
+      sum_i <= sum_i + CORRELATION_BITS'(ii_product) + CORRELATION_BITS'(qq_product);
+      sum_q <= sum_q + CORRELATION_BITS'(qi_product) - CORRELATION_BITS'(iq_product);
     end
   end
 

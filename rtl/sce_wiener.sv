@@ -5,6 +5,7 @@ module sce_wiener
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  in_valid,
   input  logic [H_BITS-1:0]     in_i,
   input  logic [H_BITS-1:0]     in_q,
@@ -86,6 +87,7 @@ module sce_wiener
   logic                         held_due;
   logic [EST_BITS-1:0]          held_i;
   logic [EST_BITS-1:0]          held_q;
+  logic                         out_clk;
   logic signed [ROUND_BITS-1:0] acc_top_i [W];
   logic signed [ROUND_BITS-1:0] acc_top_q [W];
 
@@ -247,11 +249,18 @@ module sce_wiener
 
     assign held_due = holding && hold_count == '0;
 
-    always_ff @(posedge clk) begin
-      if (last_finish) begin
-        held_i <= round_saturate(acc_top_i[LAST_GROUP % W]);
-        held_q <= round_saturate(acc_top_q[LAST_GROUP % W]);
-      end
+    logic held_clk;
+
+    sce_clock_gate u_held_gate (
+      .clk       (clk),
+      .enable    (last_finish),
+      .scan_en   (scan_en),
+      .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_i <= round_saturate(acc_top_i[LAST_GROUP % W]);
+      held_q <= round_saturate(acc_top_q[LAST_GROUP % W]);
     end
   end else begin : g_no_hold
     assign held_due = 1'b0;
@@ -272,13 +281,20 @@ module sce_wiener
     end
   end
 
-  always_ff @(posedge clk) begin
+  sce_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (group_due | held_due),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (held_due) begin
       v_i     <= held_i;
       v_q     <= held_q;
       v_group <= 5'(LAST_GROUP);
       v_last  <= 1'b1;
-    end else if (group_due) begin
+    end else begin
       v_i     <= round_saturate(acc_top_i[slot_s2]);
       v_q     <= round_saturate(acc_top_q[slot_s2]);
       v_group <= group_s2;
