@@ -133,7 +133,7 @@ module sce_part_ctrl
 
   // flags of each stream and part, indexed by {stream, part}
   logic [FLAGS-1:0]     flag_aligned;
-  logic [FLAGS-1:0]     flag_pending;
+  logic [FLAGS-1:0]     flag_combined;
   logic [3:0]           flag_count [FLAGS];
   logic                 flag_clk;
 
@@ -142,10 +142,10 @@ module sce_part_ctrl
   logic [6:0]           fetch_index;
   logic                 fetch_lower;
   logic                 fetched_aligned;
-  logic                 fetched_pending;
+  logic                 fetched_combined;
   logic [3:0]           fetched_count;
   logic                 own_aligned;
-  logic                 own_pending;
+  logic                 own_combined;
   logic [3:0]           own_count;
   logic                 lower_aligned;
   logic [3:0]           lower_count;
@@ -337,7 +337,7 @@ module sce_part_ctrl
   assign fetch_index = fetch_lower ? lower_index : own_index;
 
   assign fetched_aligned = flag_aligned[fetch_index];
-  assign fetched_pending = flag_pending[fetch_index];
+  assign fetched_combined = flag_combined[fetch_index];
   assign fetched_count   = flag_count[fetch_index];
 
   always_ff @(posedge clk) begin
@@ -347,7 +347,7 @@ module sce_part_ctrl
     end
     if (scheduled && schedule_time == TIME_BITS'(FETCH_OWN)) begin
       own_aligned <= fetched_aligned;
-      own_pending <= fetched_pending;
+      own_combined <= fetched_combined;
       own_count   <= fetched_count;
     end
   end
@@ -363,7 +363,10 @@ module sce_part_ctrl
   assign neighbour_count   = hidden ? last_count : lower_count;
 
   // Decide the hop: pending, fold, reference and left out
-  assign fold = own_pending || (closed_slot_start && own_count != 4'd0);
+  // A part is pending when it has hops and none was combined since the last
+  // slot start, so a flag of combining in this slot stands for the pending
+  // flag, and a slot start clears it for every part.
+  assign fold = own_count != 4'd0 && (!own_combined || closed_slot_start);
 
   always_comb begin
     if (closed_part == 2'd0) begin
@@ -458,19 +461,19 @@ module sce_part_ctrl
 
   always_ff @(posedge flag_clk) begin
     if (!rst_n) begin
-      flag_aligned <= '0;
-      flag_pending <= '0;
+      flag_aligned  <= '0;
+      flag_combined <= '0;
       for (int k = 0; k < FLAGS; k++) begin
         flag_count[k] <= '0;
       end
     end else begin
       for (int k = 0; k < FLAGS; k++) begin
         if (!left_out && own_index == 7'(k)) begin
-          flag_aligned[k] <= flag_aligned[k] || fold;
-          flag_pending[k] <= 1'b0;
-          flag_count[k]   <= count_next;
-        end else if (closed_slot_start && flag_count[k] != 4'd0) begin
-          flag_pending[k] <= 1'b1;
+          flag_aligned[k]  <= flag_aligned[k] || fold;
+          flag_combined[k] <= 1'b1;
+          flag_count[k]    <= count_next;
+        end else if (closed_slot_start) begin
+          flag_combined[k] <= 1'b0;
         end
       end
     end
