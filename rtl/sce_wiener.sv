@@ -23,8 +23,6 @@ module sce_wiener
   localparam int SLOT_BITS    = (W > 1) ? $clog2(W) : 1;
   localparam int LAST_TONE    = TONES_PER_HOP - 1;
   localparam int LAST_GROUP   = GROUPS_PER_PART - 1;
-  localparam int NIBBLES      = H_BITS / 4;
-  localparam int PARTIAL_BITS = TAP_BITS + 5;
   localparam int ACC_BITS     = 2 * TAP_BITS - 1 + $clog2(TONES_PER_GROUP * W);
   localparam int ROUND_BITS   = ACC_BITS - 16;
 
@@ -39,20 +37,50 @@ module sce_wiener
     return (TONES_PER_GROUP * slot > 12 * (W - 1)) ? TONES_PER_GROUP * slot - 12 * (W - 1) : 0;
   endfunction
 
-  // tap times a four-bit nibble, signed or unsigned
-  // The top bit of a signed nibble weighs -8, so its row is inverted and a
-  // one is added in the same sum.
-  function automatic logic signed [PARTIAL_BITS-1:0] nibble_product(
+  // tap times the tone sample, left in carry-save form
+  // The sample is recoded in radix-4 Booth digits (-2 to 2), which gives
+  // eight rows of the tap, each inverted when its digit is negative, and a
+  // ninth row of the ones that complete those negations. A tree of 3:2
+  // compressors takes the nine rows to two, modulo 2^ACC_BITS like the sum.
+  function automatic logic [2*ACC_BITS-1:0] booth_product(
     input logic signed [TAP_BITS-1:0] tap,
-    input logic [3:0]                 nibble,
-    input logic                       signed_nibble
+    input logic [H_BITS-1:0]          sample
   );
-    logic signed [PARTIAL_BITS-1:0] wide;
-    logic                           negate;
-    wide   = PARTIAL_BITS'(tap);
-    negate = signed_nibble && nibble[3];
-    return (nibble[0] ? wide : '0) + (nibble[1] ? wide <<< 1 : '0) + (nibble[2] ? wide <<< 2 : '0)
-           + (nibble[3] ? (negate ? ~(wide <<< 3) : wide <<< 3) : '0) + PARTIAL_BITS'(negate);
+    logic [ACC_BITS-1:0] rows [9];
+    logic [ACC_BITS-1:0] level [6];
+    logic [ACC_BITS-1:0] wide;
+    logic [ACC_BITS-1:0] twice;
+    logic [2:0]          digit;
+    logic [ACC_BITS-1:0] magnitude;
+    logic                negative;
+    wide    = ACC_BITS'(tap);
+    twice   = wide << 1;
+    rows[8] = '0;
+    for (int j = 0; j < H_BITS / 2; j++) begin
+      digit     = {sample[2*j+1], sample[2*j], (j == 0) ? 1'b0 : sample[2*j-1]};
+      negative  = digit[2] && digit != 3'b111;
+      magnitude = (digit == 3'b011 || digit == 3'b100) ? twice
+                : (digit == 3'b000 || digit == 3'b111) ? '0 : wide;
+      rows[j]   = (negative ? ~magnitude : magnitude) << (2 * j);
+      rows[8]   = rows[8] | (ACC_BITS'(negative) << (2 * j));
+    end
+    {level[0], level[1]} = compress(rows[0], rows[1], rows[2]);
+    {level[2], level[3]} = compress(rows[3], rows[4], rows[5]);
+    {level[4], level[5]} = compress(rows[6], rows[7], rows[8]);
+    {rows[0], rows[1]}   = compress(level[0], level[1], level[2]);
+    {rows[2], rows[3]}   = compress(level[3], level[4], level[5]);
+    {level[0], level[1]} = compress(rows[0], rows[1], rows[2]);
+    {level[2], level[3]} = compress(level[0], level[1], rows[3]);
+    return {level[2], level[3]};
+  endfunction
+
+  // three rows to a sum and a carry row
+  function automatic logic [2*ACC_BITS-1:0] compress(
+    input logic [ACC_BITS-1:0] a,
+    input logic [ACC_BITS-1:0] b,
+    input logic [ACC_BITS-1:0] c
+  );
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
   endfunction
 
   // tone schedule
@@ -169,31 +197,23 @@ module sce_wiener
   // registered, and the four partial products join the accumulator in one
   // carry-save sum.
   for (genvar w = 0; w < W; w++) begin : g_slot
-    logic signed [TAP_BITS-1:0]     tap;
-    logic signed [PARTIAL_BITS-1:0] partial_i [NIBBLES];
-    logic signed [PARTIAL_BITS-1:0] partial_q [NIBBLES];
-    logic signed [ACC_BITS-1:0]     acc_i;
-    logic signed [ACC_BITS-1:0]     acc_q;
-    logic signed [ACC_BITS-1:0]     base_i;
-    logic signed [ACC_BITS-1:0]     base_q;
+    logic signed [TAP_BITS-1:0] tap;
+    logic [ACC_BITS-1:0]        sum_i;
+    logic [ACC_BITS-1:0]        carry_i;
+    logic [ACC_BITS-1:0]        sum_q;
+    logic [ACC_BITS-1:0]        carry_q;
+    logic signed [ACC_BITS-1:0] acc_i;
+    logic signed [ACC_BITS-1:0] acc_q;
+    logic signed [ACC_BITS-1:0] base_i;
+    logic signed [ACC_BITS-1:0] base_q;
 
     // select the tap of the stream's class
     assign tap = snr_class ? coef[TAP_BITS*(W + w) +: TAP_BITS] : coef[TAP_BITS*w +: TAP_BITS];
 
-    // multiply by each nibble as a sum of shifted taps, the top nibble signed
-    for (genvar n = 0; n < NIBBLES; n++) begin : g_nibble
-      localparam bit TOP = n == NIBBLES - 1;
-
-      logic [3:0] nibble_i;
-      logic [3:0] nibble_q;
-
-      assign nibble_i = in_i[4*n +: 4];
-      assign nibble_q = in_q[4*n +: 4];
-
-      always_ff @(posedge clk) begin
-        partial_i[n] <= nibble_product(tap, nibble_i, TOP);
-        partial_q[n] <= nibble_product(tap, nibble_q, TOP);
-      end
+    // multiply, leaving the product as a sum and a carry row
+    always_ff @(posedge clk) begin
+      {sum_i, carry_i} <= booth_product(tap, in_i);
+      {sum_q, carry_q} <= booth_product(tap, in_q);
     end
 
     // accumulate, restarting at the window's first tone
@@ -202,10 +222,8 @@ module sce_wiener
 
     always_ff @(posedge clk) begin
       if (valid_s1) begin
-        acc_i <= base_i + ACC_BITS'(partial_i[0]) + (ACC_BITS'(partial_i[1]) <<< 4)
-                 + (ACC_BITS'(partial_i[2]) <<< 8) + (ACC_BITS'(partial_i[3]) <<< 12);
-        acc_q <= base_q + ACC_BITS'(partial_q[0]) + (ACC_BITS'(partial_q[1]) <<< 4)
-                 + (ACC_BITS'(partial_q[2]) <<< 8) + (ACC_BITS'(partial_q[3]) <<< 12);
+        acc_i <= base_i + sum_i + carry_i;
+        acc_q <= base_q + sum_q + carry_q;
       end
     end
 
