@@ -425,23 +425,26 @@ Latency
 
 The first estimate of a hop leaves the east pins a fixed number of cycles
 after the hop's last tone enters on the west pins, the same for every hop. The
-limit is 128 cycles. At ``W = 2`` the budget is:
+limit is 128 cycles. At ``W = 2`` it is 115 cycles:
 
-==================================================================  ======
-step                                                                cycles
-==================================================================  ======
-top input register, reference alignment, channel stage, partition      6
-input register
-LS product, last slope sum                                             5
-slope CORDIC (14 iterations, two a cycle), phase accumulator load     10
-first read, SRAM access, rotation                                     12
-first window complete (36 tones; 48 at ``W = 3``)                     36
-Wiener tail and rounding                                               4
-phase step product, CORDIC, rotation                                  22
-combine arithmetic and store write                                     6
-partition output register, channel stage, east output register        4
-total (limit 128)                                                    105
-==================================================================  ======
+=================================================================================  ======
+step                                                                               cycles
+=================================================================================  ======
+top input register, reference alignment, channel stage, partition input register       6
+LS product, slope product and last sum                                                 4
+slope CORDIC (load and 14 iterations, one a cycle)                                    15
+phase accumulator load and rotation of tone 0                                         10
+first window complete (tones 1 to 35)                                                 35
+Wiener tail and rounding                                                               3
+phase step product (5), CORDIC (15), rotation and gain (15)                           35
+combine arithmetic, partition output register                                          5
+channel stage, east output register                                                    2
+total (limit 128)                                                                    115
+=================================================================================  ======
+
+The first read of the hop buffer and its SRAM access overlap the slope CORDIC.
+Each window adds 12 tones to the first window and so 12 cycles to the total,
+which is 103 cycles at ``W = 1`` and 127 at ``W = 3``.
 
 Timing plan
 -----------
