@@ -31,7 +31,7 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 stamps = $(BUILD)/$(1)/stamps
 reports = $(BUILD)/$(1)/reports
 
-# ORFS on one level: $(1) level, $(2) cells barred
+# Run ORFS on level $(1) with cells $(2) barred
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES='$(abspath $(RTL))' SDC_FILE=$(abspath $($(1)_SDC)) SCE_SDC_USE=flow \
@@ -76,14 +76,14 @@ $(call stamps,sce_part)/synth: $(call stamps,sce_part)/rtl FORCE
 	  -- $(call orfs,sce_part,$(SYNTH_DONT_USE)) do-yosys do-1_synth
 	ln -sf results/asap7/sce_part/base/1_2_yosys.v $(BUILD)/sce_part/1_2_yosys.v
 
-# Synthesise the top, the partitions as black boxes; their views come at the floorplan
+# Synthesise the top with the partitions as black boxes, whose views come at the floorplan
 $(call stamps,sce_top)/synth: $(call stamps,sce_top)/rtl FORCE
 	$(STAMP) $@ $(call files,$(call results,sce_top)/1_1_yosys_canonicalize.rtlil $(call SYNTH_INPUTS,sce_top)) \
 	  --text "$(TOOLS)" --text "dont-use $(SYNTH_DONT_USE)" --output $(call results,sce_top)/1_2_yosys.v \
 	  -- $(call orfs,sce_top,$(SYNTH_DONT_USE)) $(call early_views,sce_top) do-yosys
 	ln -sf results/asap7/sce_top/base/1_2_yosys.v $(BUILD)/sce_top/1_2_yosys.v
 
-# Floorplan: outline, pins, macros, taps, power grid and scan flip-flops
+# Floorplan with pins, macros, taps, power grid and scan flip-flops
 $(call stamps,sce_part)/floorplan: $(call stamps,sce_part)/synth FORCE
 	$(STAMP) $@ $(call files,$< $(call FLOORPLAN_INPUTS,sce_part)) --text "$(TOOLS)" --text "dont-use $(DONT_USE)" \
 	  --output $(call results,sce_part)/2_floorplan.odb \

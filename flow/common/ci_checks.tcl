@@ -37,7 +37,7 @@ if { $read_error } {
     [expr { [llength $misses] ? [join $misses "; "] : "every object named exists" }]
 }
 
-# Run check_setup: unconstrained endpoints, unclocked registers, missing port delays, loops
+# Run every check of check_setup
 set problems [sta::check_timing_cmd 1 1 1 1 1 1 1]
 set lines {}
 foreach problem $problems {
@@ -52,7 +52,7 @@ if { $mode == "flow" } {
   set grid [[ord::get_db_tech] getManufacturingGrid]
   set core [$block getCoreArea]
 
-  # Check every macro: fixed, inside the core, on the grid, and clear of the others
+  # Check that every macro is fixed, inside the core, on the grid and clear of the others
   set macros {}
   set misses {}
   foreach inst [$block getInsts] {
@@ -105,7 +105,7 @@ if { $mode == "flow" } {
   verdict [expr { [llength $misses] == 0 }] "supply pins" \
     [expr { [llength $misses] ? "[llength $misses] unconnected, e.g. [join [lrange $misses 0 4] {, }]" : "all $pins connected" }]
 
-  # Check that each grid is connected in itself; cells are not on rows until detailed placement
+  # Check each grid in itself, since cells sit on rows only after detailed placement
   foreach net {VDD VSS} {
     set grid_error [catch { check_power_grid -net $net -floorplanning } message]
     verdict [expr { !$grid_error }] "power grid $net" [expr { $grid_error ? $message : "connected" }]

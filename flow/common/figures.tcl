@@ -41,7 +41,7 @@ set ::part_strap_offset 0.3
 # Keep-out around every SRAM, also the distance at which rows stop
 set ::macro_halo 1.0
 
-# Grid for partition origins at the top: M5 tracks (0.048) and sites (0.054)
+# Grid of partition origins at the top, on M5 tracks (0.048) and sites (0.054)
 set ::block_grid 0.432
 
 # Partition origins in the top's frame, from the outline of the placed partition

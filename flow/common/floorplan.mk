@@ -4,5 +4,5 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_flops.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/common/keepouts.tcl
 
-# Every SRAM is placed by script; the automatic placer only checks them
+# Every macro is placed by script, so the automatic placer only checks them
 export MACRO_PLACE_HALO = 0 0

@@ -59,7 +59,7 @@ proc place_one { edge name position } {
   place_pin -pin_name $name -layer $layer -location $location -pin_size $size
 }
 
-# Place names in order from a point, moving the way given; returns the next free point
+# Place names in order from a point, moving the way given, and return the next free point
 proc place_run { edge names position step } {
   foreach name $names {
     set position [next_slot $edge $position $step]

@@ -2,7 +2,7 @@
 
 export PLATFORM = asap7
 
-# LVT first: it gives the flip-flops and clock buffers
+# LVT first, since it gives the flip-flops and clock buffers
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # Slow corner for synthesis and placement

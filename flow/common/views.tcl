@@ -1,7 +1,7 @@
 # Timing view and abstract of a placed block
 
-# One corner a session: with several corners loaded, write_timing_model gives
-# every view the slow corner's clock-to-output.
+# Write one corner a session, because with several corners loaded
+# write_timing_model gives every view the slow corner's clock-to-output.
 
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
@@ -9,6 +9,7 @@ set design $::env(DESIGN_NAME)
 file mkdir $view_dir
 
 # Read the corner's cells and the placed block
+source $::env(PLATFORM_TCL)
 foreach lib $::env(${corner}_NLDM_LIB_FILES) {
   read_liberty $lib
 }

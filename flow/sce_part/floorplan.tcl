@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + [master_area $master] }]
 }
 
-# Growth of cell area from floorplan to placement: the first placed partition
-# grew from 7,117 um2 to 7,739 um2
+# Growth of cell area from floorplan to placement, as measured on the first
+# placed partition (7,117 um2 to 7,739 um2)
 set placement_growth 1.09
 
 # Hold buffers for scan shift, about 800 for every 2,900 flip-flops.

@@ -15,7 +15,7 @@ set core_bottom [expr { [$core yMin] / double($dbu) }]
 # Logic channel between the facing pin edges of a pair
 set pin_channel 12.0
 
-# Find the SRAMs: the hop buffer first, then the average store by name
+# Find the SRAMs, the hop buffer first and then the average store by name
 set srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "fakeram_256x128" } {
@@ -29,7 +29,7 @@ if { [llength $hop_buffer] != 1 || [llength $store] != 5 } {
 }
 set order [concat $hop_buffer $store]
 
-# Place west to east: MY then R0 in each pair, so that pins face each other
+# Place west to east, MY then R0 in each pair, so that pins face each other
 set x $core_left
 set y $core_bottom
 set index 0

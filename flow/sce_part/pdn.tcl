@@ -8,7 +8,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, straps on M5 and M6; the M6 straps are the partition's supply pins
+# Lay rails on M1 and M2 and straps on M5 and M6, whose M6 straps are the partition's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -4,7 +4,7 @@
 # channels cross, spread along the row channel on both sides. The global
 # placer cannot take a region among fixed blocks (it counts every block into
 # the region and diverges), so before global placement the stages are spread
-# over the region and held there; after it they are freed and kept in the
+# over the region and held there. After it they are freed and kept in the
 # region by a group that detailed placement honours.
 
 source [file join [file dirname [info script]] .. common figures.tcl]
@@ -23,7 +23,7 @@ proc crossing_cells { } {
   return [lmap name [lsort -dictionary $names] { $block findInst $name }]
 }
 
-# Region in um: the row channel between the keep-outs, reaching far enough
+# Region in um, the row channel between the keep-outs, reaching far enough
 # each side of the column channel to hold the stages at the target density
 proc crossing_box { cells } {
   set db [ord::get_db]

@@ -20,7 +20,7 @@ proc instances_of { master_name } {
   return [lsort -dictionary $names]
 }
 
-# Place the partitions: the north row mirrored, so that every pin edge faces the row channel
+# Place the partitions, the north row mirrored so that every pin edge faces the row channel
 set partition [$db findMaster sce_part]
 set width [expr { [$partition getWidth] / double($dbu) }]
 set height [expr { [$partition getHeight] / double($dbu) }]

@@ -8,8 +8,8 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2 and straps on M5 and M6 for the top's own cells, as in the
-# partition; M7 straps across the die, and an M8 and M9 mesh for the bumps
+# Lay rails on M1 and M2 and straps on M5 and M6 for the top's own cells, as in
+# the partition, then M7 straps across the die and an M8 and M9 mesh for the bumps
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

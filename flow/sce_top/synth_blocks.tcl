@@ -1,7 +1,7 @@
 # Partition instances without parameters
 
 # The front end writes the partition's local parameters onto its black-box
-# instances, which no netlist reader takes; a hardened block has none.
+# instances, which no netlist reader takes. A hardened block has none.
 set dumped [tee -q -s result.string dump t:sce_part]
 foreach {match name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $dumped] {
   dict set unique $name 1
