@@ -336,13 +336,13 @@ All 26 macros are ``fakeram_256x128`` behind the wrapper ``sce_sram_256x128``.
 Their Liberty is typical-only, so sign-off derates them by 10% and their
 figures are estimates.
 
-===============  =====  ====================================  =============
-memory           count  contents                              use
-===============  =====  ====================================  =============
-hop buffer       1/part two halves of 128 words               102 words a hop
-average store    5/part 2176 entries of 64 bits, two a word   1088 of 1280
-reference bank   2 top  1632 references of 16 bits, 8 a word  204 of 256
-===============  =====  ====================================  =============
+===============  ======  ====================================  ===============
+memory           count   contents                              use
+===============  ======  ====================================  ===============
+hop buffer       1/part  two halves of 128 words               102 words a hop
+average store    5/part  2176 entries of 64 bits, two a word   1088 of 1280
+reference bank   2 top   1632 references of 16 bits, 8 a word  204 of 256
+===============  ======  ====================================  ===============
 
 An average-store entry holds ``A_I`` (bits [63:49]), ``A_Q`` ([48:34]),
 ``S_I`` ([33:17]) and ``S_Q`` ([16:0]). Entry ``(s, G)`` is in word
@@ -497,6 +497,356 @@ ends on a synchroniser's first stage. Clock gates are ASAP7 ICG cells of drive
 enable. ``scan_mode`` selects the raw reset pins in place of the synchronised
 resets, so that the tester controls every reset. Scan ports are declared in
 the RTL at both levels and stitched by the flow.
+
+Floorplan
+---------
+
+The block is a rectangle twice as wide as it is tall, long from west to east.
+The four partitions stand in a 2 x 2 array. The row channel between the two
+rows runs west to east and carries all eight lanes, and the column channel
+separates the two columns. The top's own logic sits in a strip along the west
+edge, and margins on the north, south and east edges carry the port buffers
+and the top's routing. Every channel is 12 um or narrower. The strip is not a
+channel.
+
+The outline follows from the partition, and the partition from its netlist.
+The flow computes both from the figures in flow/common/figures.tcl, so a new
+netlist gives a new outline without a hand edit. The outline is fixed at RTL
+freeze.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+flow/sce_part/floorplan.tcl sizes the partition's core, not its outline, so
+that the routed partition is at 54% utilisation, counted as standard cells and
+taps plus SRAMs over the core (design review, R11). It measures the
+synthesised netlist, with every flip-flop counted as the scan flip-flop that
+replaces it, and projects the cell area of the routed partition:
+
+.. code-block:: text
+
+   A_routed = (A_synth x 1.09 + N_flops x 800 / 2900 x A_BUFx2) x 1.08
+   A_core   = (A_routed + A_taps + A_SRAMs) / 0.54
+
+The fixed inputs are:
+
+==================================  ===========================================
+input                               reason
+==================================  ===========================================
+1.09, growth at placement           measured on the first placed partition,
+                                    from 7,117 um2 at the floorplan to
+                                    7,739 um2
+800 buffers per 2,900 flip-flops    hold repair of scan shift (design review,
+                                    R9), with none for the SRAM inputs, whose
+                                    clock runs early (R16)
+1.08, clock tree and repair         assumed, since it cannot be measured
+                                    before the flow builds the clock tree
+taps                                one every 25 um along each row and an end
+                                    cap at each end, as the flow inserts them,
+                                    estimated together with the core's shape
+54%                                 the utilisation target
+==================================  ===========================================
+
+The core's shape comes from the die. Along the die lie the strip, two
+partitions, the column channel and the east margin. Across it lie the north
+and south margins, two partitions and the row channel. A partition's outline
+is its core with an inset of 2.16 um on every side. With the die twice as wide
+as it is tall, the core's width follows from its height:
+
+.. code-block:: text
+
+   W_core = 2 x H_core + 2 x inset - (strip + channel + east - 2 x (north + south + channel)) / 2
+          = 2 x H_core - 1.68 um
+
+With ``W_core x H_core = A_core``, the height is the positive root of
+``2 H^2 - 1.68 H - A_core = 0``. It is rounded up to whole rows (0.27 um), and
+the width up to whole sites (0.054 um). The inset is a multiple of both the row
+height and the M4 pitch (0.048 um), so SRAM pins at the core edge fall on
+tracks.
+
+The figures of the partition's floorplan and placement (flow stages 2 and 3)
+are:
+
+==============================================  ================================
+figure                                          value
+==============================================  ================================
+flip-flops                                      4,532
+cell area at the floorplan, scan flip-flops     6,019 um2
+cell area expected when routed                  7,184 um2
+SRAMs (6 x 1,404.5 um2)                         8,427 um2
+taps, estimated and placed                      144 um2 and 118 um2
+core                                            240.73 x 121.23 um (29,184 um2)
+outline                                         245.05 x 125.55 um
+placed cells                                    6,504 um2
+utilisation after placement                     51.6%
+==============================================  ================================
+
+The placed cell area is 8.1% above the floorplan's, against the 9% assumed.
+At the planned size of 26,000 cells a partition, with about 4,450 um2 of cells
+and taps, the outline was to be about 219 x 112 um. The partition is larger
+because its netlist is (see `Sizes`_).
+
+Inside the partition
+~~~~~~~~~~~~~~~~~~~~
+
+All 255 signal pins are on the partition's north edge, which faces the row
+channel. They are on M5, at least ten tracks (0.48 um) apart, 0.3 um clear of
+the M5 supply straps and about 2 um from the corners. flow/sce_part/pins.tcl
+places them in groups from west to east:
+
+===========================  ===================================================
+group                        ports
+===========================  ===================================================
+lane inputs                  ``tone_valid``, ``tone_tag``, ``tone_data``,
+                             ``ref_data``
+hop control and broadcast    ``hop_*``, ``coef_data``, ``cfg_*``
+clock, at the middle         ``core_clk``
+reset and scan               ``core_rst_n``, ``scan_en``, ``scan_mode``,
+                             ``scan_in``, ``scan_out``
+outputs, to the east end     ``est_valid``, ``est_tag``, ``est_data``,
+                             ``stat_*``
+===========================  ===================================================
+
+Within a group the bits of a bus run from bit 0 at the west. The six SRAMs
+stand in a row along the south edge, the far edge from the pins, with the hop
+buffer at the west end (flow/sce_part/macros.tcl). An SRAM has its signal pins
+on its west edge in R0 and on its east edge in MY. Each pair therefore faces
+its pin edges across a 12 um logic channel, and the pairs stand back to back:
+
+==================================  ===========  ====================
+SRAM                                orientation  lower-left (um)
+==================================  ===========  ====================
+``u_hop_buffer.u_ram.u_ram``        MY           (2.160, 2.160)
+``u_store.g_bank[0].u_sram.u_ram``  R0           (30.888, 2.160)
+``u_store.g_bank[1].u_sram.u_ram``  MY           (47.628, 2.160)
+``u_store.g_bank[2].u_sram.u_ram``  R0           (76.356, 2.160)
+``u_store.g_bank[3].u_sram.u_ram``  MY           (93.096, 2.160)
+``u_store.g_bank[4].u_sram.u_ram``  R0           (121.824, 2.160)
+==================================  ===========  ====================
+
+Each SRAM is 16.72 x 84.00 um and has a keep-out of 1 um, at which the rows
+stop. The row ends 138.54 um from the west edge. The logic fills the rest of
+the core.
+
+Top outline
+~~~~~~~~~~~
+
+flow/sce_top/floorplan.tcl reads the partition's abstract and places the array
+on a 0.432 um grid (nine M5 tracks and eight sites) along the die and on whole
+rows across it:
+
+.. code-block:: text
+
+   west  = snap_up(strip, 0.432)
+   east  = snap_down(west + W_part + channel, 0.432)
+   south = snap_up(south margin, 0.27)
+   north = snap_down(south + H_part + channel, 0.27)
+   die   = (east + W_part + east margin) x (north + H_part + north margin)
+
+Both channels therefore come out just under 12 um. The strip (47 um), the
+margins (10 um north, 6 um south, 9 um east) and the channel (12 um) are fixed
+inputs. The channel is the widest that the requirements allow. The strip holds
+the two reference banks (16.72 um wide), the tap flip-flops, the register file
+and the lane input stages, and with the planned partition it made the die
+506 x 252 um, or 2:1.
+
+The top's floorplan (flow stage 2), made on the partition above, gives a die
+of 558.20 x 279.45 um (aspect 1.997), a column channel of 11.99 um and a row
+channel of 11.88 um. The margins come out at 10.26 um north, 6.21 um south and
+9.02 um east, and the strip at 47.09 um. The macros are:
+
+=========================  ===================  ===========  ==================
+instance                   place                orientation  lower-left (um)
+=========================  ===================  ===========  ==================
+``u_part0`` (lane 0)       north-west           MX           (47.088, 143.640)
+``u_part1`` (lane 1)       south-west           R0           (47.088, 6.210)
+``u_part2`` (lane 2)       north-east           MX           (304.128, 143.640)
+``u_part3`` (lane 3)       south-east           R0           (304.128, 6.210)
+``u_ref_banks.g_bank[0]``  strip, south end     MY           (2.160, 2.160)
+``u_ref_banks.g_bank[1]``  strip, north end     R180         (2.160, 193.320)
+=========================  ===================  ===========  ==================
+
+The north row is mirrored, so every partition's pin edge faces the row
+channel. Both reference banks stand flush with the west core edge with their
+pins facing east into the strip (flow/sce_top/macros.tcl). The top's pins are
+placed by flow/sce_top/pins.tcl: the tone lanes on the west edge and the
+estimate lanes on the east edge, each centred on the row channel with lane 0
+to the north, the register port and scan at the west end of the north edge,
+and ``core_clk`` with ``core_rst_n`` above the column channel. The integration
+notes give the full order.
+
+Channel crossing
+~~~~~~~~~~~~~~~~
+
+The stages into and out of the partitions (``u_channel_in`` and
+``u_channel_out``) sit where the row and column channels cross (design review,
+R12). flow/sce_top/crossing.tcl finds their cells by name and makes a region
+in the row channel, between the partitions' keep-outs, that reaches along the
+row channel on each side of the column channel by
+
+.. code-block:: text
+
+   reach = max(25 um, (A_stages / H_region / 0.6 - W_column) / 2)
+
+so that the stages fill at most 60% of it. Before global placement the cells
+are spread evenly over the region's rows and held there, because the global
+placer diverges on a region among fixed blocks. After global placement they
+are released and kept in the region by a group that detailed placement
+honours. In the top's placement (flow stage 3) the stages are 409 flip-flops of
+149 um2, the reach is 25 um and the region runs from (267.19, 132.84) to
+(329.08, 142.56) um, a quarter filled before repeaters and hold buffers.
+
+Power grid and IR drop
+----------------------
+
+Each supply rail may drop by at most 2.5% of the supply, statically, from the
+bumps to any cell, with every SRAM drawing 5 mW. A partition's cells see two
+drops in series, the top's from the bumps to the partition's supply pins and
+the partition's own from those pins to the cell rails. Each level is
+analysed alone and fed at its own boundary, so the two drops add, and the
+2.5% is shared out:
+
+==========  =====  ======================================================
+level       share  fed at
+==========  =====  ======================================================
+sce_part    0.5%   its M6 supply pins
+sce_top     2.0%   the bump feed points on M9, with each partition drawing
+                   its own power at its pins
+==========  =====  ======================================================
+
+The top takes the larger share because it carries the whole die's current
+across the thin upper layers (design review, R10). These shares are the IR
+limits of the two levels' sign-off configurations, which also add the 5 mW
+to every SRAM instance. The SRAM's model is typical-only, so any drop computed
+with it is an estimate.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+flow/sce_part/pdn.tcl builds:
+
+=======  ===========================================  =====  =======  =====
+layer    use                                          width  spacing  pitch
+=======  ===========================================  =====  =======  =====
+M1, M2   rails along the rows                         0.018           0.54
+M5       VDD and VSS straps                           0.120  0.072    5.4
+M6       VDD and VSS straps, the partition's supply   0.288  0.096    5.4
+         pins
+M5       extra straps over each SRAM, onto its M4     0.120  0.072    2.7
+         supply pins
+=======  ===========================================  =====  =======  =====
+
+Widths, spacings and pitches are in um. Vias join M1 to M2, M2 to M5 and M5
+to M6, and over the SRAMs M4 to M5. Signals use M2 to M6.
+
+Top grid
+~~~~~~~~
+
+flow/sce_top/pdn.tcl gives the top's own cells the partition's rails and
+M5 and M6 straps, and adds:
+
+=======  ==============================================  =====  =======  =====
+layer    use                                             width  spacing  pitch
+=======  ==============================================  =====  =======  =====
+M7       straps across the die, joined to the            0.544  0.096    10.8
+         partitions' M6 pins
+M8       mesh over the whole die                         1.6    0.4      25
+M9       mesh over the whole die, the block's supply     1.6    0.4      25
+         pins
+=======  ==============================================  =====  =======  =====
+
+The M6 to M7 and M8 to M9 cuts are spaced wider than the grid generator's
+default, which breaks the kit's cut spacing. The reference banks get M5 straps
+over their M4 supply pins, as in the partition. Signals use M2 to M7, and M8
+and M9 carry only the supply.
+
+Bumps
+~~~~~
+
+The chip's bumps are not known yet, so the top is fed at an assumed array.
+Each rail has bumps 50 um apart, with the VSS array offset by half a pitch
+both ways. A 16 um pad is centred over an M9 strap of its rail, and each M9
+strap under a pad gets a feed point every 4 um. scripts/bump_sources.py writes
+these points from the top's floorplan into the top's sign-off configuration
+(signoff/sce_top.bumps.toml), and must be run again whenever the die changes.
+On the die of the top's floorplan above there are 55 bumps of each rail, with
+275 points each. The points in the configuration were written for an earlier
+die of 579.10 x 290.25 um and must be written again for this one.
+
+No IR drop has been computed yet, because the sign-off's analysis needs the
+routed database of each level.
+
+Clocking
+--------
+
+``core_clk`` enters on the north edge above the column channel, with
+``core_rst_n`` beside it (x = 298.14 um in the top's floorplan). Each
+partition takes ``core_clk`` at the middle of its pin edge (x = 122.51 um of
+245.05 um). ``reg_clk`` enters at the west end of the north edge
+(x = 1.98 um), above the corner of the strip that holds the register port.
+
+The trees are planned as follows:
+
+- The partition's tree runs from its ``core_clk`` pin to its 4,532
+  flip-flops and 31 clock gates, built and balanced inside the partition. Its
+  six SRAM clock pins hang on a branch of their own, early against the
+  registers that drive the SRAM inputs, as `Timing plan`_ states (design
+  review, R16). The partition's insertion delay, measured on its tree, goes
+  into its timing view.
+- The top's tree runs from the pin down the column channel to the crossing,
+  and along the row channel to the four partition clock pins. It also serves
+  the top's own ``core_clk`` registers in the strip and the channels. The top
+  has 6,116 flip-flops and 249 clock gates in all. Each partition pin is
+  reached earlier than the top's registers by the partition's insertion
+  delay, so that the registers on both sides of every partition port see one
+  arrival. The two reference banks get an early
+  branch like the SRAMs of a partition.
+- ``reg_clk`` serves only the ``reg_clk`` side of the register port. In the
+  top's placement the placer put those cells at the north-west corner, next
+  to their pins, although the flow sets no region for them.
+
+None of the trees is built yet. The flow ends at detailed placement and times
+with ideal clocks. The pins and their positions above are all that exists of
+the clock plan. The partition's timing views are written from the placed
+partition with no insertion delay, so the top cannot yet be balanced to it,
+and the hold buffers of the SRAM inputs and of scan shift are not known yet.
+
+Sizes
+-----
+
+``make counts`` counts the cells of each level after synthesis and after
+detailed placement (scripts/count_cells.py), leaving out taps, end caps,
+SRAMs and partitions. It then projects the placed count with the hold buffers
+still to come (scripts/project_cells.py), which are 800 for every 2,900
+flip-flops for scan shift and none for the SRAM inputs, whose clock runs
+early. With a common SRAM clock the SRAM inputs would need 4,140 more a
+partition and 1,380 at the top. Clock tree buffers are not in the projection.
+
+The counts of the last synthesis and placement of each level (flow stages 1
+and 3, the runs of `Floorplan`_) are:
+
+=================================  ========  =======
+figure                             sce_part  sce_top
+=================================  ========  =======
+cells after synthesis              44,825    13,938
+cells after placement              50,438    16,038
+growth at placement                +12.5%    +15.1%
+flip-flops                         4,532     6,116
+scan-shift hold buffers, expected  1,250     1,687
+projected placed cells             51,688    17,725
+planned                            26,000    14,000
+=================================  ========  =======
+
+The counts are far above the plan. The projected partition is twice its
+planned 26,000 cells, and the block, 4 x 51,688 + 17,725 = 224,477 cells, is
+1.9 times the planned 118,000. Most of the growth at placement is buffers,
+which rise from 3,561 to 9,170 in the partition.
+
+``WIENER_WINDOWS`` is chosen within 1 to 3 so that the projected block count
+comes nearest to 118,000. The package sets 2, which gives the count above.
+Of the accepted settings only one window can lower it. The flow has not been
+run at one window, so its count is not known, nor whether it would bring the
+block near its plan.
 
 Known limits
 ------------
