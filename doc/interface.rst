@@ -4,7 +4,7 @@ Sounding channel estimator: interface
 This page gives what you see at the ports of ``sce_top`` and ``sce_part``:
 the pins, the lane and hop protocol, the register port and its map, and the
 outcome wherever two requests meet on one address or resource. The function
-behind the ports is in the specification (doc/plan.rst).
+behind the ports is in *Sounding channel estimator: specification*.
 
 Top ports
 ---------

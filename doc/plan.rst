@@ -9,9 +9,9 @@ identical hardened partitions (``sce_part``, instances ``u_part0`` to
 ``u_part3``) under a top (``sce_top``) that holds the shared tables, the hop
 and slot sequencer and the register port.
 
-This page is the specification. You find the ports, the register map and the
-outcome of every conflict at the ports in the interface description
-(doc/interface.rst). The review of this plan is kept in doc/design_review.rst.
+This page is the specification. The ports, the register map and the outcome
+of every conflict at the ports are in *Sounding channel estimator:
+interface*, and the review of this plan is kept in *Design review*.
 
 Traffic
 -------
