@@ -411,8 +411,7 @@ def check_scan(layout, target, allow_unstitched):
     stitched = any(kind == "flop" for bterm in inputs for kind, _ in scan_successors(bterm.getNet()))
     if not stitched:
         if allow_unstitched:
-            note("scan chains", "not stitched yet, so chains are not counted (the flow stitches after "
-                 "global placement)")
+            note("scan chains", "not stitched yet, so --allow-unstitched leaves the count to a stitched database")
         else:
             report(False, "scan chains", "no scan input reaches a scan flip-flop: the chains are not stitched")
         return

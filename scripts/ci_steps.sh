@@ -51,9 +51,13 @@ join() {
   echo "ci: $name $(cat "$out/$name.result") at $(elapsed)"
 }
 
-# Stop a step whose input step did not pass
+# Stop a step whose input step did not pass, or whose input file is missing
 needs() {
   [ "$(cat "$out/$1.result" 2> /dev/null)" = passed ] || { echo "not run: $1 did not pass"; return 1; }
+}
+
+needs_file() {
+  [ -f "$1" ] || { echo "not run: there is no $1"; return 1; }
 }
 
 # Compare every committed case with a fresh one
@@ -72,15 +76,15 @@ mutants() {
 }
 
 early_top() {
-  needs synth-sce_top && signoff run signoff/sce_top.toml --early $top_netlist -j $signoff_cores --out "$out/early-sce_top"
+  needs_file $top_netlist && signoff run signoff/sce_top.toml --early $top_netlist -j $signoff_cores --out "$out/early-sce_top"
 }
 
 early_part() {
-  needs flow-sce_part && signoff run signoff/sce_part.toml --early $placed -j $signoff_cores --out "$out/early-sce_part"
+  needs_file $placed && signoff run signoff/sce_part.toml --early $placed -j $signoff_cores --out "$out/early-sce_part"
 }
 
 targets_part() {
-  needs flow-sce_part && openroad -python -no_splash -exit scripts/check_targets.py --level sce_part \
+  needs_file $placed && openroad -python -no_splash -exit scripts/check_targets.py --level sce_part \
     --odb $placed --config flow/sce_part/config.mk --pending signoff/pending --allow-unstitched
 }
 
