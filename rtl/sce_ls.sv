@@ -17,66 +17,14 @@ module sce_ls
   localparam int DIGITS    = REF_BITS / 2;
   localparam int PAIR_BITS = SAMPLE_BITS + REF_BITS + 1;
 
-  // Booth rows of sample times reference, negated on request
-  // The reference is recoded in radix-4 digits (-2 to 2). Each row is the
-  // sample, doubled or not, inverted when its digit is negative; the ones
-  // that complete those negations go to a separate row.
-  function automatic logic [(DIGITS+1)*PAIR_BITS-1:0] booth_rows(
-    input logic signed [SAMPLE_BITS-1:0] sample,
-    input logic [REF_BITS-1:0]           factor,
-    input logic                          subtract
-  );
-    logic [PAIR_BITS-1:0] wide;
-    logic [PAIR_BITS-1:0] magnitude;
-    logic [PAIR_BITS-1:0] ones;
-    logic [2:0]           digit;
-    logic                 negative;
-    logic [(DIGITS+1)*PAIR_BITS-1:0] rows;
-    wide = PAIR_BITS'(sample);
-    ones = '0;
+  // one bit a digit, at the digit's weight
+  function automatic logic [PAIR_BITS-1:0] spread(input logic [DIGITS-1:0] bits);
+    logic [PAIR_BITS-1:0] result;
+    result = '0;
     for (int j = 0; j < DIGITS; j++) begin
-      digit     = {factor[2*j+1], factor[2*j], (j == 0) ? 1'b0 : factor[2*j-1]};
-      magnitude = (digit == 3'b011 || digit == 3'b100) ? wide << 1
-                : (digit == 3'b000 || digit == 3'b111) ? '0 : wide;
-      negative  = (digit[2] && digit != 3'b111) ^ (subtract && magnitude != '0);
-      rows[j*PAIR_BITS +: PAIR_BITS] = (negative ? ~magnitude : magnitude) << (2 * j);
-      ones = ones | (PAIR_BITS'(negative) << (2 * j));
+      result[2*j] = bits[j];
     end
-    rows[DIGITS*PAIR_BITS +: PAIR_BITS] = ones;
-    return rows;
-  endfunction
-
-  // three rows to a sum and a carry row
-  function automatic logic [2*PAIR_BITS-1:0] compress(
-    input logic [PAIR_BITS-1:0] a,
-    input logic [PAIR_BITS-1:0] b,
-    input logic [PAIR_BITS-1:0] c
-  );
-    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
-  endfunction
-
-  // two products and the rounding constant to a sum and a carry row
-  function automatic logic [2*PAIR_BITS-1:0] pair_sum(
-    input logic [(DIGITS+1)*PAIR_BITS-1:0] first,
-    input logic [(DIGITS+1)*PAIR_BITS-1:0] second
-  );
-    logic [PAIR_BITS-1:0] rows [11];
-    logic [PAIR_BITS-1:0] level [8];
-    for (int k = 0; k <= DIGITS; k++) begin
-      rows[k]              = first[k*PAIR_BITS +: PAIR_BITS];
-      rows[DIGITS + 1 + k] = second[k*PAIR_BITS +: PAIR_BITS];
-    end
-    rows[10] = PAIR_BITS'(16);
-    {level[0], level[1]} = compress(rows[0], rows[1], rows[2]);
-    {level[2], level[3]} = compress(rows[3], rows[4], rows[5]);
-    {level[4], level[5]} = compress(rows[6], rows[7], rows[8]);
-    {level[6], level[7]} = compress(rows[9], rows[10], level[0]);
-    {rows[0], rows[1]}   = compress(level[1], level[2], level[3]);
-    {rows[2], rows[3]}   = compress(level[4], level[5], level[6]);
-    {level[0], level[1]} = compress(level[7], rows[0], rows[1]);
-    {level[2], level[3]} = compress(rows[2], rows[3], level[0]);
-    {rows[0], rows[1]}   = compress(level[1], level[2], level[3]);
-    return {rows[0], rows[1]};
+    return result;
   endfunction
 
   logic [LS_LATENCY-1:0]          valid_pipe;
@@ -86,10 +34,8 @@ module sce_ls
   logic [REF_BITS-1:0]            ref_i;
   logic [REF_BITS-1:0]            ref_q;
 
-  logic [PAIR_BITS-1:0]           sum_i;
-  logic [PAIR_BITS-1:0]           carry_i;
-  logic [PAIR_BITS-1:0]           sum_q;
-  logic [PAIR_BITS-1:0]           carry_q;
+  logic [PAIR_BITS-1:0]           sum [2];
+  logic [PAIR_BITS-1:0]           carry [2];
   logic [PAIR_BITS-1:0]           pair_i;
   logic [PAIR_BITS-1:0]           pair_q;
 
@@ -112,14 +58,101 @@ module sce_ls
 
   // multiply by the conjugate reference, with the rounding constant, as a
   // sum and a carry row
-  always_ff @(posedge clk) begin
-    {sum_i, carry_i} <= pair_sum(booth_rows(tone_i, ref_i, 1'b0), booth_rows(tone_q, ref_q, 1'b0));
-    {sum_q, carry_q} <= pair_sum(booth_rows(tone_q, ref_i, 1'b0), booth_rows(tone_i, ref_q, 1'b1));
+  // Each reference is recoded in radix-4 Booth digits (-2 to 2), each read
+  // from its bits 2j+1, 2j and 2j-1. Every digit gives one row of the sample,
+  // inverted when the digit is negative (or positive, for the subtracted
+  // product), and the ones that complete those negations make a row for each
+  // product. With the rounding constant, 3:2 compressors take the eleven rows
+  // to two.
+  for (genvar a = 0; a < 2; a++) begin : g_axis
+    logic signed [SAMPLE_BITS-1:0] sample [2];
+    logic [REF_BITS-1:0]           factor [2];
+    logic [PAIR_BITS-1:0]          rows [11];
+    logic [PAIR_BITS-1:0]          level_1 [8];
+    logic [PAIR_BITS-1:0]          level_2 [6];
+    logic [PAIR_BITS-1:0]          level_3 [4];
+    logic [PAIR_BITS-1:0]          level_4 [3];
+    logic [PAIR_BITS-1:0]          level_5 [2];
+
+    // H_I = Y_I X_I + Y_Q X_Q, H_Q = Y_Q X_I - Y_I X_Q
+    assign sample[0] = (a == 0) ? tone_i : tone_q;
+    assign sample[1] = (a == 0) ? tone_q : tone_i;
+    assign factor[0] = ref_i;
+    assign factor[1] = ref_q;
+
+    for (genvar p = 0; p < 2; p++) begin : g_product
+      localparam bit SUBTRACT = a == 1 && p == 1;
+
+      logic [PAIR_BITS-1:0] wide;
+      logic [DIGITS-1:0]    high;
+      logic [DIGITS-1:0]    middle;
+      logic [DIGITS-1:0]    low;
+      logic [DIGITS-1:0]    one;
+      logic [DIGITS-1:0]    two;
+      logic [DIGITS-1:0]    negative;
+
+      assign wide = PAIR_BITS'(sample[p]);
+
+      for (genvar j = 0; j < DIGITS; j++) begin : g_digit
+        assign high[j]   = factor[p][2*j+1];
+        assign middle[j] = factor[p][2*j];
+        if (j == 0) begin : g_first
+          assign low[j] = 1'b0;
+        end else begin : g_next
+          assign low[j] = factor[p][2*j-1];
+        end
+        assign rows[5*p+j] = (((wide & {PAIR_BITS{one[j]}}) | ((wide << 1) & {PAIR_BITS{two[j]}}))
+                              ^ {PAIR_BITS{negative[j]}}) << (2 * j);
+      end
+
+      assign one      = middle ^ low;
+      assign two      = (high & ~middle & ~low) | (~high & middle & low);
+      assign negative = (high & ~(middle & low)) ^ ({DIGITS{SUBTRACT}} & (one | two));
+
+      assign rows[5*p+4] = spread(negative);
+    end
+
+    assign rows[10] = PAIR_BITS'(16);
+
+    // Compress three rows to two at a time, in five levels
+    for (genvar k = 0; k < 3; k++) begin : g_level_1
+      assign level_1[2*k]   = rows[3*k] ^ rows[3*k+1] ^ rows[3*k+2];
+      assign level_1[2*k+1] = ((rows[3*k] & rows[3*k+1]) | (rows[3*k] & rows[3*k+2])
+                            | (rows[3*k+1] & rows[3*k+2])) << 1;
+    end
+    assign level_1[6] = rows[9];
+    assign level_1[7] = rows[10];
+
+    for (genvar k = 0; k < 2; k++) begin : g_level_2
+      assign level_2[2*k]   = level_1[3*k] ^ level_1[3*k+1] ^ level_1[3*k+2];
+      assign level_2[2*k+1] = ((level_1[3*k] & level_1[3*k+1]) | (level_1[3*k] & level_1[3*k+2])
+                            | (level_1[3*k+1] & level_1[3*k+2])) << 1;
+    end
+    assign level_2[4] = level_1[6];
+    assign level_2[5] = level_1[7];
+
+    for (genvar k = 0; k < 2; k++) begin : g_level_3
+      assign level_3[2*k]   = level_2[3*k] ^ level_2[3*k+1] ^ level_2[3*k+2];
+      assign level_3[2*k+1] = ((level_2[3*k] & level_2[3*k+1]) | (level_2[3*k] & level_2[3*k+2])
+                            | (level_2[3*k+1] & level_2[3*k+2])) << 1;
+    end
+
+    assign level_4[0] = level_3[0] ^ level_3[1] ^ level_3[2];
+    assign level_4[1] = ((level_3[0] & level_3[1]) | (level_3[0] & level_3[2]) | (level_3[1] & level_3[2])) << 1;
+    assign level_4[2] = level_3[3];
+
+    assign level_5[0] = level_4[0] ^ level_4[1] ^ level_4[2];
+    assign level_5[1] = ((level_4[0] & level_4[1]) | (level_4[0] & level_4[2]) | (level_4[1] & level_4[2])) << 1;
+
+    always_ff @(posedge clk) begin
+      sum[a]   <= level_5[0];
+      carry[a] <= level_5[1];
+    end
   end
 
   // add the two rows and round
-  assign pair_i = sum_i + carry_i;
-  assign pair_q = sum_q + carry_q;
+  assign pair_i = sum[0] + carry[0];
+  assign pair_q = sum[1] + carry[1];
 
   always_ff @(posedge clk) begin
     h_i <= pair_i[PAIR_BITS-1:5];

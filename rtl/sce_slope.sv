@@ -23,68 +23,14 @@ module sce_slope
   localparam int DIGITS      = COARSE_BITS / 2;
   localparam int PAIR_BITS   = CORRELATION_BITS;
 
-  // Booth rows of a coarse sample times the previous one, negated on request
-  // The previous sample is recoded in radix-4 digits (-2 to 2). Each row is
-  // the sample, doubled or not, inverted when its digit is negative; the ones
-  // that complete those negations go to a separate row.
-  function automatic logic [(DIGITS+1)*PAIR_BITS-1:0] booth_rows(
-    input logic signed [COARSE_BITS-1:0] sample,
-    input logic [COARSE_BITS-1:0]        factor,
-    input logic                          subtract
-  );
-    logic [PAIR_BITS-1:0] wide;
-    logic [PAIR_BITS-1:0] magnitude;
-    logic [PAIR_BITS-1:0] ones;
-    logic [2:0]           digit;
-    logic                 negative;
-    logic [(DIGITS+1)*PAIR_BITS-1:0] rows;
-    wide = PAIR_BITS'(sample);
-    ones = '0;
+  // one bit a digit, at the digit's weight
+  function automatic logic [PAIR_BITS-1:0] spread(input logic [DIGITS-1:0] bits);
+    logic [PAIR_BITS-1:0] result;
+    result = '0;
     for (int j = 0; j < DIGITS; j++) begin
-      digit     = {factor[2*j+1], factor[2*j], (j == 0) ? 1'b0 : factor[2*j-1]};
-      magnitude = (digit == 3'b011 || digit == 3'b100) ? wide << 1
-                : (digit == 3'b000 || digit == 3'b111) ? '0 : wide;
-      negative  = (digit[2] && digit != 3'b111) ^ (subtract && magnitude != '0);
-      rows[j*PAIR_BITS +: PAIR_BITS] = (negative ? ~magnitude : magnitude) << (2 * j);
-      ones = ones | (PAIR_BITS'(negative) << (2 * j));
+      result[2*j] = bits[j];
     end
-    rows[DIGITS*PAIR_BITS +: PAIR_BITS] = ones;
-    return rows;
-  endfunction
-
-  // three rows to a sum and a carry row
-  function automatic logic [2*PAIR_BITS-1:0] compress(
-    input logic [PAIR_BITS-1:0] a,
-    input logic [PAIR_BITS-1:0] b,
-    input logic [PAIR_BITS-1:0] c
-  );
-    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
-  endfunction
-
-  // the twelve rows of a correlation term to a sum and a carry row
-  // The rows are as wide as the sum, so that both rows add into it modulo
-  // 2^30 without a carry lost in between.
-  function automatic logic [2*PAIR_BITS-1:0] term_sum(
-    input logic [(DIGITS+1)*PAIR_BITS-1:0] first,
-    input logic [(DIGITS+1)*PAIR_BITS-1:0] second
-  );
-    logic [PAIR_BITS-1:0] rows [12];
-    logic [PAIR_BITS-1:0] level [8];
-    for (int k = 0; k <= DIGITS; k++) begin
-      rows[k]              = first[k*PAIR_BITS +: PAIR_BITS];
-      rows[DIGITS + 1 + k] = second[k*PAIR_BITS +: PAIR_BITS];
-    end
-    {level[0], level[1]} = compress(rows[0], rows[1], rows[2]);
-    {level[2], level[3]} = compress(rows[3], rows[4], rows[5]);
-    {level[4], level[5]} = compress(rows[6], rows[7], rows[8]);
-    {level[6], level[7]} = compress(rows[9], rows[10], rows[11]);
-    {rows[0], rows[1]}   = compress(level[0], level[1], level[2]);
-    {rows[2], rows[3]}   = compress(level[3], level[4], level[5]);
-    {level[0], level[1]} = compress(level[6], level[7], rows[0]);
-    {level[2], level[3]} = compress(rows[1], rows[2], rows[3]);
-    {rows[0], rows[1]}   = compress(level[0], level[1], level[2]);
-    {level[0], level[1]} = compress(rows[0], rows[1], level[3]);
-    return {level[0], level[1]};
+    return result;
   endfunction
 
   logic signed [COARSE_BITS-1:0]  coarse_i;
@@ -95,10 +41,8 @@ module sce_slope
   logic                           product_valid;
   logic                           product_first;
   logic                           product_last;
-  logic [PAIR_BITS-1:0]           term_sum_i;
-  logic [PAIR_BITS-1:0]           term_carry_i;
-  logic [PAIR_BITS-1:0]           term_sum_q;
-  logic [PAIR_BITS-1:0]           term_carry_q;
+  logic [PAIR_BITS-1:0]           term_sum [2];
+  logic [PAIR_BITS-1:0]           term_carry [2];
 
   // keep the coarse estimate of the previous valid tone
   assign coarse_i = h_i[H_BITS-1:6];
@@ -124,14 +68,94 @@ module sce_slope
     end
   end
 
-  // Form each term as a sum and a carry row:
+  // Form each term as a sum and a carry row
   // R_I takes Hc_I(k) Hc_I(k-1) + Hc_Q(k) Hc_Q(k-1), R_Q takes
-  // Hc_Q(k) Hc_I(k-1) - Hc_I(k) Hc_Q(k-1)
-  always_ff @(posedge clk) begin
-    {term_sum_i, term_carry_i} <= term_sum(booth_rows(coarse_i, previous_i, 1'b0),
-                                           booth_rows(coarse_q, previous_q, 1'b0));
-    {term_sum_q, term_carry_q} <= term_sum(booth_rows(coarse_q, previous_i, 1'b0),
-                                           booth_rows(coarse_i, previous_q, 1'b1));
+  // Hc_Q(k) Hc_I(k-1) - Hc_I(k) Hc_Q(k-1). The previous sample is recoded in
+  // radix-4 Booth digits (-2 to 2), each read from its bits 2j+1, 2j and
+  // 2j-1. Every digit gives one row of the coarse sample, inverted when the
+  // digit is negative (or positive, for the subtracted product), and the ones
+  // that complete those negations make a row for each product. 3:2
+  // compressors take the twelve rows to two. The rows are as wide as the sum,
+  // so that both rows add into it modulo 2^30 without a carry lost between.
+  for (genvar a = 0; a < 2; a++) begin : g_axis
+    logic signed [COARSE_BITS-1:0] sample [2];
+    logic [COARSE_BITS-1:0]        factor [2];
+    logic [PAIR_BITS-1:0]          rows [12];
+    logic [PAIR_BITS-1:0]          level_1 [8];
+    logic [PAIR_BITS-1:0]          level_2 [6];
+    logic [PAIR_BITS-1:0]          level_3 [4];
+    logic [PAIR_BITS-1:0]          level_4 [3];
+    logic [PAIR_BITS-1:0]          level_5 [2];
+
+    assign sample[0] = (a == 0) ? coarse_i : coarse_q;
+    assign sample[1] = (a == 0) ? coarse_q : coarse_i;
+    assign factor[0] = previous_i;
+    assign factor[1] = previous_q;
+
+    for (genvar p = 0; p < 2; p++) begin : g_product
+      localparam bit SUBTRACT = a == 1 && p == 1;
+
+      logic [PAIR_BITS-1:0] wide;
+      logic [DIGITS-1:0]    high;
+      logic [DIGITS-1:0]    middle;
+      logic [DIGITS-1:0]    low;
+      logic [DIGITS-1:0]    one;
+      logic [DIGITS-1:0]    two;
+      logic [DIGITS-1:0]    negative;
+
+      assign wide = PAIR_BITS'(sample[p]);
+
+      for (genvar j = 0; j < DIGITS; j++) begin : g_digit
+        assign high[j]   = factor[p][2*j+1];
+        assign middle[j] = factor[p][2*j];
+        if (j == 0) begin : g_first
+          assign low[j] = 1'b0;
+        end else begin : g_next
+          assign low[j] = factor[p][2*j-1];
+        end
+        assign rows[6*p+j] = (((wide & {PAIR_BITS{one[j]}}) | ((wide << 1) & {PAIR_BITS{two[j]}}))
+                              ^ {PAIR_BITS{negative[j]}}) << (2 * j);
+      end
+
+      assign one      = middle ^ low;
+      assign two      = (high & ~middle & ~low) | (~high & middle & low);
+      assign negative = (high & ~(middle & low)) ^ ({DIGITS{SUBTRACT}} & (one | two));
+
+      assign rows[6*p+5] = spread(negative);
+    end
+
+    // Compress three rows to two at a time, in five levels
+    for (genvar k = 0; k < 4; k++) begin : g_level_1
+      assign level_1[2*k]   = rows[3*k] ^ rows[3*k+1] ^ rows[3*k+2];
+      assign level_1[2*k+1] = ((rows[3*k] & rows[3*k+1]) | (rows[3*k] & rows[3*k+2])
+                            | (rows[3*k+1] & rows[3*k+2])) << 1;
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_level_2
+      assign level_2[2*k]   = level_1[3*k] ^ level_1[3*k+1] ^ level_1[3*k+2];
+      assign level_2[2*k+1] = ((level_1[3*k] & level_1[3*k+1]) | (level_1[3*k] & level_1[3*k+2])
+                            | (level_1[3*k+1] & level_1[3*k+2])) << 1;
+    end
+    assign level_2[4] = level_1[6];
+    assign level_2[5] = level_1[7];
+
+    for (genvar k = 0; k < 2; k++) begin : g_level_3
+      assign level_3[2*k]   = level_2[3*k] ^ level_2[3*k+1] ^ level_2[3*k+2];
+      assign level_3[2*k+1] = ((level_2[3*k] & level_2[3*k+1]) | (level_2[3*k] & level_2[3*k+2])
+                            | (level_2[3*k+1] & level_2[3*k+2])) << 1;
+    end
+
+    assign level_4[0] = level_3[0] ^ level_3[1] ^ level_3[2];
+    assign level_4[1] = ((level_3[0] & level_3[1]) | (level_3[0] & level_3[2]) | (level_3[1] & level_3[2])) << 1;
+    assign level_4[2] = level_3[3];
+
+    assign level_5[0] = level_4[0] ^ level_4[1] ^ level_4[2];
+    assign level_5[1] = ((level_4[0] & level_4[1]) | (level_4[0] & level_4[2]) | (level_4[1] & level_4[2])) << 1;
+
+    always_ff @(posedge clk) begin
+      term_sum[a]   <= level_5[0];
+      term_carry[a] <= level_5[1];
+    end
   end
 
   // sum over the hop, restarting at its first tone
@@ -149,8 +173,8 @@ module sce_slope
       sum_i <= '0;
       sum_q <= '0;
     end else if (product_valid) begin
-      sum_i <= sum_i + term_sum_i + term_carry_i;
-      sum_q <= sum_q + term_sum_q + term_carry_q;
+      sum_i <= sum_i + term_sum[0] + term_carry[0];
+      sum_q <= sum_q + term_sum[1] + term_carry[1];
     end
   end
 

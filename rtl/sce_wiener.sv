@@ -23,6 +23,7 @@ module sce_wiener
   localparam int SLOT_BITS    = (W > 1) ? $clog2(W) : 1;
   localparam int LAST_TONE    = TONES_PER_HOP - 1;
   localparam int LAST_GROUP   = GROUPS_PER_PART - 1;
+  localparam int DIGITS       = H_BITS / 2;
   localparam int ACC_BITS     = 2 * TAP_BITS - 1 + $clog2(TONES_PER_GROUP * W);
   localparam int ROUND_BITS   = ACC_BITS - 16;
 
@@ -37,50 +38,14 @@ module sce_wiener
     return (TONES_PER_GROUP * slot > 12 * (W - 1)) ? TONES_PER_GROUP * slot - 12 * (W - 1) : 0;
   endfunction
 
-  // tap times the tone sample, left in carry-save form
-  // The sample is recoded in radix-4 Booth digits (-2 to 2), which gives
-  // eight rows of the tap, each inverted when its digit is negative, and a
-  // ninth row of the ones that complete those negations. A tree of 3:2
-  // compressors takes the nine rows to two, modulo 2^ACC_BITS like the sum.
-  function automatic logic [2*ACC_BITS-1:0] booth_product(
-    input logic signed [TAP_BITS-1:0] tap,
-    input logic [H_BITS-1:0]          sample
-  );
-    logic [ACC_BITS-1:0] rows [9];
-    logic [ACC_BITS-1:0] level [6];
-    logic [ACC_BITS-1:0] wide;
-    logic [ACC_BITS-1:0] twice;
-    logic [2:0]          digit;
-    logic [ACC_BITS-1:0] magnitude;
-    logic                negative;
-    wide    = ACC_BITS'(tap);
-    twice   = wide << 1;
-    rows[8] = '0;
-    for (int j = 0; j < H_BITS / 2; j++) begin
-      digit     = {sample[2*j+1], sample[2*j], (j == 0) ? 1'b0 : sample[2*j-1]};
-      negative  = digit[2] && digit != 3'b111;
-      magnitude = (digit == 3'b011 || digit == 3'b100) ? twice
-                : (digit == 3'b000 || digit == 3'b111) ? '0 : wide;
-      rows[j]   = (negative ? ~magnitude : magnitude) << (2 * j);
-      rows[8]   = rows[8] | (ACC_BITS'(negative) << (2 * j));
+  // one bit a digit, at the digit's weight
+  function automatic logic [ACC_BITS-1:0] spread(input logic [DIGITS-1:0] bits);
+    logic [ACC_BITS-1:0] result;
+    result = '0;
+    for (int j = 0; j < DIGITS; j++) begin
+      result[2*j] = bits[j];
     end
-    {level[0], level[1]} = compress(rows[0], rows[1], rows[2]);
-    {level[2], level[3]} = compress(rows[3], rows[4], rows[5]);
-    {level[4], level[5]} = compress(rows[6], rows[7], rows[8]);
-    {rows[0], rows[1]}   = compress(level[0], level[1], level[2]);
-    {rows[2], rows[3]}   = compress(level[3], level[4], level[5]);
-    {level[0], level[1]} = compress(rows[0], rows[1], rows[2]);
-    {level[2], level[3]} = compress(level[0], level[1], rows[3]);
-    return {level[2], level[3]};
-  endfunction
-
-  // three rows to a sum and a carry row
-  function automatic logic [2*ACC_BITS-1:0] compress(
-    input logic [ACC_BITS-1:0] a,
-    input logic [ACC_BITS-1:0] b,
-    input logic [ACC_BITS-1:0] c
-  );
-    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+    return result;
   endfunction
 
   // tone schedule
@@ -198,22 +163,79 @@ module sce_wiener
   // carry-save sum.
   for (genvar w = 0; w < W; w++) begin : g_slot
     logic signed [TAP_BITS-1:0] tap;
-    logic [ACC_BITS-1:0]        sum_i;
-    logic [ACC_BITS-1:0]        carry_i;
-    logic [ACC_BITS-1:0]        sum_q;
-    logic [ACC_BITS-1:0]        carry_q;
+    logic [ACC_BITS-1:0]        wide;
+    logic [ACC_BITS-1:0]        twice;
+    logic [ACC_BITS-1:0]        sum [2];
+    logic [ACC_BITS-1:0]        carry [2];
     logic signed [ACC_BITS-1:0] acc_i;
     logic signed [ACC_BITS-1:0] acc_q;
     logic signed [ACC_BITS-1:0] base_i;
     logic signed [ACC_BITS-1:0] base_q;
 
     // select the tap of the stream's class
-    assign tap = snr_class ? coef[TAP_BITS*(W + w) +: TAP_BITS] : coef[TAP_BITS*w +: TAP_BITS];
+    assign tap   = snr_class ? coef[TAP_BITS*(W + w) +: TAP_BITS] : coef[TAP_BITS*w +: TAP_BITS];
+    assign wide  = ACC_BITS'(tap);
+    assign twice = wide << 1;
 
-    // multiply, leaving the product as a sum and a carry row
-    always_ff @(posedge clk) begin
-      {sum_i, carry_i} <= booth_product(tap, in_i);
-      {sum_q, carry_q} <= booth_product(tap, in_q);
+    // multiply I and Q, leaving each product as a sum and a carry row
+    // The sample is recoded in radix-4 Booth digits (-2 to 2), each read from
+    // sample bits 2j+1, 2j and 2j-1. Every digit gives one row of the tap,
+    // inverted when the digit is negative, and the ones that complete those
+    // negations make a ninth row. 3:2 compressors take the nine rows to two.
+    // The rows are as wide as the accumulator, so the two add into it modulo
+    // 2^ACC_BITS like the product itself.
+    for (genvar a = 0; a < 2; a++) begin : g_axis
+      logic [H_BITS-1:0]      sample;
+      logic [DIGITS-1:0]      high;
+      logic [DIGITS-1:0]      middle;
+      logic [DIGITS-1:0]      low;
+      logic [DIGITS-1:0]      one;
+      logic [DIGITS-1:0]      two;
+      logic [DIGITS-1:0]      negative;
+      logic [ACC_BITS-1:0]    rows [9];
+      logic [ACC_BITS-1:0]    level_1 [6];
+      logic [ACC_BITS-1:0]    level_2 [4];
+      logic [ACC_BITS-1:0]    level_3 [2];
+
+      assign sample = (a == 0) ? in_i : in_q;
+
+      for (genvar j = 0; j < DIGITS; j++) begin : g_digit
+        assign high[j]   = sample[2*j+1];
+        assign middle[j] = sample[2*j];
+        if (j == 0) begin : g_first
+          assign low[j] = 1'b0;
+        end else begin : g_next
+          assign low[j] = sample[2*j-1];
+        end
+        assign rows[j] = (((wide & {ACC_BITS{one[j]}}) | (twice & {ACC_BITS{two[j]}}))
+                          ^ {ACC_BITS{negative[j]}}) << (2 * j);
+      end
+
+      assign one      = middle ^ low;
+      assign two      = (high & ~middle & ~low) | (~high & middle & low);
+      assign negative = high & ~(middle & low);
+
+      assign rows[8] = spread(negative);
+
+      for (genvar k = 0; k < 3; k++) begin : g_level_1
+        assign level_1[2*k]   = rows[3*k] ^ rows[3*k+1] ^ rows[3*k+2];
+        assign level_1[2*k+1] = ((rows[3*k] & rows[3*k+1]) | (rows[3*k] & rows[3*k+2])
+                                | (rows[3*k+1] & rows[3*k+2])) << 1;
+      end
+
+      for (genvar k = 0; k < 2; k++) begin : g_level_2
+        assign level_2[2*k]   = level_1[3*k] ^ level_1[3*k+1] ^ level_1[3*k+2];
+        assign level_2[2*k+1] = ((level_1[3*k] & level_1[3*k+1]) | (level_1[3*k] & level_1[3*k+2])
+                                | (level_1[3*k+1] & level_1[3*k+2])) << 1;
+      end
+
+      assign level_3[0] = level_2[0] ^ level_2[1] ^ level_2[2];
+      assign level_3[1] = ((level_2[0] & level_2[1]) | (level_2[0] & level_2[2]) | (level_2[1] & level_2[2])) << 1;
+
+      always_ff @(posedge clk) begin
+        sum[a]   <= level_3[0] ^ level_3[1] ^ level_2[3];
+        carry[a] <= ((level_3[0] & level_3[1]) | (level_3[0] & level_2[3]) | (level_3[1] & level_2[3])) << 1;
+      end
     end
 
     // accumulate, restarting at the window's first tone
@@ -222,8 +244,8 @@ module sce_wiener
 
     always_ff @(posedge clk) begin
       if (valid_s1) begin
-        acc_i <= base_i + sum_i + carry_i;
-        acc_q <= base_q + sum_q + carry_q;
+        acc_i <= base_i + sum[0] + carry[0];
+        acc_q <= base_q + sum[1] + carry[1];
       end
     end
 
