@@ -158,9 +158,6 @@ module sce_wiener
   end
 
   // one multiply-accumulate pair a slot
-  // The tone is split into four nibbles. The tap times each nibble is
-  // registered, and the four partial products join the accumulator in one
-  // carry-save sum.
   for (genvar w = 0; w < W; w++) begin : g_slot
     logic signed [TAP_BITS-1:0] tap;
     logic [ACC_BITS-1:0]        wide;
