@@ -250,6 +250,7 @@ module sce_part
   sce_slope u_slope (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (buffer_write),
     .h_i       (h_i),
     .h_q       (h_q),

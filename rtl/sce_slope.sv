@@ -7,6 +7,7 @@ module sce_slope
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  in_valid,
   input  logic [H_BITS-1:0]     h_i,
   input  logic [H_BITS-1:0]     h_q,
@@ -43,6 +44,9 @@ module sce_slope
   logic                           product_last;
   logic [PAIR_BITS-1:0]           term_sum [2];
   logic [PAIR_BITS-1:0]           term_carry [2];
+  logic [PAIR_BITS-1:0]           base_i;
+  logic [PAIR_BITS-1:0]           base_q;
+  logic                           sum_clk;
 
   // keep the coarse estimate of the previous valid tone
   assign coarse_i = h_i[H_BITS-1:6];
@@ -153,13 +157,16 @@ module sce_slope
     assign level_5[1] = ((level_4[0] & level_4[1]) | (level_4[0] & level_4[2]) | (level_4[1] & level_4[2])) << 1;
 
     always_ff @(posedge clk) begin
-      term_sum[a]   <= level_5[0];
-      term_carry[a] <= level_5[1];
+      term_sum[a]   <= (in_valid && first) ? '0 : level_5[0];
+      term_carry[a] <= (in_valid && first) ? '0 : level_5[1];
     end
   end
 
   // sum over the hop, restarting at its first tone
-  // Both rows of a term join the sum in one three-input addition.
+  // Both rows of a term join the sum in one three-input addition. The first
+  // term of a hop pairs its first tone with the previous hop's last, so it is
+  // cleared above and the sum restarts from it, which keeps the restart in
+  // front of the adder.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -168,14 +175,19 @@ module sce_slope
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_first) begin
-      sum_i <= '0;
-      sum_q <= '0;
-    end else if (product_valid) begin
-      sum_i <= sum_i + term_sum[0] + term_carry[0];
-      sum_q <= sum_q + term_sum[1] + term_carry[1];
-    end
+  assign base_i = product_first ? '0 : sum_i;
+  assign base_q = product_first ? '0 : sum_q;
+
+  sce_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (product_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_i <= base_i + term_sum[0] + term_carry[0];
+    sum_q <= base_q + term_sum[1] + term_carry[1];
   end
 
 endmodule
