@@ -32,6 +32,6 @@ export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/sce_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/sce_top/macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/sce_top/pdn.tcl
 
-# Spread and hold the crossing stages for global placement, and fence them for detailed placement
+# Spread and hold the placed stages for global placement, and fence them for detailed placement
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sce_top/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sce_top/post_global_place.tcl

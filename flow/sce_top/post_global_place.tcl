@@ -1,5 +1,5 @@
 # Top after global placement
 
 source [file join [file dirname [info script]] .. common supplies.tcl]
-source [file join [file dirname [info script]] crossing.tcl]
-fence_crossing
+source [file join [file dirname [info script]] stages.tcl]
+place_stages fence

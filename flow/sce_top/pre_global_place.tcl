@@ -1,4 +1,4 @@
 # Top before global placement
 
-source [file join [file dirname [info script]] crossing.tcl]
-spread_crossing
+source [file join [file dirname [info script]] stages.tcl]
+place_stages spread
