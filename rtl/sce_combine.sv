@@ -165,6 +165,7 @@ module sce_combine
   logic signed [STEP_BITS-1:0]    step;
   logic signed [AVG_BITS-1:0]     sum_average;
   logic signed [OUT_BITS-1:0]     blended;
+  logic signed [OUT_BITS-1:0]     rounded;
   logic [AVG_BITS-1:0]            folded;
   logic [EST_BITS-1:0]            estimate;
   logic [EST_BITS-1:0]            estimate_i;
@@ -373,12 +374,14 @@ module sce_combine
 
   // Add the step to the average, saturated to 15 bits for the fold
   // The estimate is sat_14((C + 1) >> 1), which is the same whether or not C
-  // was saturated to 15 bits first.
+  // was saturated to 15 bits first. Its rounding one is taken in a second
+  // adder beside the first, not behind it.
   assign sum_on_i    = stage[SUM_Q] | stage[STEP_Q];
   assign sum_average = sum_on_i ? average_i : average_q;
   assign blended     = OUT_BITS'(sum_average) + OUT_BITS'(step);
+  assign rounded     = OUT_BITS'(sum_average) + OUT_BITS'(step) + OUT_BITS'(1);
   assign folded      = saturate_average(PRODUCT_BITS'(blended));
-  assign estimate    = saturate_estimate((blended + OUT_BITS'(1)) >>> 1);
+  assign estimate    = saturate_estimate(rounded >>> 1);
 
   always_ff @(posedge clk) begin
     if (stage[STEP_Q]) begin
