@@ -3,7 +3,7 @@
 package sce_pkg;
 
   // sizing
-  parameter int WIENER_WINDOWS = 2;
+  parameter int WIENER_WINDOWS = 1;
 
   // traffic
   localparam int LANES           = 4;
