@@ -182,6 +182,11 @@ ci-flow: $(CI_WORK)/stamps/global_place
 	echo "ci-flow: $$(grep -c '^PASS' $(CI_WORK)/checks.log) passed, $$(grep -c '^FAIL' $(CI_WORK)/checks.log) failed"; \
 	exit $$failed
 
+# Continuous integration: every step runs, and the last line counts them
+.PHONY: ci
+ci:
+	bash scripts/ci_steps.sh
+
 clean-stamps:
 	rm -rf $(BUILD)/sce_part/stamps $(BUILD)/sce_top/stamps $(BUILD)/kit/stamps
 

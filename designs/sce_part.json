@@ -53,7 +53,14 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload +init_reg_period_ns=1.0"
+      "+test=workload +init_reg_period_ns=1.0",
+      "+test=zero_gap +init_reg_period_ns=1.0",
+      "+test=hop_gaps +init_reg_period_ns=1.0",
+      "+test=full_scale +init_reg_period_ns=1.0",
+      "+test=core_reset +init_reg_period_ns=1.0",
+      "+test=malformed +init_reg_period_ns=1.0",
+      "+test=lane_mismatch +init_reg_period_ns=1.0",
+      "+test=phase_reference +init_reg_period_ns=1.0"
     ]
   },
   "spec": "doc/plan.rst",
