@@ -478,17 +478,20 @@ def case_workload(windows):
     rng = np.random.default_rng(1001)
     traffic, registers = Traffic(), Registers(windows)
     streams = (4, 20)
+    late_stream = 9
     table = zadoff_chu(25)
     classes = [1 << 20, 1 << 20, 1 << 4, 1 << 4]
-    channels = {stream: Channel(rng) for stream in streams}
+    channels = {stream: Channel(rng) for stream in streams + (late_stream,)}
     set_noise(channels, classes)
     registers.setup(table, standard_taps(windows), classes)
     registers.start()
 
-    # send two slots at sustained load
+    # Send two slots at sustained load. In the second slot one stream stops
+    # and another starts sounding, after the first has folded, so that the
+    # new stream's parts start unaligned beside aligned ones.
     lead_in(traffic, rng, streams[0], channels[streams[0]], table)
-    for slot in range(2):
-        slot_traffic(traffic, rng, streams, channels, table, gap=(0, 20), drop=0.01)
+    slot_traffic(traffic, rng, streams, channels, table, gap=(0, 20), drop=0.01)
+    slot_traffic(traffic, rng, (streams[0], late_stream), channels, table, gap=(0, 20), drop=0.01)
 
     # read the bank state inside each slot
     timeline = Timeline(traffic)
