@@ -1,0 +1,193 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Times are of 2026-12-22. Slack is setup at the SS corner after
+placement, with scan flip-flops, clock gates, 5% derates and 27 ps of
+uncertainty, on estimated placement parasitics. No run has reached the clock
+tree, so hold, global-route overflow and DRC have not been measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - place-1 (00:50)
+     - sce_part
+     - e4030d6, W = 2
+     - detailed placement
+     - -173.3
+     - -58,421
+     - not run
+     - not run
+     - not run
+     - 7,739
+     - `Partition area round`_
+   * - place-2 (02:43)
+     - sce_part
+     - fee32e9, W = 2
+     - detailed placement
+     - -173.0
+     - -40,873
+     - not run
+     - not run
+     - not run
+     - 6,504
+     - `Partition area round`_
+   * - place-3 (02:51)
+     - sce_top
+     - fee32e9, W = 2
+     - detailed placement
+     - +12.4 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,256
+     - `Top placement`_
+   * - place-4 (03:51)
+     - sce_part
+     - ea1d5b4 and edits later in 871582c, W = 2
+     - detailed placement
+     - -122.8
+     - -21,050
+     - not run
+     - not run
+     - not run
+     - 6,080
+     - `Partition timing`_
+   * - place-5 (04:09)
+     - sce_part
+     - 871582c, W = 2
+     - detailed placement
+     - -168.7
+     - -34,110
+     - not run
+     - not run
+     - not run
+     - 5,993
+     - `Partition timing`_
+   * - place-6 (04:33)
+     - sce_part
+     - fa850d7, W = 1
+     - detailed placement
+     - -159.9
+     - -24,428
+     - not run
+     - not run
+     - not run
+     - 5,416
+     - `One Wiener window`_
+
+Partition area round
+--------------------
+
+The first placement of ``sce_part`` (place-1) came from a flow synthesis of
+54,077 cells, twice the planned 26,000, and missed the period by 173 ps:
+
+.. code-block:: text
+
+   die   255.58 x 130.95 um
+   cells 7739 um2, taps 124 um2, macros 8427 um2
+   utilisation 51.2% (cells, taps and macros over the core)
+   setup WNS -173.3 ps, TNS -58421.0 ps
+
+The cells were spread over every unit, but the phase unit (a fully pipelined
+CORDIC for 17 groups a hop) and the combine unit (four multipliers for one
+group every 24 cycles) did work at a rate far above their need. The reference
+read of a hop also had only 3 cycles of margin over the previous hop's last
+store write, which ruled out deeper pipelines. The specification was changed
+so that a part's reference does not see a lower neighbour's hop combined just
+before it, and so that the Wiener groups leave on a 24-cycle grid. The phase
+unit then moved to one iterative CORDIC, the combine unit to one shared
+multiplier, and the Wiener, least-squares and slope products to Booth rows in
+carry-save form.
+
+=====================================  ==========  ==========
+figure                                 place-1     place-5
+=====================================  ==========  ==========
+flow synthesis, cells                  54,077      41,930
+placed cell area, um2                  7,739       5,993
+setup WNS, ps                          -173.3      -168.7
+setup TNS, ps                          -58,421     -34,110
+=====================================  ==========  ==========
+
+The area fell by 23%, but the worst slack did not move, because the worst
+paths are single-cycle adds of 30 to 37 bits that no change of this round
+touched (see `Partition timing`_).
+
+Top placement
+-------------
+
+``sce_top`` was placed on the partition's abstract (place-3): die
+558.20 x 279.45 um, utilisation 84.9% (cells, taps and macros over the core),
+setup WNS +12.4 ps. The figure rests on the partition's placed views and the
+typical-only SRAM model, so it is an estimate. A later placement at 03:48 read
++72.1 ps on a die of 553.34 x 277.29 um.
+
+Partition timing
+----------------
+
+Two placements of nearly the same RTL (place-4 and place-5) read -122.8 and
+-168.7 ps. The worst units of place-5:
+
+.. code-block:: text
+
+   unit                   failing   worst ps
+   u_derotate.u_rotate        168     -168.7
+   u_combine                  134     -163.3
+   u_vector                    26     -162.4
+   u_slope                     30     -129.4
+   u_wiener                    50     -107.1
+   u_phase                     73     -101.0
+
+Each is a single-cycle add of 30 to 37 bits, or the first stage of the
+derotator's CORDIC behind its phase accumulator. ABC maps the wide adds as
+near-ripple chains, and the result moves by up to 130 ps between runs of
+nearly the same RTL. The target (WNS of -45 ps or better) is missed and stays
+open; the next step is a deeper pipeline or a kept fast-adder structure on
+these adds, with the latency margin at ``W = 1`` (103 of 128 cycles) to pay
+for it.
+
+Partition mutants
+-----------------
+
+With the partition tested by the top's workload run alone, the mutants of
+``sce_part`` caught 25 of 30 (83.3%, bar 85%) and 13 of 20 in control logic
+(65%, bar 70%). The survivors sat in left-out hops, the flags' reset, the
+reference-bank check and the SRAMs of streams that the workload does not
+use. The partition's bench now runs the eight traffic runs of the top's
+bench.
+
+One Wiener window
+-----------------
+
+The flow synthesis of the partition gave 41,930 cells with two Wiener windows
+and 37,875 with one (a separate synthesis of the same RTL with only the
+package changed). Both are far above the planned 26,000, and one window comes
+nearest, so ``WIENER_WINDOWS`` was set to 1 and the bench cases were
+regenerated; all twelve bench runs pass, with a hop latency of 103 cycles.
+The partition placed at one window (place-6):
+
+.. code-block:: text
+
+   die   237.11 x 121.77 um
+   cells 5416 um2, taps 110 um2, macros 8427 um2
+   utilisation 51.0% (cells, taps and macros over the core)
+   setup WNS -159.9 ps, TNS -24428.0 ps
+   unit                    failing   worst ps
+   u_combine                   140     -159.9
+   u_phase                      68     -117.2
+   u_vector                     22     -114.1
+   u_derotate.u_rotate         178      -96.0
+
+The timing target stays missed, for the reasons of `Partition timing`_.

@@ -1,0 +1,89 @@
+# Cello-CE: sounding channel estimator
+
+Cello-CE is the sounding channel estimator of a 64-antenna radio unit. It
+takes the comb-2 sounding tones of 128 antenna-carrier streams on four tone
+lanes, forms least-squares estimates, removes each hop's delay slope,
+interpolates them onto one estimate per four-PRB group with a Wiener filter,
+aligns the phase of the bandwidth parts that successive hops cover and folds
+every slot into a running average. It is built in ASAP7 at 1105.92 MHz as four
+identical hardened partitions (`sce_part`) under a top (`sce_top`), with 26
+SRAM macros.
+
+![sce_top after placement](runs/sce_top_place.png)
+
+The picture is the top after detailed placement (run place-7 of
+[runs](runs/index.rst)): the four partitions as blocks, the two reference
+banks in the west strip, and the channel-crossing stage spread along the row
+channel.
+
+## Status
+
+The design is **not signed off**. The RTL, the testbench against a bit-exact
+model, the constraints and the flow through detailed placement of both levels
+are in place. Clock trees, routing, GDS and the full sign-off are not built
+yet, and timing and size miss their targets.
+
+| target | limit | measured | where | status |
+|---|---|---|---|---|
+| functional bench, 12 runs | all pass | 12 of 12 pass | `signoff run --only bench`, commit fa850d7 | closed |
+| first-estimate latency | at most 128 cycles | 103 cycles | bench figure, fa850d7 | closed |
+| latency spread over hops | 0 | 0 | bench figure, fa850d7 | closed |
+| sustained lane load (workload run) | at least 76% | 94.5% | bench figure, fa850d7 | closed |
+| mutants, partition | 85% of 30, 70% of 20 | pass | `--only mutants`, 85eaf4e | closed |
+| mutants, top | 85% of 30, 70% of 20 | see runs | `--only mutants`, 85eaf4e | see runs |
+| setup WNS after placement, sce_part (SS) | -45 ps or better | -168.7 ps | place-5, 871582c | **open** |
+| setup WNS after placement, sce_top (SS) | -45 ps or better | +72.1 ps (estimate) | top placement 03:48 | closed at placement |
+| cells, partition | about 26,000 | 37,875 at synthesis (W = 1) | flow synthesis, fa850d7 | **open** |
+| cells, block | about 118,000 | see [runs](runs/index.rst) | `make counts` | **open** |
+| `WIENER_WINDOWS` | 1 to 3, nearest the size | 1 | fa850d7 | closed |
+| partition utilisation (routed) | 54% within 2 points | 51.0% after placement | place-5 | open (not routed) |
+| channel widths | at most 12 um | 11.99 and 11.88 um | top floorplan | closed |
+| hold at SS and FF | no violation | not run | needs the clock tree | open |
+| static IR drop | 0.5% partition, 2.0% top | not run | needs routing | open |
+| SLVT share | at most 32% of cells | 16.3% at synthesis | `scripts/count_cells.py` | closed at synthesis |
+| banned cells of the kit update | none | counted by `make banned` | | see runs |
+| DRC, LVS, GDS | clean | not run | | open |
+
+Open items with their figures stand in `signoff/pending`. The locked limits
+give a planned size of 52,000 cells a partition and 28,000 at the top, twice
+the specification's 26,000 and 14,000; the size is therefore held to the
+specification's figures by the project's own count (`make counts`), not only
+by sign-off's size check.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the floorplan, clocking, power grid,
+  timing plan and sizes.
+- `doc/interface.rst`: ports, lane and register protocols, register map and
+  the outcome of every conflict.
+- `doc/design_review.rst`: the review findings and the tests that cover them.
+- `doc/integration.rst`: notes for chip integration.
+- `runs/index.rst`: the table of runs and their records.
+
+## Building and testing
+
+The test command is `make ci` (what `.ci/run` calls). It runs the model's
+self-test, checks the committed bench cases against the generator, runs the
+target check's own test, `signoff run --only lock,design,bench` and mutants at
+both levels, the partition flow through global placement with its constraint
+and supply checks, `signoff run --early` at both levels and the floorplan and
+scan target check. It ends with a line `N passed, M failed`.
+
+| command | what it does |
+|---|---|
+| `make` | synthesis, floorplan and placement of `sce_part`, its views, then `sce_top`, the counts and pictures |
+| `make ci` | the continuous-integration checks above |
+| `python3 model/gen_cases.py` | regenerate the bench cases in `tests/cases/` |
+| `python3 model/test_model.py` | the model's self-test |
+| `signoff run signoff/sce_top.toml --only design,bench --out build/so` | the bench at the top |
+
+`build/` is a link to a folder under `/var/cache` on the build machine; a
+clean checkout builds into a plain `build/` folder. Stages are redone when
+the content of their inputs changes.
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off; only its
+SIGNOFF PASS counts), OpenROAD-flow-scripts with OpenROAD and Yosys
+(`$FLOW_HOME`, ASAP7 platform), Verilator, Icarus Verilog, KLayout, Python 3
+with NumPy, GNU make and bash.
