@@ -822,31 +822,32 @@ flip-flops for scan shift and none for the SRAM inputs, whose clock runs
 early. With a common SRAM clock the SRAM inputs would need 4,140 more a
 partition and 1,380 at the top. Clock tree buffers are not in the projection.
 
-The counts of the last synthesis and placement of each level (flow stages 1
-and 3, the runs of `Floorplan`_) are:
+The counts of the synthesis and placement of each level with one Wiener
+window (commit fa850d7, runs place-6 and place-7 of the run table) are:
 
 =================================  ========  =======
 figure                             sce_part  sce_top
 =================================  ========  =======
-cells after synthesis              44,825    13,938
-cells after placement              50,438    16,038
-growth at placement                +12.5%    +15.1%
-flip-flops                         4,532     6,116
-scan-shift hold buffers, expected  1,250     1,687
-projected placed cells             51,688    17,725
+cells after synthesis              37,875    10,429
+cells after placement              40,672    12,277
+growth at placement                +7.4%     +17.7%
+flip-flops                         4,191     4,408
+scan-shift hold buffers, expected  1,156     1,216
+projected placed cells             41,828    13,493
 planned                            26,000    14,000
 =================================  ========  =======
 
-The counts are far above the plan. The projected partition is twice its
-planned 26,000 cells, and the block, 4 x 51,688 + 17,725 = 224,477 cells, is
-1.9 times the planned 118,000. Most of the growth at placement is buffers,
-which rise from 3,561 to 9,170 in the partition.
+The partition is far above its plan. The projected block,
+4 x 41,828 + 13,493 = 180,805 cells, is 1.5 times the planned 118,000. The
+top is within its plan.
 
 ``WIENER_WINDOWS`` is chosen within 1 to 3 so that the projected block count
-comes nearest to 118,000. The package sets 2, which gives the count above.
-Of the accepted settings only one window can lower it. The flow has not been
-run at one window, so its count is not known, nor whether it would bring the
-block near its plan.
+comes nearest to 118,000. With two windows the partition synthesised to
+41,930 cells and with one to 37,875, and three only adds, so the package sets
+1. The rest of the excess is in units that run at the full tone rate (the
+derotator, the Wiener unit, the least-squares and slope products) and in the
+per-stream flags and the store's holding registers, which no choice of
+``WIENER_WINDOWS`` touches.
 
 Known limits
 ------------

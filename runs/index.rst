@@ -87,6 +87,17 @@ tree, so hold, global-route overflow and DRC have not been measured.
      - not run
      - 5,416
      - `One Wiener window`_
+   * - place-7 (04:41)
+     - sce_top
+     - fa850d7, W = 1
+     - detailed placement
+     - +92.7 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,378
+     - `One Wiener window`_
 
 Partition area round
 --------------------
@@ -191,3 +202,27 @@ The partition placed at one window (place-6):
    u_derotate.u_rotate         178      -96.0
 
 The timing target stays missed, for the reasons of `Partition timing`_.
+
+The top placed on that partition's views (place-7): die 542.05 x 271.89 um,
+utilisation 84.0%, setup WNS +92.7 ps, an estimate because it rests on the
+partition's placed views and the typical-only SRAM model. ``make counts`` on
+both placed levels:
+
+.. code-block:: text
+
+                                        sce_part    sce_top
+   cells at synthesis                     37,875     10,429
+   cells placed                           40,672     12,277
+   placement growth                        +7.4%     +17.7%
+   flip-flops                              4,191      4,408
+   scan-shift hold buffers                 1,156      1,216
+   projected placed cells                 41,828     13,493
+   projected block: 4 x 41,828 + 13,493 = 180,805 cells (targets 26,000 a partition, 118,000 in all)
+
+No netlist holds a cell of the kit update's banned classes (``make banned``,
+0 of the 34 banned cells in both synthesised and both placed netlists).
+SLVT cells are 9.9% of the placed partition and 7.2% of the placed top.
+
+The picture of the placed partition is in ``runs/sce_part_place.png``: the
+six SRAMs stand along the south edge with the hop buffer at the west end, and
+the logic gathers under the pin edge in the north.

@@ -25,23 +25,23 @@ yet, and timing and size miss their targets.
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
-| functional bench, 12 runs | all pass | 12 of 12 pass | `signoff run --only bench`, commit fa850d7 | closed |
-| first-estimate latency | at most 128 cycles | 103 cycles | bench figure, fa850d7 | closed |
-| latency spread over hops | 0 | 0 | bench figure, fa850d7 | closed |
-| sustained lane load (workload run) | at least 76% | 94.5% | bench figure, fa850d7 | closed |
+| functional bench, 12 runs | all pass | 12 of 12 pass | `signoff run --only bench`, 63fbd9a | closed |
+| first-estimate latency | at most 128 cycles | 103 cycles | bench figure, 63fbd9a | closed |
+| latency spread over hops | 0 | 0 | bench figure, 63fbd9a | closed |
+| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, 63fbd9a | closed |
 | mutants, partition | 85% of 30, 70% of 20 | pass | `--only mutants`, 85eaf4e | closed |
-| mutants, top | 85% of 30, 70% of 20 | see runs | `--only mutants`, 85eaf4e | see runs |
-| setup WNS after placement, sce_part (SS) | -45 ps or better | -168.7 ps | place-5, 871582c | **open** |
-| setup WNS after placement, sce_top (SS) | -45 ps or better | +72.1 ps (estimate) | top placement 03:48 | closed at placement |
-| cells, partition | about 26,000 | 37,875 at synthesis (W = 1) | flow synthesis, fa850d7 | **open** |
-| cells, block | about 118,000 | see [runs](runs/index.rst) | `make counts` | **open** |
+| mutants, top | 85% of 30, 70% of 20 | 25 of 30 (83.3%); control passes | `--only mutants`, 63fbd9a | **open** |
+| setup WNS after placement, sce_part (SS) | -45 ps or better | -159.9 ps | place-6, fa850d7 | **open** |
+| setup WNS after placement, sce_top (SS) | -45 ps or better | +92.7 ps (estimate) | place-7, fa850d7 | closed at placement |
+| cells, partition | about 26,000 | 37,875 at synthesis, 40,672 placed, 41,828 projected | place-6, fa850d7 | **open** |
+| cells, block | about 118,000 | 180,805 projected (4 x 41,828 + 13,493) | `make counts`, place-6 and place-7 | **open** |
 | `WIENER_WINDOWS` | 1 to 3, nearest the size | 1 | fa850d7 | closed |
-| partition utilisation (routed) | 54% within 2 points | 51.0% after placement | place-5 | open (not routed) |
-| channel widths | at most 12 um | 11.99 and 11.88 um | top floorplan | closed |
+| partition utilisation (routed) | 54% within 2 points | 51.0% after placement | place-6 | open (not routed) |
+| channel widths | at most 12 um | at most 12 um (target check) | place-7 | closed |
 | hold at SS and FF | no violation | not run | needs the clock tree | open |
 | static IR drop | 0.5% partition, 2.0% top | not run | needs routing | open |
-| SLVT share | at most 32% of cells | 16.3% at synthesis | `scripts/count_cells.py` | closed at synthesis |
-| banned cells of the kit update | none | counted by `make banned` | | see runs |
+| SLVT share | at most 32% of cells | 9.9% (partition), 7.2% (top) placed | `make counts`, place-6 and place-7 | closed at placement |
+| banned cells of the kit update | none | 0 in all four netlists | `make banned`, fa850d7 | closed before the update |
 | DRC, LVS, GDS | clean | not run | | open |
 
 Open items with their figures stand in `signoff/pending`. The locked limits
