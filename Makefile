@@ -173,11 +173,11 @@ ci_global_place:
 
 ci-flow: $(CI_WORK)/stamps/global_place
 	rm -f $(CI_WORK)/checks.log; failed=0; \
-	for check in "$(sce_part_SDC) flow" "$(sce_part_SDC) signoff" "constraints/sce_part.shift.sdc signoff"; do \
+	for check in "$(sce_part_SDC) flow 1" "$(sce_part_SDC) signoff 1" "constraints/sce_part.shift.sdc signoff 0"; do \
 	  set -- $$check; \
 	  $(orfs_ci) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
-	    RUN_LOG_NAME_STEM=ci_checks_$$2_$$(basename $$1 .sdc) CI_SDC=$(CURDIR)/$$1 CI_SDC_USE=$$2 \
-	    | grep -E "^(PASS|FAIL)  |^ci_checks" | tee -a $(CI_WORK)/checks.log || failed=1; \
+	    RUN_LOG_NAME_STEM=ci_checks_$$2_$$(basename $$1 .sdc) CI_SDC=$(CURDIR)/$$1 CI_SDC_USE=$$2 CI_CHECK_SETUP=$$3 \
+	    | grep -E "^(PASS|FAIL|NOTE)  |^ci_checks" | tee -a $(CI_WORK)/checks.log || failed=1; \
 	done; \
 	echo "ci-flow: $$(grep -c '^PASS' $(CI_WORK)/checks.log) passed, $$(grep -c '^FAIL' $(CI_WORK)/checks.log) failed"; \
 	exit $$failed
