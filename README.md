@@ -44,6 +44,10 @@ yet, and timing and size miss their targets.
 | banned cells of the kit update | none | 0 in all four netlists | `make banned`, fa850d7 | closed before the update |
 | DRC, LVS, GDS | clean | not run | | open |
 
+`make ci` on a fresh clone with an empty HOME took 23 minutes at
+commit 2d0cbc0 and passed every step; the top's mutants pass only as an open
+item of `signoff/pending`.
+
 Open items with their figures stand in `signoff/pending`. The locked limits
 give a planned size of 52,000 cells a partition and 28,000 at the top, twice
 the specification's 26,000 and 14,000; the size is therefore held to the
