@@ -44,8 +44,8 @@ yet, and timing and size miss their targets.
 | banned cells of the kit update | none | 0 in all four netlists | `make banned`, fa850d7 | closed before the update |
 | DRC, LVS, GDS | clean | not run | | open |
 
-`make ci` on a fresh clone with an empty HOME took 23 minutes at
-commit 2d0cbc0 and passed every step; the top's mutants pass only as an open
+`make ci` on a fresh clone with an empty HOME and an empty build folder
+took 23 minutes at commit 1ad1fd1 and passed every step; the top's mutants pass only as an open
 item of `signoff/pending`.
 
 Open items with their figures stand in `signoff/pending`. The locked limits
