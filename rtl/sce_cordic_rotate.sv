@@ -22,26 +22,6 @@ module sce_cordic_rotate
   localparam int STEPS       = CORDIC_ITERATIONS / 2;
   localparam int SCALED_BITS = XY_BITS + 17;
 
-  // arctangent table
-  function automatic logic [ANGLE_BITS-1:0] atan(input int iteration);
-    case (iteration)
-      0:       return 16'd8192;
-      1:       return 16'd4836;
-      2:       return 16'd2555;
-      3:       return 16'd1297;
-      4:       return 16'd651;
-      5:       return 16'd326;
-      6:       return 16'd163;
-      7:       return 16'd81;
-      8:       return 16'd41;
-      9:       return 16'd20;
-      10:      return 16'd10;
-      11:      return 16'd5;
-      12:      return 16'd3;
-      default: return 16'd1;
-    endcase
-  endfunction
-
   // bitwise inversion on request
   function automatic logic signed [XY_BITS-1:0] invert(
     input logic signed [XY_BITS-1:0] value,
@@ -56,12 +36,12 @@ module sce_cordic_rotate
     input logic                         clockwise,
     input int                           iteration
   );
-    return clockwise ? z + ANGLE_BITS'(atan(iteration)) : z - ANGLE_BITS'(atan(iteration));
+    return clockwise ? z + ANGLE_BITS'(cordic_atan(iteration)) : z - ANGLE_BITS'(cordic_atan(iteration));
   endfunction
 
   // residual angle after an iteration stays within its table entry
   function automatic int residual_bits(input int iteration);
-    return $clog2(int'(atan(iteration)) + 1) + 1;
+    return $clog2(int'(cordic_atan(iteration)) + 1) + 1;
   endfunction
 
   logic [ROTATE_LATENCY-1:0]     valid_pipe;

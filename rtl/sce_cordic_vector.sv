@@ -21,26 +21,6 @@ module sce_cordic_vector
   localparam int XY_BITS    = WIDTH + 2;
   localparam int ITERATIONS = CORDIC_ITERATIONS;
 
-  // arctangent table
-  function automatic logic [ANGLE_BITS-1:0] atan(input int iteration);
-    case (iteration)
-      0:       return 16'd8192;
-      1:       return 16'd4836;
-      2:       return 16'd2555;
-      3:       return 16'd1297;
-      4:       return 16'd651;
-      5:       return 16'd326;
-      6:       return 16'd163;
-      7:       return 16'd81;
-      8:       return 16'd41;
-      9:       return 16'd20;
-      10:      return 16'd10;
-      11:      return 16'd5;
-      12:      return 16'd3;
-      default: return 16'd1;
-    endcase
-  endfunction
-
   // arithmetic shift by the iteration number, as an AND-OR on a one-hot select
   function automatic logic signed [XY_BITS-1:0] shift_by(
     input logic signed [XY_BITS-1:0] value,
@@ -60,7 +40,7 @@ module sce_cordic_vector
     logic [ANGLE_BITS-1:0] result;
     result = '0;
     for (int k = 0; k < ITERATIONS; k++) begin
-      result = result | (atan(k) & {ANGLE_BITS{select[k]}});
+      result = result | (cordic_atan(k) & {ANGLE_BITS{select[k]}});
     end
     return result;
   endfunction

@@ -54,26 +54,6 @@ module sce_phase
   localparam int PARTIAL_BITS = EST_BITS + PIECE_BITS + 1;
   localparam int SCALED_BITS  = XY_BITS + 17;
 
-  // arctangent table
-  function automatic logic [ANGLE_BITS-1:0] atan(input int iteration);
-    case (iteration)
-      0:       return 16'd8192;
-      1:       return 16'd4836;
-      2:       return 16'd2555;
-      3:       return 16'd1297;
-      4:       return 16'd651;
-      5:       return 16'd326;
-      6:       return 16'd163;
-      7:       return 16'd81;
-      8:       return 16'd41;
-      9:       return 16'd20;
-      10:      return 16'd10;
-      11:      return 16'd5;
-      12:      return 16'd3;
-      default: return 16'd1;
-    endcase
-  endfunction
-
   // arithmetic shift by the iteration number, as an AND-OR on a one-hot select
   function automatic logic signed [XY_BITS-1:0] shift_by(
     input logic signed [XY_BITS-1:0] value,
@@ -93,7 +73,7 @@ module sce_phase
     logic [ANGLE_BITS-1:0] result;
     result = '0;
     for (int k = 1; k < ITERATIONS; k++) begin
-      result = result | (atan(k) & {ANGLE_BITS{select[k]}});
+      result = result | (cordic_atan(k) & {ANGLE_BITS{select[k]}});
     end
     return result;
   endfunction
@@ -313,7 +293,7 @@ module sce_phase
       y_base  = invert(v_y, fold);
       y_cross = invert(v_x, cross_negated);
       y_carry = {1'b0, fold} + {1'b0, cross_negated};
-      z_next  = clockwise_first ? z_fold + signed'(atan(0)) : z_fold - signed'(atan(0));
+      z_next  = clockwise_first ? z_fold + signed'(cordic_atan(0)) : z_fold - signed'(cordic_atan(0));
     end else begin
       x_base  = x_reg;
       x_cross = invert(shift_by(y_reg, turn), !clockwise);

@@ -38,6 +38,26 @@ package sce_pkg;
   localparam int H_BITS     = 16;
   localparam int ANGLE_BITS = 16;
   localparam int CORDIC_ITERATIONS = 14;
+
+  // CORDIC arctangent table, in 2^-16 of a turn
+  function automatic logic [ANGLE_BITS-1:0] cordic_atan(input int iteration);
+    case (iteration)
+      0:       return 16'd8192;
+      1:       return 16'd4836;
+      2:       return 16'd2555;
+      3:       return 16'd1297;
+      4:       return 16'd651;
+      5:       return 16'd326;
+      6:       return 16'd163;
+      7:       return 16'd81;
+      8:       return 16'd41;
+      9:       return 16'd20;
+      10:      return 16'd10;
+      11:      return 16'd5;
+      12:      return 16'd3;
+      default: return 16'd1;
+    endcase
+  endfunction
   localparam int AVG_BITS   = 15;
   localparam int SUM_BITS   = 17;
 
