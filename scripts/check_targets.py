@@ -351,7 +351,8 @@ def scan_successors(net, depth=0):
     if net is None or depth > 8:
         return found
     for bterm in net.getBTerms():
-        if bterm.getIoType() == "OUTPUT":
+        # A flip-flop on a chain may also drive a functional output
+        if bterm.getIoType() == "OUTPUT" and matches(bterm.getName(), "scan_out"):
             found.append(("port", bterm))
     for iterm in net.getITerms():
         if not iterm.isInputSignal():

@@ -85,7 +85,8 @@ def partition_def(variant):
         y, box = height - 0.24, "( -12 -240 ) ( 12 240 )"
         if variant == "pin_on_south_edge" and name == "hop_valid":
             y = 0.24
-        pins.append(f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL\n"
+        net = "link_0" if variant == "chain_drives_output" and name == "est_valid" else name
+        pins.append(f"- {name} + NET {net} + DIRECTION {direction} + USE SIGNAL\n"
                     f"  + PORT + LAYER {layer} {box} + PLACED ( {round(x * UM)} {round(y * UM)} ) N ;")
 
     # Nets: scan chains, clock, enable, one functional input each
@@ -94,7 +95,9 @@ def partition_def(variant):
         first, second = flops[2 * chain], flops[2 * chain + 1]
         nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( {first} SI ) ;")
         scan_pin = "" if second == plain else f"( {second} SI ) "
-        nets.append(f"- link_{chain} ( {first} QN ) {scan_pin}( {second} D ) ;")
+        # A chain flop may also drive a functional output
+        output = "( PIN est_valid ) " if variant == "chain_drives_output" and chain == 0 else ""
+        nets.append(f"- link_{chain} ( {first} QN ) {scan_pin}( {second} D ) {output};")
         nets.append(f"- scan_out[{chain}] ( PIN scan_out[{chain}] ) ( {second} QN ) ;")
     nets.append("- core_clk ( PIN core_clk ) " + " ".join(f"( {name} CLK )" for name in flops) + " ;")
     nets.append("- scan_en ( PIN scan_en ) " + " ".join(f"( {name} SE )" for name in flops if name != plain) + " ;")
@@ -105,7 +108,8 @@ def partition_def(variant):
                     if chain < 3 else f"- hop_valid ( PIN hop_valid ) ( {flops[2 * chain]} D ) ;")
     for name in order:
         if name not in ("tone_valid", "tone_data[0]", "tone_data[1]", "hop_valid", "core_clk", "scan_en") \
-                and not name.startswith(("scan_in", "scan_out")):
+                and not name.startswith(("scan_in", "scan_out")) \
+                and not (name == "est_valid" and variant == "chain_drives_output"):
             nets.append(f"- {name} ( PIN {name} ) ;")
 
     # Supply straps
@@ -142,6 +146,7 @@ def write(path, text):
 # A pending row leaves its check's miss open, so that run must pass.
 CASES = [
     ("good", {}, []),
+    ("chain_drives_output", {}, []),
     ("output_pin_west", {}, ["pin sides"]),
     ("pin_on_south_edge", {}, ["pin sides"]),
     ("sram_not_mirrored", {}, ["SRAM orientation"]),
