@@ -69,13 +69,13 @@
       "+test=hop_gaps +init_reg_period_ns=1.0",
       "+test=full_scale +init_reg_period_ns=1.0",
       "+test=bank_commit +init_reg_period_ns=1.0",
-      "+test=registers",
+      "+test=registers +scan_reset=1",
       "+test=core_reset +init_reg_period_ns=1.0",
       "+test=ack_window",
       "+test=malformed +init_reg_period_ns=1.0",
       "+test=lane_mismatch +init_reg_period_ns=1.0",
-      "+test=reg_reset",
-      "+test=phase_reference +init_reg_period_ns=1.0"
+      "+test=reg_reset +init_reg_period_ns=1.0",
+      "+test=phase_reference +init_reg_period_ns=1.0 +scan_reset=1"
     ]
   },
   "spec": "doc/plan.rst",

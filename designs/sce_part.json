@@ -60,7 +60,7 @@
       "+test=core_reset +init_reg_period_ns=1.0",
       "+test=malformed +init_reg_period_ns=1.0",
       "+test=lane_mismatch +init_reg_period_ns=1.0",
-      "+test=phase_reference +init_reg_period_ns=1.0"
+      "+test=phase_reference +init_reg_period_ns=1.0 +scan_reset=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -21,7 +21,7 @@ from sce_model import (  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
 COMMAND = "python3 model/gen_cases.py"
-LANE_LIMIT = 60000
+LANE_LIMIT = (1 << 18) - 1
 INIT_LIMIT = 1200
 END_MARKER = 7
 CORE_RESET_CYCLES = 60
@@ -173,6 +173,15 @@ class Traffic:
         record = HopRecord(stream, part, symbol, int(cycles[0]), int(cycles[-1]), count, first, last)
         self.hops.append(record)
         return record
+
+    def single_tone_hops(self, stream, part, symbol, count, rng):
+        cycles = self.length + np.arange(count)
+        self.valid[cycles, :] = True
+        self.tag[cycles, :] = tone_tag(stream, part, symbol, True, True)
+        self.tone_i[cycles, :] = rng.integers(-2048, 2048, (count, LANES))
+        self.tone_q[cycles, :] = rng.integers(-2048, 2048, (count, LANES))
+        self.hops.extend(HopRecord(stream, part, symbol, int(cycle), int(cycle), 1, True, True) for cycle in cycles)
+        self.length += count
 
     # Lane faults
 
@@ -510,7 +519,7 @@ def case_workload(windows):
 
 def case_zero_gap(windows):
     rng = np.random.default_rng(1002)
-    traffic, registers = Traffic(), Registers(windows)
+    traffic, registers = Traffic(capacity=170000), Registers(windows)
     streams = (6, 22)
     table = zadoff_chu(31)
     classes = [0, 1 << 22, 1 << 6, 0xFFFFFFFF]
@@ -528,12 +537,32 @@ def case_zero_gap(windows):
     for slot in range(2):
         slot_traffic(traffic, rng, streams, channels, table, orders=lambda stream, symbol: next(orders))
 
+    # Send two symbols of every stream in the third slot, after the folds of
+    # streams 6 and 22, so that each stream and part of every partition
+    # combines twice, unaligned, with hops of other streams in between. The
+    # first symbol sends part 0 of every stream, then part 1 and so on, so
+    # that every part finds its lower neighbour combined and not hidden.
+    everyone = {stream: channels.get(stream) or Channel(rng) for stream in range(model.STREAMS)}
+    set_noise({stream: everyone[stream] for stream in everyone if stream not in streams}, classes)
+    sweep_first = len(traffic.hops)
+    for part in range(4):
+        for stream in range(model.STREAMS):
+            traffic.hop(stream, part, 0, everyone[stream].tones(table, part, rng.uniform(0, 2 * np.pi, LANES)))
+    slot_traffic(traffic, rng, range(model.STREAMS), everyone, table, symbols=(1,))
+
     timeline = Timeline(traffic)
     final_reads(registers, timeline, STATUS_VALID | STATUS_ACTIVE | STATUS_LATE, left_out=False,
                 after=timeline.spans["hop"][-1][0])
     case = finish(Case("zero_gap", traffic, registers), windows)
     first, last = traffic.traffic_span
     require(traffic.valid[first:last + 1, 0].all(), "no idle cycle between hops")
+    sweep = case.result.decisions[-LANES * (len(traffic.hops) - sweep_first):]
+    for lane in range(LANES):
+        combined = [(d.stream, d.part) for d in sweep if d.lane == lane and d.outcome == "combined"]
+        require(all(combined.count((stream, part)) == 2 for stream in range(model.STREAMS) for part in range(4)),
+                f"every stream and part combined twice on lane {lane}")
+        require(not any(d.aligned for d in sweep if d.lane == lane and d.stream not in streams),
+                f"new streams unaligned on lane {lane}")
     seen = set()
     hops = [record for record in traffic.hops if record.symbol != 7 or record.first > 1000]
     for index in range(0, len(hops) - 3, 4):
@@ -908,7 +937,7 @@ def case_ack_window(windows):
 
 def case_malformed(windows):
     rng = np.random.default_rng(1008)
-    traffic, registers = Traffic(), Registers(windows)
+    traffic, registers = Traffic(capacity=120000), Registers(windows)
     stream = 14
     table = zadoff_chu(29)
     classes = [0, 1 << 14, 0, 1 << 14]
@@ -966,12 +995,44 @@ def case_malformed(windows):
     timeline = Timeline(traffic)
     at = timeline.quiet(first_slot_end, ("malformed",))
     registers.read(MALFORMED, at, expect=6, note="malformed hops of the first slot")
+
+    # Bring the counter to one below saturation with hops of a single tone,
+    # one a cycle.
+    traffic.idle(rng.integers(8, 24))
+    traffic.single_tone_hops(stream, 3, 3, model.COUNTER_MAX - 1 - 8, rng)
+    timeline = Timeline(traffic)
+    at = timeline.quiet(timeline.end, ("malformed",))
+    registers.read(MALFORMED, at, expect=model.COUNTER_MAX - 1, note="one below saturation")
+    traffic.idle(at + TRANSFER_MAX + QUIET - traffic.length)
+
+    # Saturate with a first flag that cuts an open hop and closes at once,
+    # which counts two, then send more.
+    tone_i, tone_q = tones(2, 60)
+    traffic.hop(stream, 2, 3, (tone_i[:, :59], tone_q[:, :59]), last=False)
+    traffic.hop(stream, 2, 3, (tone_i[:, 59:], tone_q[:, 59:]))
+    traffic.idle(rng.integers(8, 24))
+    traffic.single_tone_hops(stream, 1, 3, 5, rng)
+    timeline = Timeline(traffic)
+    at = timeline.quiet(timeline.end, ("malformed",))
+    registers.read(MALFORMED, at, expect=model.COUNTER_MAX, note="saturated")
+    traffic.idle(at + TRANSFER_MAX + QUIET - traffic.length)
+
+    # serve the hops after it
+    for part in rng.permutation(4):
+        traffic.hop(stream, int(part), 4, tones(int(part)))
+        traffic.idle(rng.integers(0, 24))
+
+    timeline = Timeline(traffic)
     final_reads(registers, timeline, STATUS_VALID | STATUS_ACTIVE | STATUS_LATE, after=timeline.end)
     case = finish(Case("malformed", traffic, registers), windows)
     reasons = [event.detail for event in case.result.events if event.kind == "malformed"]
     expected = ["407 tones", "409 tones", "1 tones", "200 tones", "450 tones", "last flag with no open hop",
                 "first flag in an open hop", "first flag in an open hop"]
-    require(reasons == expected, "every kind of malformed hop")
+    require(reasons[:len(expected)] == expected, "every kind of malformed hop")
+    require(len(reasons) > model.COUNTER_MAX and "first flag in an open hop" in reasons[model.COUNTER_MAX - 9:],
+            "a saturated malformed counter")
+    require(all(d.symbol == 4 and d.outcome == "combined" for d in decisions_with(case, lane=0)[-4:]),
+            "hops after saturation served")
     return case
 
 

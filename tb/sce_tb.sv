@@ -5,7 +5,7 @@
 module sce_tb;
 
   // case file sizes
-  localparam int LANE_LINES   = 1 << 17;
+  localparam int LANE_LINES   = 1 << 18;
   localparam int REG_LINES    = 1 << 13;
   localparam int EXPECT_LINES = 1 << 16;
 
@@ -20,6 +20,7 @@ module sce_tb;
   // register map
   localparam logic [15:0] ADDR_ID     = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_TAP    = 16'h2400 + 16'd4 * (16'd48 * sce_pkg::WIENER_WINDOWS + 16'd23);
   localparam logic [31:0] ID_VALUE    = 32'h5CE0_0001 + 32'd256 * sce_pkg::WIENER_WINDOWS;
   localparam logic [31:0] BANK_STATE  = 32'h0000_0007;
 
@@ -34,6 +35,9 @@ module sce_tb;
   localparam int  PORT_RESET_EDGES   = 3;
   localparam int  HELD_CYCLES        = 20;
   localparam int  SWEEP_RESET_CYCLES = 4;
+  // scan_mode stays high this long after the release of a reset through the scan path
+  localparam int  SCAN_CORE_CYCLES   = 100;
+  localparam int  SCAN_REG_CYCLES    = 4;
   localparam int  ERROR_LIMIT        = 10;
   localparam real MIN_TONE_LOAD_PCT  = 76.0;
 
@@ -101,6 +105,7 @@ module sce_tb;
   real   reg_period_ns;
   real   init_reg_period_ns;
   real   watchdog_ns;
+  bit    scan_reset;
 
   // verdict
   int    errors;
@@ -171,6 +176,7 @@ module sce_tb;
       ack_monitor();
       control();
       watchdog();
+      scan_path();
     join_none
   end
 
@@ -244,6 +250,8 @@ module sce_tb;
     init_reg_period_ns = reg_period_ns;
     if ($value$plusargs("init_reg_period_ns=%f", value))
       init_reg_period_ns = value;
+    scan_reset = $test$plusargs("scan_reset");
+    scan_mode = scan_reset;
     $display("sce_tb: test %s, core_clk %0.4f ns, reg_clk %0.4f ns (%0.4f ns before the lanes start)",
              test_name, core_period_ns, reg_period_ns, init_reg_period_ns);
 
@@ -413,6 +421,22 @@ module sce_tb;
       reg_clk = 1'b1;
       #(half);
       reg_clk = 1'b0;
+    end
+  endtask
+
+  // Reset through the scan path: scan_mode routes both reset pins past their
+  // synchronisers and the core's reset stretch, so the tester alone resets
+  // the block. Functional mode returns once both resets have ended.
+  task automatic scan_path;
+    if (scan_reset) begin
+      $display("sce_tb: first resets through the scan path");
+      wait (core_rst_n === 1'b1 && reg_rst_n === 1'b1);
+      repeat (SCAN_REG_CYCLES)
+        @(negedge reg_clk);
+      repeat (SCAN_CORE_CYCLES)
+        @(negedge core_clk);
+      scan_mode <= 1'b0;
+      $display("sce_tb: scan_mode low at core cycle %0d", core_cycle);
     end
   endtask
 
@@ -827,7 +851,9 @@ module sce_tb;
       report_error($sformatf("ID read gave %08h before a port reset, expected %08h", reg_rdata, ID_VALUE));
     held_reset(cycles, "an acknowledged request");
 
-    // Read in flight held through the reset
+    // Tap read in flight held through the reset; the core may be waiting for
+    // the tap when the request falls
+    reg_addr <= ADDR_TAP;
     reg_req <= 1'b1;
     @(negedge reg_clk);
     held_reset(cycles, "a request in flight");
