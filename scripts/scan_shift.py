@@ -170,30 +170,36 @@ def expand(module, items):
 
 # Chain report of the flow
 def read_chain_report(path):
-    # Provisional: "level LEVEL", then "chain N" headers each followed by one flip-flop a line
+    # Level, then each chain's header and its flip-flops in order from scan_in
     level = None
-    counts = {}
+    chains = {}
     chain = None
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
-            found = re.match(r"level\s+(\S+)$", line)
+            found = re.fullmatch(r"level (\S+)", line)
             if found:
                 level = found.group(1)
                 continue
-            found = re.match(r"chain\s+(\d+)\b", line)
-            if found:
+            found = re.fullmatch(r"chain (\d+) scan_in\[(\d+)\] to scan_out\[(\d+)\], clock (\S+), (\d+) flip-flops",
+                                 line)
+            if found and len(set(found.group(1, 2, 3))) == 1:
                 chain = int(found.group(1))
-                counts[chain] = 0
+                chains[chain] = [int(found.group(5)), 0]
                 continue
-            if chain is None:
-                raise ValueError(f"{path}: a flip-flop before the first chain: {line}")
-            counts[chain] += 1
-    if level is None or not counts:
-        raise ValueError(f"{path}: no level or no chain")
-    return [(level, chain, count) for chain, count in sorted(counts.items())]
+            found = re.fullmatch(r"(\d+) (\S+) (true|inverted)", line)
+            if found and chain is not None and int(found.group(1)) == chains[chain][1]:
+                chains[chain][1] += 1
+                continue
+            raise ValueError(f"{path}, line {number}: not a line of a chain report: {line}")
+    if level is None:
+        raise ValueError(f"{path} names no level")
+    for chain, (stated, listed) in chains.items():
+        if stated != listed:
+            raise ValueError(f"{path}: chain {chain} states {stated} flip-flops and lists {listed}")
+    return [(level, chain, listed) for chain, (_, listed) in sorted(chains.items())]
 
 
 # Cell models from the kit's Liberty, written into the build folder
@@ -591,10 +597,10 @@ def main():
 
 
 def chain_length(planned, level, chain, passed):
-    # The top's chain holds its own flip-flops plus those of each partition chain that it passes
-    if (level, chain) not in planned:
+    # A chain holds its level's own flip-flops, if any, plus those of each partition chain that it passes
+    if (level, chain) not in planned and not passed:
         return None
-    length = planned[(level, chain)]
+    length = planned.get((level, chain), 0)
     for item in passed:
         inner = int(item.split(":")[1])
         if (PARTITION, inner) not in planned:

@@ -14,10 +14,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORK = os.path.join(ROOT, "build", "scripts", "test_scan_shift")
 SIMULATOR = os.path.join(ROOT, "scripts", "scan_shift.py")
 
-# Flip-flops of each partition chain; the top adds one of its own behind some of them
+# Flip-flops of each partition chain and of the top's own chains
 PART_CHAINS = [3, 4, 5, 6]
 TOP_CHAINS = [2, 3, 2, 2, 3]
-TOP_BEHIND = {1, 6, 15}
 
 
 def partition(broken=None):
@@ -62,7 +61,7 @@ def partition(broken=None):
     return "\n".join(lines) + "\n"
 
 
-def top():
+def top(broken=None):
     lines = ["module sce_top (core_clk, reg_clk, core_rst_n, reg_rst_n, scan_en, scan_mode, scan_in, scan_out, "
              "tone_valid, est_valid);",
              " input core_clk;", " input reg_clk;", " input core_rst_n;", " input reg_rst_n;", " input scan_en;",
@@ -79,7 +78,8 @@ def top():
                      f".scan_mode(scan_mode), .scan_in({{{inputs}}}), .scan_out({{{outputs}}}), "
                      f".tone_valid(tone_valid[{copy}]), .est_valid(est_valid[{copy}]));")
         for chain in chains:
-            if chain in TOP_BEHIND:
+            # A stray flip-flop of the top, on no chain report
+            if broken == "extra" and chain == 6:
                 lines.append(f" wire behind_{chain};")
                 lines.append(f" SDFHx2_ASAP7_75t_R behind_flop_{chain} (.CLK(core_clk), .D(1'b0), .SE(scan_en), "
                              f".SI(part_out_{chain}), .QN(behind_{chain}));")
@@ -101,20 +101,21 @@ def top():
     return "\n".join(lines) + "\n"
 
 
-def reports(wrong_length=False):
-    # Chain reports as the flow writes them
-    part = ["level sce_part"]
+def reports(wrong_length=False, garbled=False):
+    # Chain reports as the flow writes them; the top's lists only its own chains
+    part = ["# Scan chains of the test", "level sce_part"]
     for chain, length in enumerate(PART_CHAINS):
-        part.append(f"chain {chain}")
         reported = length + 1 if wrong_length and chain == 0 else length
-        part += [f"r{chain}_{stage}" for stage in range(reported)]
-    top_lines = ["level sce_top"]
-    for chain in range(21):
-        top_lines.append(f"chain {chain}")
-        if chain in TOP_BEHIND:
-            top_lines.append(f"behind_flop_{chain}")
-        if chain >= 16:
-            top_lines += [f"t{chain}_{stage}" for stage in range(TOP_CHAINS[chain - 16])]
+        part.append(f"chain {chain} scan_in[{chain}] to scan_out[{chain}], clock core_clk, {reported} flip-flops")
+        part += [f"{stage} r{chain}_{stage} {'inverted' if stage % 2 else 'true'}" for stage in range(reported)]
+    if garbled:
+        part.insert(4, "2 r0_1 true")
+    top_lines = ["# Scan chains of the test", "level sce_top"]
+    for offset, length in enumerate(TOP_CHAINS):
+        chain = 16 + offset
+        clock = "reg_clk" if chain == 20 else "core_clk"
+        top_lines.append(f"chain {chain} scan_in[{chain}] to scan_out[{chain}], clock {clock}, {length} flip-flops")
+        top_lines += [f"{stage} t{chain}_{stage} {'inverted' if stage % 2 else 'true'}" for stage in range(length)]
     return "\n".join(part) + "\n", "\n".join(top_lines) + "\n"
 
 
@@ -138,34 +139,39 @@ def simulate(label, level, netlist, part_netlist, chain_reports):
     return run, failed, verdict.group(1) if verdict else None
 
 
-# Each case: level, the partition's fault, a wrong chain report, and the chains that must fail
+# Each case: level, the netlist's fault, a wrong chain report, and the chains that must fail (None for a run
+# that must fail before it shifts)
 CASES = [
-    ("part_good", "sce_part", None, False, []),
-    ("top_good", "sce_top", None, False, []),
-    ("part_cut", "sce_part", "cut", False, [2]),
-    ("top_cut", "sce_top", "cut", False, [2, 6, 10, 14]),
-    ("part_skip", "sce_part", "skip", False, [1]),
-    ("part_wrong_report", "sce_part", None, True, [0]),
+    ("part_good", "sce_part", None, None, []),
+    ("top_good", "sce_top", None, None, []),
+    ("part_cut", "sce_part", "cut", None, [2]),
+    ("top_cut", "sce_top", "cut", None, [2, 6, 10, 14]),
+    ("top_extra", "sce_top", "extra", None, [6]),
+    ("part_skip", "sce_part", "skip", None, [1]),
+    ("part_wrong_report", "sce_part", None, "length", [0]),
+    ("part_garbled_report", "sce_part", None, "garbled", None),
 ]
 
 
-def run_case(label, level, broken, wrong_length, expected):
+def run_case(label, level, broken, wrong_report, expected):
     folder = os.path.join(WORK, label)
     os.makedirs(folder, exist_ok=True)
-    part_path = write(os.path.join(folder, "sce_part.v"), partition(broken))
-    part_report, top_report = reports(wrong_length)
+    part_fault = broken if broken in ("cut", "skip") else None
+    part_path = write(os.path.join(folder, "sce_part.v"), partition(part_fault))
+    part_report, top_report = reports(wrong_report == "length", wrong_report == "garbled")
     part_chains = write(os.path.join(folder, "sce_part.chains"), part_report)
     if level == "sce_part":
         run, failed, verdict = simulate(label, level, part_path, None, [part_chains])
     else:
-        top_path = write(os.path.join(folder, "sce_top.v"), top())
+        top_path = write(os.path.join(folder, "sce_top.v"), top(broken))
         top_chains = write(os.path.join(folder, "sce_top.chains"), top_report)
         run, failed, verdict = simulate(label, level, top_path, part_path, [top_chains, part_chains])
-    should_fail = bool(expected) or broken == "skip"
+    should_fail = expected != []
     good = verdict == ("FAIL" if should_fail else "PASS") and (run.returncode != 0) == should_fail \
-        and failed == expected
+        and failed == (expected or [])
+    wanted = "a run that stops" if expected is None else expected or "none"
     print(f"{'ok  ' if good else 'BAD '} {label}: exit {run.returncode}, {verdict}, failing chains "
-          f"{failed or 'none'}, expected {expected or 'none'}", flush=True)
+          f"{failed or 'none'}, expected {wanted}", flush=True)
     if not good:
         print(run.stdout + run.stderr)
     return good
