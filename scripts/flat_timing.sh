@@ -1,0 +1,102 @@
+#!/bin/bash
+# Flat timing of the top with its partitions
+#
+# bash scripts/flat_timing.sh [--from signoff|flow|placed] [--out DIR] [--jobs N]
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+from=signoff
+out=build/scripts/flat_timing
+jobs=2
+while [ $# -gt 0 ]; do
+  case $1 in
+    --from) from=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    --jobs) jobs=$2; shift 2 ;;
+    *) echo "flat_timing: unknown argument $1"; exit 2 ;;
+  esac
+done
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+mkdir -p "$out"
+
+# Pick the netlists and the parasitics of each level at a corner
+netlist() {
+  case $from in
+    signoff) echo "build/signoff/$1/layout/final.v" ;;
+    flow) echo "build/$1/6_final.v" ;;
+    placed) echo "build/$1/reports/placed.v" ;;
+  esac
+}
+
+spef() {
+  case $from in
+    signoff) echo "build/signoff/$1/parasitics/$2.spef" ;;
+    flow) echo "build/$1/results/asap7/$1/base/${FLAT_FLOW_SPEF:-6_final}_$2.spef" ;;
+    placed) echo "$out/estimated/$1.spef" ;;
+  esac
+}
+
+case $from in
+  signoff|flow) clocks=propagated ;;
+  placed) clocks=ideal ;;
+  *) echo "flat_timing: --from must be signoff, flow or placed, not $from"; exit 2 ;;
+esac
+
+# Estimate the parasitics of placed levels, which have none extracted
+if [ $from = placed ]; then
+  mkdir -p "$out/estimated"
+  for level in sce_part sce_top; do
+    echo "flat_timing: estimating the parasitics of build/$level/3_place.odb"
+    ESTIMATE_ODB=build/$level/3_place.odb ESTIMATE_SPEF=$(spef $level) \
+      openroad -no_splash -exit scripts/estimate_spef.tcl > "$out/estimated/$level.log" 2>&1 \
+      || { tail -n 5 "$out/estimated/$level.log"; echo "flat_timing: FAIL no parasitics for $level"; exit 1; }
+  done
+fi
+
+# Time each mode at SS and FF, one corner a session
+run() {
+  local mode=$1 corner=$2
+  local name=${mode}_$corner
+  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_REPORTS=$out/$name \
+    FLAT_TOP_NETLIST=$(netlist sce_top) FLAT_PART_NETLIST=$(netlist sce_part) \
+    FLAT_TOP_SPEF=$(spef sce_top $corner) FLAT_PART_SPEF=$(spef sce_part $corner) \
+    sta -no_splash -exit scripts/flat_timing.tcl > "$out/$name.log" 2>&1
+  local status=$?
+  echo "flat_timing: $name: $(grep -c "^Warning" "$out/$name.log") warnings in $out/$name.log"
+  if [ $status -ne 0 ] || ! grep -q "^flat_timing: reports in" "$out/$name.log"; then
+    echo "FAILED" > "$out/$name.result"
+  else
+    echo "done" > "$out/$name.result"
+  fi
+}
+
+sessions="func_SS func_FF shift_SS shift_FF"
+echo "flat_timing: $sessions from $from, $clocks clocks, $jobs at a time"
+running=0
+for session in $sessions; do
+  rm -f "$out/$session.result"
+  run ${session%_*} ${session#*_} &
+  running=$((running + 1))
+  if [ $running -ge "$jobs" ]; then
+    wait -n
+    running=$((running - 1))
+  fi
+done
+wait
+
+# Print each session's figures; fail on negative slack and on a session that did not finish
+failed=0
+for session in $sessions; do
+  echo "flat_timing: $session"
+  grep "^flat_timing:" "$out/$session.log" | grep -v "^flat_timing: reading" | sed "s/^flat_timing: /  /"
+  if [ "$(cat "$out/$session.result" 2> /dev/null)" != done ]; then
+    grep -E "^Error" "$out/$session.log" | tail -n 5
+    echo "flat_timing: FAIL $session did not finish, see $out/$session.log"
+    failed=1
+  elif ! grep -q "^flat_timing: .* PASS$" "$out/$session.log"; then
+    failed=1
+  fi
+done
+echo "flat timing of sce_top: $([ $failed -eq 0 ] && echo PASS || echo FAIL)"
+exit $failed
