@@ -1,0 +1,139 @@
+#!/bin/bash
+# Sign-off of every level and the project's own checks
+#
+# bash scripts/signoff_all.sh   (SIGNOFF_JOBS sets the threads of each step, 2 by default)
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-2}
+out=build/signoff
+checks=$out/checks
+pending=signoff/pending
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+mkdir -p "$checks"
+rm -f "$checks"/*.result "$checks"/*.log
+started=$(date +%s)
+
+elapsed() {
+  local seconds=$(( $(date +%s) - started ))
+  printf "%d:%02d:%02d" $((seconds / 3600)) $((seconds / 60 % 60)) $((seconds % 60))
+}
+
+# Run one step into its log and keep its verdict: PASS, OPEN (its miss is on the pending list) or FAIL
+step() {
+  local name=$1
+  shift
+  echo "signoff_all: $name started at $(elapsed)"
+  "$@" > "$checks/$name.log" 2>&1
+  local status=$?
+  local verdict=PASS
+  if [ $status -ne 0 ]; then
+    verdict=FAIL
+    grep -q "^$name " "$pending" 2> /dev/null && verdict=OPEN
+  elif grep -qE "^(OPEN  |SIGNOFF OPEN)" "$checks/$name.log"; then
+    verdict=OPEN
+  fi
+  echo $verdict > "$checks/$name.result"
+  tail -n 15 "$checks/$name.log" | sed 's/^/    /'
+  echo "signoff_all: $name $verdict at $(elapsed)"
+}
+
+# Stop a step whose input file is missing
+needs() {
+  local path
+  for path in "$@"; do
+    [ -f "$path" ] || { echo "not run: there is no $path"; return 1; }
+  done
+}
+
+# Show first that the project's own checks fail on bad inputs
+own_tests() {
+  local failed=0 test
+  for test in tests/test_check_targets.py tests/test_check_cells.py tests/test_flat_timing.py; do
+    python3 $test || failed=1
+  done
+  return $failed
+}
+
+step own-tests own_tests
+
+# Sign-off of the partition, then of the top, which reads the partition's report
+signoff_level() {
+  needs "build/$1/6_final.odb" "build/$1/6_final.gds" &&
+    signoff run "signoff/$1.toml" -j "$jobs" --out "$out/$1"
+}
+
+step signoff-sce_part signoff_level sce_part
+step signoff-sce_top signoff_level sce_top
+
+# Floorplan and scan targets of the final databases
+targets() {
+  needs "build/$1/6_final.odb" &&
+    openroad -python -no_splash -exit scripts/check_targets.py --level "$1" --odb "build/$1/6_final.odb" \
+      --config "flow/$1/config.mk" --pending "$pending"
+}
+
+step targets-sce_part targets sce_part
+step targets-sce_top targets sce_top
+
+# Cell counts and SLVT share, and the kit update's banned cells in each final netlist
+cells() {
+  needs build/sce_part/6_final.v build/sce_top/6_final.v &&
+    python3 scripts/check_cells.py --part build/sce_part/6_final.v --top build/sce_top/6_final.v --pending "$pending"
+}
+
+banned() {
+  needs build/sce_part/6_final.v build/sce_top/6_final.v &&
+    python3 flow/kit/banned_cells.py --platform "$FLOW_HOME/platforms/asap7" --output "$checks/banned_cells.txt" &&
+    python3 scripts/banned_cells.py --list "$checks/banned_cells.txt" build/sce_part/6_final.v build/sce_top/6_final.v
+}
+
+step cells cells
+step banned banned
+
+# Flat timing on the netlists and parasitics that sign-off wrote
+step flat-timing bash scripts/flat_timing.sh --from signoff --out "$checks/flat_timing" --jobs "$jobs"
+
+# Scan shift through every chain of each level
+part_chains=build/sce_part/reports/asap7/sce_part/base/scan_chains.rpt
+top_chains=build/sce_top/reports/asap7/sce_top/base/scan_chains.rpt
+
+scan_part() {
+  needs build/sce_part/6_final.v $part_chains &&
+    python3 scripts/scan_shift.py --level sce_part --netlist build/sce_part/6_final.v --chains $part_chains \
+      --out "$checks/scan_shift-sce_part"
+}
+
+scan_top() {
+  needs build/sce_top/6_final.v build/sce_part/6_final.v $top_chains $part_chains &&
+    python3 scripts/scan_shift.py --level sce_top --netlist build/sce_top/6_final.v \
+      --partition build/sce_part/6_final.v --chains $top_chains --chains $part_chains --out "$checks/scan_shift-sce_top"
+}
+
+# Cut one link in a copy of the partition's netlist, which must fail
+scan_cut() {
+  needs build/sce_part/6_final.v $part_chains &&
+    python3 tests/test_scan_shift.py --netlist build/sce_part/6_final.v --chains $part_chains
+}
+
+step scan_shift-sce_part scan_part
+step scan_shift-sce_top scan_top
+step scan_shift-test scan_cut
+
+# Sum up
+echo "signoff_all: done in $(elapsed), logs in $checks"
+printf "%-22s %s\n" step verdict
+for result in "$checks"/*.result; do
+  printf "%-22s %s\n" "$(basename "$result" .result)" "$(cat "$result")"
+done
+passed=$(grep -lx PASS "$checks"/*.result | wc -l)
+opened=$(grep -lx OPEN "$checks"/*.result | wc -l)
+failed=$(grep -lx FAIL "$checks"/*.result | wc -l)
+if [ "$failed" -eq 0 ] && [ "$opened" -eq 0 ]; then
+  echo "signoff_all: signed off, every level passes and every check passes"
+else
+  echo "signoff_all: not signed off"
+fi
+echo "$passed passed, $failed failed, $opened open"
+[ "$failed" -eq 0 ]
