@@ -50,7 +50,7 @@ needs() {
 # Show first that the project's own checks fail on bad inputs
 own_tests() {
   local failed=0 test
-  for test in tests/test_check_targets.py tests/test_check_cells.py tests/test_flat_timing.py; do
+  for test in tests/test_check_targets.py tests/test_check_cells.py tests/test_banned_cells.py tests/test_flat_timing.py; do
     python3 $test || failed=1
   done
   return $failed
