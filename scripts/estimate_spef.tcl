@@ -1,8 +1,8 @@
 # Estimated parasitics of a placed level
 #
-# openroad -no_splash -exit scripts/estimate_spef.tcl, with ESTIMATE_ODB and ESTIMATE_SPEF set
+# openroad -no_splash -exit scripts/estimate_spef.tcl, with ESTIMATE_ODB, ESTIMATE_SPEF and ESTIMATE_NETLIST set
 
-foreach name {ESTIMATE_ODB ESTIMATE_SPEF FLOW_HOME} {
+foreach name {ESTIMATE_ODB ESTIMATE_SPEF ESTIMATE_NETLIST FLOW_HOME} {
   if {![info exists ::env($name)]} {
     puts "estimate_spef: FAIL $name is not set"
     exit 1
@@ -25,6 +25,7 @@ puts "estimate_spef: reading $::env(ESTIMATE_ODB)"
 read_db $::env(ESTIMATE_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# Write the placement estimate, which is the same at every corner on this kit
+# Write the placement estimate, which is the same at every corner on this kit, and the netlist it belongs to
 estimate_parasitics -placement -spef_file $::env(ESTIMATE_SPEF)
-puts "estimate_spef: wrote $::env(ESTIMATE_SPEF)"
+write_verilog $::env(ESTIMATE_NETLIST)
+puts "estimate_spef: wrote $::env(ESTIMATE_SPEF) and $::env(ESTIMATE_NETLIST)"

@@ -25,7 +25,7 @@ netlist() {
   case $from in
     signoff) echo "build/signoff/$1/layout/final.v" ;;
     flow) echo "build/$1/6_final.v" ;;
-    placed) echo "build/$1/reports/placed.v" ;;
+    placed) echo "$out/estimated/$1.v" ;;
   esac
 }
 
@@ -48,7 +48,7 @@ if [ $from = placed ]; then
   mkdir -p "$out/estimated"
   for level in sce_part sce_top; do
     echo "flat_timing: estimating the parasitics of build/$level/3_place.odb"
-    ESTIMATE_ODB=build/$level/3_place.odb ESTIMATE_SPEF=$(spef $level) \
+    ESTIMATE_ODB=build/$level/3_place.odb ESTIMATE_SPEF=$(spef $level) ESTIMATE_NETLIST=$(netlist $level) \
       openroad -no_splash -exit scripts/estimate_spef.tcl > "$out/estimated/$level.log" 2>&1 \
       || { tail -n 5 "$out/estimated/$level.log"; echo "flat_timing: FAIL no parasitics for $level"; exit 1; }
   done
