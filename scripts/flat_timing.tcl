@@ -208,6 +208,10 @@ foreach pin [all_registers -clock_pins] {
     dict lappend groups [list $clock "$place$kind"] $arrival
   }
 }
+if {$clocks eq "ideal"} {
+  puts "flat_timing: insertion not measured, because the clocks are ideal"
+  set groups {}
+}
 puts $out [format "%-8s %-12s %9s %9s %9s %9s" clock place registers "min ps" "mean ps" "max ps"]
 foreach clock [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]] {
   set flops {}

@@ -31,6 +31,9 @@ step() {
   if [ $status -ne 0 ]; then
     verdict=FAIL
     grep -q "^$name " "$pending" 2> /dev/null && verdict=OPEN
+  elif grep -q "^$name " "$pending" 2> /dev/null; then
+    echo "FAIL  pending: $name passes, so its row in $pending must go" >> "$checks/$name.log"
+    verdict=FAIL
   elif grep -qE "^(OPEN  |SIGNOFF OPEN)" "$checks/$name.log"; then
     verdict=OPEN
   fi
