@@ -26,6 +26,8 @@ module sce_wiener
   localparam int DIGITS       = H_BITS / 2;
   localparam int ACC_BITS     = 2 * TAP_BITS - 1 + $clog2(TONES_PER_GROUP * W);
   localparam int ROUND_BITS   = ACC_BITS - 16;
+  localparam int LOW_BITS     = ACC_BITS / 2;
+  localparam int HIGH_BITS    = ACC_BITS - LOW_BITS;
 
   // window ends
   localparam int FIRST_END  = 12 * W + 11;
@@ -164,10 +166,9 @@ module sce_wiener
     logic [ACC_BITS-1:0]        twice;
     logic [ACC_BITS-1:0]        sum [2];
     logic [ACC_BITS-1:0]        carry [2];
-    logic signed [ACC_BITS-1:0] acc_i;
-    logic signed [ACC_BITS-1:0] acc_q;
-    logic signed [ACC_BITS-1:0] base_i;
-    logic signed [ACC_BITS-1:0] base_q;
+    logic [LOW_BITS-1:0]        acc_low [2];
+    logic [HIGH_BITS-1:0]       acc_high [2];
+    logic [1:0]                 acc_carry [2];
 
     // select the tap of the stream's class
     assign tap   = snr_class ? coef[TAP_BITS*(W + w) +: TAP_BITS] : coef[TAP_BITS*w +: TAP_BITS];
@@ -235,19 +236,41 @@ module sce_wiener
       end
     end
 
-    // accumulate, restarting at the window's first tone
-    assign base_i = restart_s1[w] ? '0 : acc_i;
-    assign base_q = restart_s1[w] ? '0 : acc_q;
+    // Accumulate in two halves, restarting at the window's first tone
+    // The carry out of the lower half (up to two, from three rows) joins the
+    // upper half a cycle later, so neither adder spans the whole width. The
+    // sum is the halves plus the carry still pending, and a restart drops
+    // that carry with the rest of the old window.
+    for (genvar a = 0; a < 2; a++) begin : g_acc
+      logic [LOW_BITS+1:0]  low_sum;
+      logic [LOW_BITS-1:0]  low_base;
+      logic [HIGH_BITS-1:0] high_base;
+      logic [1:0]           carry_base;
+      logic [ROUND_BITS-1:0] top;
 
-    always_ff @(posedge clk) begin
-      if (valid_s1) begin
-        acc_i <= base_i + sum[0] + carry[0];
-        acc_q <= base_q + sum[1] + carry[1];
+      assign low_base   = restart_s1[w] ? '0 : acc_low[a];
+      assign high_base  = restart_s1[w] ? '0 : acc_high[a];
+      assign carry_base = restart_s1[w] ? '0 : acc_carry[a];
+      assign low_sum    = (LOW_BITS+2)'(low_base) + (LOW_BITS+2)'(sum[a][LOW_BITS-1:0])
+                        + (LOW_BITS+2)'(carry[a][LOW_BITS-1:0]);
+
+      always_ff @(posedge clk) begin
+        if (valid_s1) begin
+          acc_low[a]   <= low_sum[LOW_BITS-1:0];
+          acc_carry[a] <= low_sum[LOW_BITS+1:LOW_BITS];
+          acc_high[a]  <= high_base + sum[a][ACC_BITS-1:LOW_BITS] + carry[a][ACC_BITS-1:LOW_BITS]
+                        + HIGH_BITS'(carry_base);
+        end
+      end
+
+      assign top = {acc_high[a], acc_low[a][LOW_BITS-1:16]} + (ROUND_BITS'(acc_carry[a]) << (LOW_BITS - 16));
+
+      if (a == 0) begin : g_i
+        assign acc_top_i[w] = top;
+      end else begin : g_q
+        assign acc_top_q[w] = top;
       end
     end
-
-    assign acc_top_i[w] = acc_i[ACC_BITS-1:16];
-    assign acc_top_q[w] = acc_q[ACC_BITS-1:16];
   end
 
   // round and saturate
