@@ -20,6 +20,8 @@ module sce_cordic_vector
   // two bits above the input cover the negation and the CORDIC gain
   localparam int XY_BITS    = WIDTH + 2;
   localparam int ITERATIONS = CORDIC_ITERATIONS;
+  localparam int LOW_BITS   = XY_BITS / 2;
+  localparam int HIGH_BITS  = XY_BITS - LOW_BITS;
 
   // arithmetic shift by the iteration number, as an AND-OR on a one-hot select
   function automatic logic signed [XY_BITS-1:0] shift_by(
@@ -36,6 +38,21 @@ module sce_cordic_vector
     return result;
   endfunction
 
+  // a + b + carry, with the upper half formed for both carries of the lower
+  function automatic logic signed [XY_BITS-1:0] add_select(
+    input logic signed [XY_BITS-1:0] a,
+    input logic signed [XY_BITS-1:0] b,
+    input logic                      carry
+  );
+    logic [LOW_BITS:0]    low;
+    logic [HIGH_BITS-1:0] high;
+    logic [HIGH_BITS-1:0] high_carried;
+    low          = {1'b0, a[LOW_BITS-1:0]} + {1'b0, b[LOW_BITS-1:0]} + (LOW_BITS+1)'(carry);
+    high         = a[XY_BITS-1:LOW_BITS] + b[XY_BITS-1:LOW_BITS];
+    high_carried = a[XY_BITS-1:LOW_BITS] + b[XY_BITS-1:LOW_BITS] + HIGH_BITS'(1);
+    return {low[LOW_BITS] ? high_carried : high, low[LOW_BITS-1:0]};
+  endfunction
+
   function automatic logic [ANGLE_BITS-1:0] atan_of(input logic [ITERATIONS-1:0] select);
     logic [ANGLE_BITS-1:0] result;
     result = '0;
@@ -46,6 +63,7 @@ module sce_cordic_vector
   endfunction
 
   logic [ITERATIONS-1:0]     select;
+  logic [ITERATIONS-1:0]     select_low;
   logic                      loading;
   logic                      work_clk;
   logic                      angle_clk;
@@ -70,12 +88,14 @@ module sce_cordic_vector
 
   // one iteration a cycle
   // The shift comes from a one-hot select that walks up one place a cycle, so
-  // no decoder sits in front of the shifter.
+  // no decoder sits in front of the shifter. The y shifter takes its own,
+  // active-low copy of the select, which halves the load on each and which
+  // synthesis cannot merge with the first.
   assign below     = y_reg[XY_BITS-1];
-  assign x_shifted = shift_by(x_reg, select);
+  assign x_shifted = shift_by(x_reg, ~select_low);
   assign y_shifted = shift_by(y_reg, select);
-  assign x_next    = below ? x_reg - y_shifted : x_reg + y_shifted;
-  assign y_next    = below ? y_reg + x_shifted : y_reg - x_shifted;
+  assign x_next    = add_select(x_reg, below ? ~y_shifted : y_shifted, below);
+  assign y_next    = add_select(y_reg, below ? x_shifted : ~x_shifted, !below);
 
   // The angle may be built negated, turn for turn, which gives -vector(x, y)
   // exactly, because every step is taken modulo a whole turn.
@@ -85,19 +105,22 @@ module sce_cordic_vector
   // sequence the iterations
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select <= '0;
-      done   <= 1'b0;
+      select     <= '0;
+      select_low <= '1;
+      busy       <= 1'b0;
+      done       <= 1'b0;
     end else begin
+      busy <= loading | (busy & !select[ITERATIONS-1]);
       done <= select[ITERATIONS-1];
       if (loading) begin
-        select <= ITERATIONS'(1);
+        select     <= ITERATIONS'(1);
+        select_low <= ~ITERATIONS'(1);
       end else begin
-        select <= select << 1;
+        select     <= select << 1;
+        select_low <= {select_low[ITERATIONS-2:0], 1'b1};
       end
     end
   end
-
-  assign busy = |select;
 
   // load the operand in the right half-plane, then iterate
   assign loading = start && !busy;
