@@ -82,7 +82,6 @@ module sce_part_ctrl
   localparam int GROUP_ZERO   = FIRST_TAP + 12 * WIENER_WINDOWS + 11 + WIENER_TAIL;
   localparam int DECIDE       = GROUP_ZERO - 5;
   localparam int FETCH_LOWER  = DECIDE - 2;
-  localparam int FETCH_OWN    = DECIDE - 1;
   localparam int OWE          = DECIDE + 3;
   localparam int TIME_BITS    = width_of(OWE);
 
@@ -141,6 +140,7 @@ module sce_part_ctrl
   logic [6:0]           lower_index;
   logic [6:0]           fetch_index;
   logic                 fetch_lower;
+  logic                 fetch_own;
   logic                 fetched_aligned;
   logic                 fetched_combined;
   logic [3:0]           fetched_count;
@@ -331,9 +331,20 @@ module sce_part_ctrl
   end
 
   // Fetch the flags of the part below, then of the hop's own part
+  // The fetch steps are registered from the schedule a cycle ahead, because
+  // the part select drives the whole flag multiplexer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_lower <= 1'b0;
+      fetch_own   <= 1'b0;
+    end else begin
+      fetch_lower <= scheduled && !accepted && schedule_time == TIME_BITS'(FETCH_LOWER - 1);
+      fetch_own   <= fetch_lower;
+    end
+  end
+
   assign own_index   = {closed_stream, closed_part};
   assign lower_index = {closed_stream, closed_part - 2'd1};
-  assign fetch_lower = schedule_time == TIME_BITS'(FETCH_LOWER);
   assign fetch_index = fetch_lower ? lower_index : own_index;
 
   assign fetched_aligned = flag_aligned[fetch_index];
@@ -341,11 +352,11 @@ module sce_part_ctrl
   assign fetched_count   = flag_count[fetch_index];
 
   always_ff @(posedge clk) begin
-    if (scheduled && fetch_lower) begin
+    if (fetch_lower) begin
       lower_aligned <= fetched_aligned;
       lower_count   <= fetched_count;
     end
-    if (scheduled && schedule_time == TIME_BITS'(FETCH_OWN)) begin
+    if (fetch_own) begin
       own_aligned <= fetched_aligned;
       own_combined <= fetched_combined;
       own_count   <= fetched_count;
