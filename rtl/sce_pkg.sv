@@ -65,7 +65,7 @@ package sce_pkg;
   localparam int VECTOR_LATENCY     = 15;
   localparam int ROTATE_LATENCY     = 9;
   localparam int LS_LATENCY         = 2;
-  localparam int SLOPE_LATENCY      = 2 + VECTOR_LATENCY;
+  localparam int SLOPE_LATENCY      = 3 + VECTOR_LATENCY;
   localparam int HOP_BUFFER_LATENCY = 3;
   localparam int DEROTATE_LATENCY   = ROTATE_LATENCY;
   localparam int WIENER_TAIL        = 3;

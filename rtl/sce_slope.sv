@@ -23,6 +23,8 @@ module sce_slope
   localparam int COARSE_BITS = H_BITS - 6;
   localparam int DIGITS      = COARSE_BITS / 2;
   localparam int PAIR_BITS   = CORRELATION_BITS;
+  localparam int LOW_BITS    = PAIR_BITS / 2;
+  localparam int HIGH_BITS   = PAIR_BITS - LOW_BITS;
 
   // one bit a digit, at the digit's weight
   function automatic logic [PAIR_BITS-1:0] spread(input logic [DIGITS-1:0] bits);
@@ -42,11 +44,14 @@ module sce_slope
   logic                           product_valid;
   logic                           product_first;
   logic                           product_last;
+  logic                           total_due;
   logic [PAIR_BITS-1:0]           term_sum [2];
   logic [PAIR_BITS-1:0]           term_carry [2];
-  logic [PAIR_BITS-1:0]           base_i;
-  logic [PAIR_BITS-1:0]           base_q;
+  logic [LOW_BITS-1:0]            acc_low [2];
+  logic [HIGH_BITS-1:0]           acc_high [2];
+  logic [1:0]                     acc_carry [2];
   logic                           sum_clk;
+  logic                           total_clk;
 
   // keep the coarse estimate of the previous valid tone
   assign coarse_i = h_i[H_BITS-1:6];
@@ -162,21 +167,22 @@ module sce_slope
     end
   end
 
-  // sum over the hop, restarting at its first tone
+  // Sum over the hop in two halves, restarting at its first tone
   // Both rows of a term join the sum in one three-input addition. The first
   // term of a hop pairs its first tone with the previous hop's last, so it is
   // cleared above and the sum restarts from it, which keeps the restart in
-  // front of the adder.
+  // front of the adder. The carry out of the lower half (up to two) joins the
+  // upper half a cycle later, and one more cycle after the last term adds the
+  // carry still pending into the total.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      total_due <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= product_last;
+      total_due <= product_last;
+      sum_valid <= total_due;
     end
   end
-
-  assign base_i = product_first ? '0 : sum_i;
-  assign base_q = product_first ? '0 : sum_q;
 
   sce_clock_gate u_sum_gate (
     .clk       (clk),
@@ -185,9 +191,37 @@ module sce_slope
     .gated_clk (sum_clk)
   );
 
-  always_ff @(posedge sum_clk) begin
-    sum_i <= base_i + term_sum[0] + term_carry[0];
-    sum_q <= base_q + term_sum[1] + term_carry[1];
+  for (genvar a = 0; a < 2; a++) begin : g_sum
+    logic [LOW_BITS+1:0]  low_sum;
+    logic [LOW_BITS-1:0]  low_base;
+    logic [HIGH_BITS-1:0] high_base;
+    logic [1:0]           carry_base;
+
+    assign low_base   = product_first ? '0 : acc_low[a];
+    assign high_base  = product_first ? '0 : acc_high[a];
+    assign carry_base = product_first ? '0 : acc_carry[a];
+    assign low_sum    = (LOW_BITS+2)'(low_base) + (LOW_BITS+2)'(term_sum[a][LOW_BITS-1:0])
+                      + (LOW_BITS+2)'(term_carry[a][LOW_BITS-1:0]);
+
+    always_ff @(posedge sum_clk) begin
+      acc_low[a]   <= low_sum[LOW_BITS-1:0];
+      acc_carry[a] <= low_sum[LOW_BITS+1:LOW_BITS];
+      acc_high[a]  <= high_base + term_sum[a][PAIR_BITS-1:LOW_BITS] + term_carry[a][PAIR_BITS-1:LOW_BITS]
+                    + HIGH_BITS'(carry_base);
+    end
+  end
+
+  // Add the pending carries into the totals
+  sce_clock_gate u_total_gate (
+    .clk       (clk),
+    .enable    (total_due),
+    .scan_en   (scan_en),
+    .gated_clk (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    sum_i <= {acc_high[0] + HIGH_BITS'(acc_carry[0]), acc_low[0]};
+    sum_q <= {acc_high[1] + HIGH_BITS'(acc_carry[1]), acc_low[1]};
   end
 
 endmodule
