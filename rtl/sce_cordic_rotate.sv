@@ -19,8 +19,9 @@ module sce_cordic_rotate
 
   // two bits above the input cover the negation and the CORDIC gain
   localparam int XY_BITS     = IN_BITS + 2;
-  localparam int STEPS       = CORDIC_ITERATIONS / 2;
+  localparam int ITERATIONS  = CORDIC_ITERATIONS;
   localparam int SCALED_BITS = XY_BITS + 17;
+  localparam int HIGH_BITS   = SCALED_BITS - 16;
 
   // bitwise inversion on request
   function automatic logic signed [XY_BITS-1:0] invert(
@@ -44,24 +45,65 @@ module sce_cordic_rotate
     return $clog2(int'(cordic_atan(iteration)) + 1) + 1;
   endfunction
 
+  // term k of x * 39797, inverted where the term is subtracted
+  function automatic logic [SCALED_BITS-1:0] scale_term(
+    input logic signed [SCALED_BITS-1:0] value,
+    input int                            k
+  );
+    case (k)
+      0:       return value;
+      1:       return value <<< 2;
+      2:       return value <<< 13;
+      3:       return value <<< 15;
+      4:       return ~(value <<< 4);
+      5:       return ~(value <<< 7);
+      default: return ~(value <<< 10);
+    endcase
+  endfunction
+
+  // Sum the terms below bit 16, with the rounding constant and the ones that
+  // complete the three negations, and keep the carry out
+  function automatic logic [2:0] scale_carry(input logic signed [SCALED_BITS-1:0] value);
+    logic [SCALED_BITS-1:0] term;
+    logic [18:0]            low;
+    low = 19'(32768 + 3);
+    for (int k = 0; k < 7; k++) begin
+      term = scale_term(value, k);
+      low  = low + 19'(term[15:0]);
+    end
+    return low[18:16];
+  endfunction
+
+  // Sum the terms from bit 16 up
+  function automatic logic [HIGH_BITS-1:0] scale_high(input logic signed [SCALED_BITS-1:0] value);
+    logic [SCALED_BITS-1:0] term;
+    logic [HIGH_BITS-1:0]   high;
+    high = '0;
+    for (int k = 0; k < 7; k++) begin
+      term = scale_term(value, k);
+      high = high + term[SCALED_BITS-1:16];
+    end
+    return high;
+  endfunction
+
   logic [ROTATE_LATENCY-1:0]     valid_pipe;
 
-  logic signed [XY_BITS-1:0]     x_pipe [1:STEPS];
-  logic signed [XY_BITS-1:0]     y_pipe [1:STEPS];
+  logic signed [XY_BITS-1:0]     x_pipe [1:ITERATIONS];
+  logic signed [XY_BITS-1:0]     y_pipe [1:ITERATIONS];
 
   logic signed [XY_BITS-1:0]     x_in;
   logic signed [XY_BITS-1:0]     y_in;
   logic                          fold;
   logic signed [ANGLE_BITS-1:0]  z_fold;
+  logic                          clockwise_first;
+  logic                          cross_negated;
 
   logic signed [SCALED_BITS-1:0] x_wide;
   logic signed [SCALED_BITS-1:0] y_wide;
-  logic signed [SCALED_BITS-1:0] x_high;
-  logic signed [SCALED_BITS-1:0] x_low;
-  logic signed [SCALED_BITS-1:0] y_high;
-  logic signed [SCALED_BITS-1:0] y_low;
-  logic signed [SCALED_BITS-1:0] x_sum;
-  logic signed [SCALED_BITS-1:0] y_sum;
+  logic [HIGH_BITS-1:0]          x_upper;
+  logic [HIGH_BITS-1:0]          y_upper;
+  logic [2:0]                    x_lower_carry;
+  logic [2:0]                    y_lower_carry;
   logic signed [XY_BITS-1:0]     x_scaled;
   logic signed [XY_BITS-1:0]     y_scaled;
 
@@ -82,107 +124,63 @@ module sce_cordic_rotate
   assign fold   = angle[15] ^ angle[14];
   assign z_fold = {angle[14], angle[14:0]};
 
-  // two iterations a stage
-  // Two chained adders miss the period at the slow corner, so each stage forms
-  // both iterations in one carry-save sum. The first iteration gives
-  // x1 = x_base + x_cross + x_carry_in (y1 likewise). The second iteration
-  // shifts x1 as its parts shifted separately plus the carry out of the bits
-  // shifted away, which keeps the floor of each iteration exact. The angle
-  // runs one iteration ahead, so both directions of a stage come from
-  // flip-flops.
-  for (genvar s = 0; s < STEPS; s++) begin : g_step
-    localparam int SHIFT = 2 * s + 1;
-
-    logic                      clockwise_first;
-    logic                      clockwise_second;
-    logic signed [XY_BITS-1:0] x_base;
-    logic signed [XY_BITS-1:0] x_cross;
-    logic [1:0]                x_carry_in;
-    logic signed [XY_BITS-1:0] y_base;
-    logic signed [XY_BITS-1:0] y_cross;
-    logic [1:0]                y_carry_in;
-    logic [1:0]                x_carry_out;
-    logic [1:0]                y_carry_out;
-    logic [2:0]                x_constant;
-    logic [2:0]                y_constant;
-    logic signed [ANGLE_BITS-1:0] z_second;
-
-    // first iteration as base, cross term and carry-in
-    if (s == 0) begin : g_head
-      logic cross_negated;
-
-      assign clockwise_first  = z_fold[ANGLE_BITS-1];
-      assign z_second         = turn(z_fold, clockwise_first, 0);
-      assign clockwise_second = z_second[ANGLE_BITS-1];
-      assign cross_negated    = clockwise_first ^ fold;
-
-      assign x_base     = invert(x_in, fold);
-      assign x_cross    = invert(y_in, !cross_negated);
-      assign x_carry_in = {1'b0, fold} + {1'b0, !cross_negated};
-      assign y_base     = invert(y_in, fold);
-      assign y_cross    = invert(x_in, cross_negated);
-      assign y_carry_in = {1'b0, fold} + {1'b0, cross_negated};
-    end else begin : g_tail
-      assign clockwise_first  = g_step[s-1].g_ahead.clockwise_next;
-      assign z_second         = ANGLE_BITS'(g_step[s-1].g_ahead.z_next);
-      assign clockwise_second = z_second[ANGLE_BITS-1];
-
-      assign x_base     = x_pipe[s];
-      assign x_cross    = invert(y_pipe[s] >>> (SHIFT - 1), !clockwise_first);
-      assign x_carry_in = {1'b0, !clockwise_first};
-      assign y_base     = y_pipe[s];
-      assign y_cross    = invert(x_pipe[s] >>> (SHIFT - 1), clockwise_first);
-      assign y_carry_in = {1'b0, clockwise_first};
-    end
-
-    // carries out of the bits that the second iteration shifts away
-    assign x_carry_out = 2'(({2'b0, x_base[SHIFT-1:0]} + {2'b0, x_cross[SHIFT-1:0]} + (SHIFT+2)'(x_carry_in)) >> SHIFT);
-    assign y_carry_out = 2'(({2'b0, y_base[SHIFT-1:0]} + {2'b0, y_cross[SHIFT-1:0]} + (SHIFT+2)'(y_carry_in)) >> SHIFT);
-
-    // second iteration
-    assign x_constant = 3'(x_carry_in) + (clockwise_second ? 3'(y_carry_out) : 3'd2 - 3'(y_carry_out));
-    assign y_constant = 3'(y_carry_in) + (clockwise_second ? 3'd2 - 3'(x_carry_out) : 3'(x_carry_out));
-
-    always_ff @(posedge clk) begin
-      x_pipe[s+1] <= x_base + x_cross + invert(y_base >>> SHIFT, !clockwise_second)
-                     + invert(y_cross >>> SHIFT, !clockwise_second) + XY_BITS'(x_constant);
-      y_pipe[s+1] <= y_base + y_cross + invert(x_base >>> SHIFT, clockwise_second)
-                     + invert(x_cross >>> SHIFT, clockwise_second) + XY_BITS'(y_constant);
-    end
-
-    // directions of the next stage
-    if (s < STEPS - 1) begin : g_ahead
-      localparam int Z_BITS = residual_bits(SHIFT + 1);
-
-      logic signed [ANGLE_BITS-1:0] z_third;
-      logic                         clockwise_next;
-      logic signed [Z_BITS-1:0]     z_next;
-
-      assign z_third = turn(z_second, clockwise_second, SHIFT);
-
-      always_ff @(posedge clk) begin
-        clockwise_next <= z_third[ANGLE_BITS-1];
-        z_next         <= Z_BITS'(turn(z_third, z_third[ANGLE_BITS-1], SHIFT + 1));
-      end
-    end
-  end
-
-  // scale by the inverse gain 39797 = 2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 1
-  // The rounding constant 2^15 rides with the low terms.
-  assign x_wide = SCALED_BITS'(x_pipe[STEPS]);
-  assign y_wide = SCALED_BITS'(y_pipe[STEPS]);
+  // Take the first iteration with the fold
+  // The negation of the fold and the subtraction of the iteration share one
+  // adder as a base, a cross term and a carry of up to two.
+  assign clockwise_first = z_fold[ANGLE_BITS-1];
+  assign cross_negated   = clockwise_first ^ fold;
 
   always_ff @(posedge clk) begin
-    x_high <= ((x_wide <<< 8) + (x_wide <<< 6) - (x_wide <<< 3) - x_wide) <<< 7;
-    x_low  <= (x_wide <<< 2) + x_wide - (x_wide <<< 4) + SCALED_BITS'(32768);
-    y_high <= ((y_wide <<< 8) + (y_wide <<< 6) - (y_wide <<< 3) - y_wide) <<< 7;
-    y_low  <= (y_wide <<< 2) + y_wide - (y_wide <<< 4) + SCALED_BITS'(32768);
+    x_pipe[1] <= invert(x_in, fold) + invert(y_in, !cross_negated)
+                 + XY_BITS'({1'b0, fold} + {1'b0, !cross_negated});
+    y_pipe[1] <= invert(y_in, fold) + invert(x_in, cross_negated)
+                 + XY_BITS'({1'b0, fold} + {1'b0, cross_negated});
   end
 
-  assign x_sum    = x_high + x_low;
-  assign y_sum    = y_high + y_low;
-  assign x_scaled = XY_BITS'(x_sum >>> 16);
-  assign y_scaled = XY_BITS'(y_sum >>> 16);
+  // one iteration a stage
+  // Each stage takes its direction from the sign of a registered residual
+  // angle, which it steps on beside the datapath.
+  for (genvar i = 1; i < ITERATIONS; i++) begin : g_iteration
+    localparam int Z_BITS = residual_bits(i - 1);
+
+    logic signed [Z_BITS-1:0] z;
+    logic                     clockwise;
+
+    if (i == 1) begin : g_head
+      always_ff @(posedge clk) begin
+        z <= Z_BITS'(turn(z_fold, clockwise_first, 0));
+      end
+    end else begin : g_tail
+      always_ff @(posedge clk) begin
+        z <= Z_BITS'(turn(ANGLE_BITS'(g_iteration[i-1].z), g_iteration[i-1].clockwise, i - 1));
+      end
+    end
+
+    assign clockwise = z[Z_BITS-1];
+
+    always_ff @(posedge clk) begin
+      x_pipe[i+1] <= x_pipe[i] + invert(y_pipe[i] >>> i, !clockwise) + XY_BITS'(!clockwise);
+      y_pipe[i+1] <= y_pipe[i] + invert(x_pipe[i] >>> i, clockwise) + XY_BITS'(clockwise);
+    end
+  end
+
+  // Scale by the inverse gain, in two halves split at bit 16
+  // 39797 = 2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 1, with the rounding
+  // constant 2^15. The first stage sums the terms below bit 16 only for their
+  // carry out and those from bit 16 up on their own, so that neither stage
+  // holds an adder of the full width.
+  assign x_wide = SCALED_BITS'(x_pipe[ITERATIONS]);
+  assign y_wide = SCALED_BITS'(y_pipe[ITERATIONS]);
+
+  always_ff @(posedge clk) begin
+    x_upper       <= scale_high(x_wide);
+    x_lower_carry <= scale_carry(x_wide);
+    y_upper       <= scale_high(y_wide);
+    y_lower_carry <= scale_carry(y_wide);
+  end
+
+  assign x_scaled = XY_BITS'(x_upper + HIGH_BITS'(x_lower_carry));
+  assign y_scaled = XY_BITS'(y_upper + HIGH_BITS'(y_lower_carry));
 
   // saturate to the output width
   function automatic logic [OUT_BITS-1:0] saturate(input logic signed [XY_BITS-1:0] value);

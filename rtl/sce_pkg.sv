@@ -63,7 +63,7 @@ package sce_pkg;
 
   // partition datapath latencies
   localparam int VECTOR_LATENCY     = 15;
-  localparam int ROTATE_LATENCY     = 9;
+  localparam int ROTATE_LATENCY     = CORDIC_ITERATIONS + 2;
   localparam int LS_LATENCY         = 2;
   localparam int SLOPE_LATENCY      = 3 + VECTOR_LATENCY;
   localparam int HOP_BUFFER_LATENCY = 3;
