@@ -43,9 +43,9 @@ module sce_phase
 );
 
   // Every group is loaded into the rotation LOAD_AGE cycles after its arrival,
-  // when the angle of group 0 is just known (P takes five cycles), and leaves
+  // when the angle of group 0 is just known (P takes six cycles), and leaves
   // at PHASE_LATENCY.
-  localparam int LOAD_AGE     = 5 + VECTOR_LATENCY;
+  localparam int LOAD_AGE     = 6 + VECTOR_LATENCY;
   localparam int AGE_BITS     = $clog2(LOAD_AGE);
   localparam int ITERATIONS   = CORDIC_ITERATIONS;
   localparam int EARLY_TURN   = PHASE_LATENCY - EARLY_LEAD - LOAD_AGE;
@@ -53,6 +53,7 @@ module sce_phase
   localparam int PIECE_BITS   = 6;
   localparam int PARTIAL_BITS = EST_BITS + PIECE_BITS + 1;
   localparam int SCALED_BITS  = XY_BITS + 17;
+  localparam int HIGH_BITS    = SCALED_BITS - 16;
 
   // arithmetic shift by the iteration number, as an AND-OR on a one-hot select
   function automatic logic signed [XY_BITS-1:0] shift_by(
@@ -97,6 +98,47 @@ module sce_phase
     end
   endfunction
 
+  // term k of x * 39797, inverted where the term is subtracted
+  function automatic logic [SCALED_BITS-1:0] scale_term(
+    input logic signed [SCALED_BITS-1:0] value,
+    input int                            k
+  );
+    case (k)
+      0:       return value;
+      1:       return value <<< 2;
+      2:       return value <<< 13;
+      3:       return value <<< 15;
+      4:       return ~(value <<< 4);
+      5:       return ~(value <<< 7);
+      default: return ~(value <<< 10);
+    endcase
+  endfunction
+
+  // Sum the terms below bit 16, with the rounding constant and the ones that
+  // complete the three negations, and keep the carry out
+  function automatic logic [2:0] scale_carry(input logic signed [SCALED_BITS-1:0] value);
+    logic [SCALED_BITS-1:0] term;
+    logic [18:0]            low;
+    low = 19'(32768 + 3);
+    for (int k = 0; k < 7; k++) begin
+      term = scale_term(value, k);
+      low  = low + 19'(term[15:0]);
+    end
+    return low[18:16];
+  endfunction
+
+  // Sum the terms from bit 16 up
+  function automatic logic [HIGH_BITS-1:0] scale_high(input logic signed [SCALED_BITS-1:0] value);
+    logic [SCALED_BITS-1:0] term;
+    logic [HIGH_BITS-1:0]   high;
+    high = '0;
+    for (int k = 0; k < 7; k++) begin
+      term = scale_term(value, k);
+      high = high + term[SCALED_BITS-1:16];
+    end
+    return high;
+  endfunction
+
   logic                           group_zero;
   logic                           anchor;
   logic                           reference_clk;
@@ -106,7 +148,7 @@ module sce_phase
   logic                           angle_clk;
   logic                           engine_clk;
   logic                           output_clk;
-  logic [4:0]                     mult_step;
+  logic [5:0]                     mult_step;
 
   logic signed [SUM_BITS-1:0]     reference_i;
   logic signed [SUM_BITS-1:0]     reference_q;
@@ -114,11 +156,13 @@ module sce_phase
   logic signed [SUM_BITS-1:0]     factor_reference;
   logic signed [PARTIAL_BITS-1:0] partial [3];
   logic signed [PRODUCT_BITS-1:0] product;
-  logic signed [PRODUCT_BITS-1:0] product_first;
+  logic signed [PRODUCT_BITS-1:0] product_held;
+  logic                           held_clk;
 
   logic                           waiting;
   logic [AGE_BITS-1:0]            wait_count;
   logic                           load;
+  logic                           angle_fresh;
   logic [ANGLE_BITS-1:0]          hop_angle;
   logic [ANGLE_BITS-1:0]          load_angle;
 
@@ -148,8 +192,12 @@ module sce_phase
 
   logic signed [SCALED_BITS-1:0]  x_wide;
   logic signed [SCALED_BITS-1:0]  y_wide;
-  logic signed [SCALED_BITS-1:0]  x_scaled;
-  logic signed [SCALED_BITS-1:0]  y_scaled;
+  logic                           scaling;
+  logic                           scale_clk;
+  logic [HIGH_BITS-1:0]           x_upper;
+  logic [HIGH_BITS-1:0]           y_upper;
+  logic [2:0]                     x_lower_carry;
+  logic [2:0]                     y_lower_carry;
 
   assign group_zero = v_valid && v_group == 5'd0;
 
@@ -173,24 +221,32 @@ module sce_phase
   end
 
   // Step one multiplier through the four products of V(0) x conj(F)
-  // P is formed once a hop, so the products take turns: V_I F_I, V_Q F_Q,
-  // V_Q F_I and V_I F_Q, one a cycle from group 0 on. V(0) stays at the
-  // input until the next group.
+  // P is formed once a hop, so the products take turns: V_I F_I, V_I F_Q,
+  // V_Q F_Q and V_Q F_I, one a cycle from group 0 on. V(0) stays at the
+  // input until the next group. The order keeps V_I for the first two, so the
+  // sample select comes from the step register alone, and the factor of F is
+  // registered ahead of its turn.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mult_step <= '0;
     end else begin
-      mult_step <= {mult_step[3:0], group_zero};
+      mult_step <= {mult_step[4:0], group_zero};
     end
   end
 
-  assign product_valid = mult_step[4];
+  assign product_valid = mult_step[5];
 
-  // The steps are one-hot, so each factor is a plain AND-OR
-  assign factor_sample    = (v_i & {EST_BITS{group_zero | mult_step[2]}})
-                          | (v_q & {EST_BITS{mult_step[0] | mult_step[1]}});
-  assign factor_reference = (reference_i & {SUM_BITS{group_zero | mult_step[1]}})
-                          | (reference_q & {SUM_BITS{mult_step[0] | mult_step[2]}});
+  assign factor_sample = (mult_step[1] | mult_step[2]) ? v_q : v_i;
+
+  always_ff @(posedge clk) begin
+    if (ref_load) begin
+      factor_reference <= ref_i;
+    end else if (group_zero) begin
+      factor_reference <= reference_q;
+    end else if (mult_step[1]) begin
+      factor_reference <= reference_i;
+    end
+  end
 
   // Form the partial products on three six-bit pieces of F
   sce_clock_gate u_mult_gate (
@@ -212,34 +268,41 @@ module sce_phase
     end
   end
 
-  // Accumulate P_I and P_Q
+  // Add the pieces of each product, then pair the products into P_I and P_Q
   assign product = (PRODUCT_BITS'(partial[2]) <<< 2 * PIECE_BITS) + (PRODUCT_BITS'(partial[1]) <<< PIECE_BITS)
                  + PRODUCT_BITS'(partial[0]);
 
-  always_ff @(posedge mult_clk) begin
-    product_first <= product;
+  sce_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (|mult_step[3:0]),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    product_held <= product;
   end
 
   sce_clock_gate u_product_i_gate (
     .clk       (clk),
-    .enable    (mult_step[1]),
+    .enable    (mult_step[1] | mult_step[3]),
     .scan_en   (scan_en),
     .gated_clk (product_i_clk)
   );
 
   sce_clock_gate u_product_q_gate (
     .clk       (clk),
-    .enable    (mult_step[3]),
+    .enable    (mult_step[2] | mult_step[4]),
     .scan_en   (scan_en),
     .gated_clk (product_q_clk)
   );
 
   always_ff @(posedge product_i_clk) begin
-    product_i <= product_first + product;
+    product_i <= mult_step[1] ? product_held : product_i + product_held;
   end
 
   always_ff @(posedge product_q_clk) begin
-    product_q <= product_first - product;
+    product_q <= mult_step[2] ? product_held : product_held - product_q;
   end
 
   // Wait for the angle, a fixed time from each group's arrival
@@ -257,7 +320,19 @@ module sce_phase
     end
   end
 
-  assign load = waiting && wait_count == '0;
+  // Register the load a cycle ahead, with the choice of angle, since both
+  // steer the whole engine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load <= 1'b0;
+    end else begin
+      load <= waiting && wait_count == AGE_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    angle_fresh <= v_group == 5'd0;
+  end
 
   // Keep the negated step for the later groups of the hop
   sce_clock_gate u_angle_gate (
@@ -271,7 +346,7 @@ module sce_phase
     hop_angle <= step_angle;
   end
 
-  assign load_angle = v_group == 5'd0 ? step_angle : hop_angle;
+  assign load_angle = angle_fresh ? step_angle : hop_angle;
 
   // Fold the angle into -90 to +90 degrees and take the first iteration with
   // the load, as a base, a cross term and a carry of up to two
@@ -342,34 +417,48 @@ module sce_phase
     end
   end
 
-  // Scale by the inverse gain and saturate in one stage
+  // Scale by the inverse gain, then saturate
   // 39797 = 2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 1, with the rounding
-  // constant 2^15.
-  assign x_wide   = SCALED_BITS'(x_reg);
-  assign y_wide   = SCALED_BITS'(y_reg);
-  assign x_scaled = (x_wide <<< 15) + (x_wide <<< 13) - (x_wide <<< 10) - (x_wide <<< 7)
-                  - (x_wide <<< 4) + (x_wide <<< 2) + x_wide + SCALED_BITS'(32768);
-  assign y_scaled = (y_wide <<< 15) + (y_wide <<< 13) - (y_wide <<< 10) - (y_wide <<< 7)
-                  - (y_wide <<< 4) + (y_wide <<< 2) + y_wide + SCALED_BITS'(32768);
+  // constant 2^15. The terms are summed in two separate halves, below and
+  // from bit 16, and the first stage keeps only the carry out of the lower
+  // half, so that neither stage holds an adder of the full width.
+  assign x_wide = SCALED_BITS'(x_reg);
+  assign y_wide = SCALED_BITS'(y_reg);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      scaling <= 1'b0;
       e_valid <= 1'b0;
     end else begin
-      e_valid <= finishing;
+      scaling <= finishing;
+      e_valid <= scaling;
     end
+  end
+
+  sce_clock_gate u_scale_gate (
+    .clk       (clk),
+    .enable    (finishing),
+    .scan_en   (scan_en),
+    .gated_clk (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    x_upper       <= scale_high(x_wide);
+    x_lower_carry <= scale_carry(x_wide);
+    y_upper       <= scale_high(y_wide);
+    y_lower_carry <= scale_carry(y_wide);
   end
 
   sce_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (finishing),
+    .enable    (scaling),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    e_i     <= engine_anchor ? x_reg[EST_BITS-1:0] : saturate(x_scaled[SCALED_BITS-1:16]);
-    e_q     <= engine_anchor ? y_reg[EST_BITS-1:0] : saturate(y_scaled[SCALED_BITS-1:16]);
+    e_i     <= engine_anchor ? x_reg[EST_BITS-1:0] : saturate(x_upper + HIGH_BITS'(x_lower_carry));
+    e_q     <= engine_anchor ? y_reg[EST_BITS-1:0] : saturate(y_upper + HIGH_BITS'(y_lower_carry));
     e_group <= engine_group;
     e_last  <= engine_last;
   end

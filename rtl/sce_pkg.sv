@@ -69,7 +69,7 @@ package sce_pkg;
   localparam int HOP_BUFFER_LATENCY = 3;
   localparam int DEROTATE_LATENCY   = ROTATE_LATENCY;
   localparam int WIENER_TAIL        = 3;
-  localparam int PHASE_LATENCY      = 5 + VECTOR_LATENCY + CORDIC_ITERATIONS + 1;
+  localparam int PHASE_LATENCY      = 6 + VECTOR_LATENCY + CORDIC_ITERATIONS + 2;
 
   // memories
   localparam int SRAM_WORDS      = 256;
