@@ -54,8 +54,10 @@ module sce_combine
   // for I and Q, then S x R(n'), then E x R(n') once E is there, because
   // M = ((S + E) x R(n') + 2^15) >> 16 splits into the two. A blend takes two
   // cycles, the step and then the sum, and the axes follow one another.
-  // Groups come 24 cycles apart and one takes 14, so a single set of
-  // registers serves.
+  // Groups come 24 cycles apart and one takes 15, so a single set of
+  // registers serves. The operand and the base of each product are chosen a
+  // cycle ahead and registered, so that no select sits in front of the
+  // multiplier or the adder.
   localparam int LOAD     = 3;
   localparam int OLD_I    = 4;
   localparam int OLD_Q    = 5;
@@ -63,10 +65,11 @@ module sce_combine
   localparam int SUM_Q    = 7;
   localparam int SUM_DONE = 8;
   localparam int ARRIVE   = LEAD;
-  localparam int ARRIVE_Q = LEAD + 1;
-  localparam int MEAN_I   = LEAD + 2;
-  localparam int STEP_Q   = LEAD + 3;
-  localparam int OUTPUT   = LEAD + 4;
+  localparam int E_I      = LEAD + 1;
+  localparam int E_Q      = LEAD + 2;
+  localparam int MEAN_I   = LEAD + 3;
+  localparam int STEP_Q   = LEAD + 4;
+  localparam int OUTPUT   = LEAD + 5;
 
   localparam int ENTRY_BITS   = 2 * AVG_BITS + 2 * SUM_BITS;
   localparam int PIECE_BITS   = 6;
@@ -142,9 +145,12 @@ module sce_combine
   logic signed [SUM_BITS-1:0]     sum_i;
   logic signed [SUM_BITS-1:0]     sum_q;
 
+  logic signed [SUM_BITS-1:0]     factor_next;
+  logic [17:0]                    reciprocal_next;
   logic signed [SUM_BITS-1:0]     factor;
   logic [17:0]                    factor_reciprocal;
   logic signed [PARTIAL_BITS-1:0] partial [3];
+  logic signed [PRODUCT_BITS-1:0] base_next;
   logic signed [PRODUCT_BITS-1:0] product_base;
   logic signed [PRODUCT_BITS-1:0] product_sum;
   logic signed [PRODUCT_BITS-1:0] scaled_i;
@@ -153,12 +159,13 @@ module sce_combine
   logic signed [AVG_BITS-1:0]     mean_i;
   logic signed [AVG_BITS-1:0]     mean_q;
 
-  logic                           step_first;
   logic                           step_i;
   logic                           sum_on_i;
   logic [2:0]                     shift;
   logic [2:0]                     shift_held;
+  logic [2:0]                     shift_next;
   logic [2:0]                     blend_shift;
+  logic signed [STEP_BITS-1:0]    blend_round;
   logic signed [AVG_BITS-1:0]     step_average;
   logic signed [AVG_BITS-1:0]     step_mean;
   logic signed [STEP_BITS-1:0]    difference;
@@ -270,15 +277,22 @@ module sce_combine
     shadow_q <= current_aligned ? SUM_BITS'(signed'(entry[48:34])) : entry[16:0];
   end
 
-  // Pick one operand a cycle for the multiplier
+  // Pick the next operand of the multiplier
   // The stage register is one-hot, so the choice is a plain AND-OR. A restart
-  // (n' = 1) takes no part of the stored sum.
+  // (n' = 1) takes no part of the stored sum. The stored sum of I comes
+  // straight from the read word, one cycle before its own register holds it.
   always_comb begin
-    factor = (sum_i & {SUM_BITS{stage[OLD_I] | (stage[SUM_I] & !current_restart)}})
-           | (sum_q & {SUM_BITS{stage[OLD_Q] | (stage[SUM_Q] & !current_restart)}})
-           | (SUM_BITS'(signed'(e_i)) & {SUM_BITS{stage[ARRIVE]}})
-           | (SUM_BITS'(signed'(e_q)) & {SUM_BITS{stage[ARRIVE_Q]}});
-    factor_reciprocal = (stage[OLD_I] | stage[OLD_Q]) ? old_reciprocal : new_reciprocal;
+    factor_next = (SUM_BITS'(entry[33:17]) & {SUM_BITS{stage[LOAD]}})
+                | (sum_q & {SUM_BITS{stage[OLD_I] | (stage[SUM_I] & !current_restart)}})
+                | (sum_i & {SUM_BITS{stage[OLD_Q] & !current_restart}})
+                | (SUM_BITS'(signed'(e_i)) & {SUM_BITS{stage[ARRIVE]}})
+                | (SUM_BITS'(signed'(e_q)) & {SUM_BITS{stage[E_I]}});
+    reciprocal_next = (stage[LOAD] | stage[OLD_I]) ? old_reciprocal : new_reciprocal;
+  end
+
+  always_ff @(posedge clk) begin
+    factor            <= factor_next;
+    factor_reciprocal <= reciprocal_next;
   end
 
   // Multiply by the reciprocal in three six-bit pieces
@@ -290,15 +304,19 @@ module sce_combine
 
   // Add the pieces, to a mean or to the kept S x R(n')
   always_comb begin
-    if (stage[ARRIVE_Q]) begin
-      product_base = scaled_i + PRODUCT_BITS'(1 << 15);
-    end else if (stage[MEAN_I]) begin
-      product_base = scaled_q + PRODUCT_BITS'(1 << 15);
-    end else if (stage[SUM_Q] || stage[SUM_DONE]) begin
-      product_base = '0;
+    if (stage[E_I]) begin
+      base_next = scaled_i + PRODUCT_BITS'(1 << 15);
+    end else if (stage[E_Q]) begin
+      base_next = scaled_q + PRODUCT_BITS'(1 << 15);
+    end else if (stage[SUM_I] || stage[SUM_Q]) begin
+      base_next = '0;
     end else begin
-      product_base = PRODUCT_BITS'(1 << 15);
+      base_next = PRODUCT_BITS'(1 << 15);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    product_base <= base_next;
   end
 
   assign product_sum = product_base + (PRODUCT_BITS'(partial[2]) <<< 12) + (PRODUCT_BITS'(partial[1]) <<< 6)
@@ -321,7 +339,7 @@ module sce_combine
 
   sce_clock_gate u_mean_i_gate (
     .clk       (clk),
-    .enable    (stage[OLD_Q] | stage[ARRIVE_Q]),
+    .enable    (stage[OLD_Q] | stage[E_Q]),
     .scan_en   (scan_en),
     .gated_clk (mean_i_clk)
   );
@@ -352,21 +370,25 @@ module sce_combine
   // Step from the average towards the mean
   // (M - A + 2^(m-1)) >> m, one axis a cycle: I then Q for the fold, and again
   // for the estimate. m = 0 leaves the plain mean, as the rules ask for an
-  // unaligned part. The shift is sampled once a group, at its first step.
-  assign step_first = stage[SUM_I];
-  assign step_i     = stage[SUM_I] | stage[MEAN_I];
+  // unaligned part. The shift is sampled once a group, the cycle before its
+  // first step. The shift, its rounding one and the axis of every step are
+  // registered a cycle ahead.
+  assign shift      = stage[OLD_Q] ? cfg_shift : shift_held;
+  assign shift_next = (current_aligned || (current_fold && (stage[E_Q] || stage[MEAN_I]))) ? shift : 3'd0;
 
   always_ff @(posedge clk) begin
-    if (step_first) begin
+    if (stage[OLD_Q]) begin
       shift_held <= cfg_shift;
     end
+    blend_shift <= shift_next;
+    blend_round <= STEP_BITS'((1 << shift_next) >> 1);
+    step_i      <= stage[OLD_Q] | stage[E_Q];
+    sum_on_i    <= stage[SUM_I] | stage[MEAN_I];
   end
 
-  assign shift        = step_first ? cfg_shift : shift_held;
-  assign blend_shift  = (current_aligned || (current_fold && !(stage[SUM_I] || stage[SUM_Q]))) ? shift : 3'd0;
   assign step_average = step_i ? average_i : average_q;
   assign step_mean    = step_i ? mean_i : mean_q;
-  assign difference   = STEP_BITS'(step_mean) - STEP_BITS'(step_average) + STEP_BITS'((1 << blend_shift) >> 1);
+  assign difference   = STEP_BITS'(step_mean) - STEP_BITS'(step_average) + blend_round;
 
   always_ff @(posedge clk) begin
     step <= difference >>> blend_shift;
@@ -376,7 +398,6 @@ module sce_combine
   // The estimate is sat_14((C + 1) >> 1), which is the same whether or not C
   // was saturated to 15 bits first. Its rounding one is taken in a second
   // adder beside the first, not behind it.
-  assign sum_on_i    = stage[SUM_Q] | stage[STEP_Q];
   assign sum_average = sum_on_i ? average_i : average_q;
   assign blended     = OUT_BITS'(sum_average) + OUT_BITS'(step);
   assign rounded     = OUT_BITS'(sum_average) + OUT_BITS'(step) + OUT_BITS'(1);
@@ -389,12 +410,18 @@ module sce_combine
     end
   end
 
-  // Add E into the slot sum and write the word back
-  assign new_sum_i = current_restart ? SUM_BITS'(signed'(e_i)) : sum_i + SUM_BITS'(signed'(e_i));
-  assign new_sum_q = current_restart ? SUM_BITS'(signed'(e_q)) : sum_q + SUM_BITS'(signed'(e_q));
+  // Add E into the slot sum, and write the word back in the next cycle
+  // The new sums are registered, so that the adder does not run on into the
+  // store's port register.
+  always_ff @(posedge clk) begin
+    if (stage[ARRIVE]) begin
+      new_sum_i <= current_restart ? SUM_BITS'(signed'(e_i)) : sum_i + SUM_BITS'(signed'(e_i));
+      new_sum_q <= current_restart ? SUM_BITS'(signed'(e_q)) : sum_q + SUM_BITS'(signed'(e_q));
+    end
+  end
 
   assign new_entry     = {average_i, average_q, new_sum_i, new_sum_q};
-  assign write_request = stage[ARRIVE];
+  assign write_request = stage[E_I];
   assign write_word    = current_word_base + 11'(e_group);
   assign write_data    = current_stream[4] ? {new_entry, mate_hold} : {mate_hold, new_entry};
 
