@@ -425,26 +425,27 @@ Latency
 
 The first estimate of a hop leaves the east pins a fixed number of cycles
 after the hop's last tone enters on the west pins, the same for every hop. The
-limit is 128 cycles. At ``W = 2`` it is 115 cycles:
+limit is 128 cycles. At the built ``W = 1`` it is 114 cycles:
 
 =================================================================================  ======
 step                                                                               cycles
 =================================================================================  ======
 top input register, reference alignment, channel stage, partition input register       6
-LS product, slope product and last sum                                                 4
+LS product, slope product, last sum and its pending carry                              5
 slope CORDIC (load and 14 iterations, one a cycle)                                    15
-phase accumulator load and rotation of tone 0                                         10
-first window complete (tones 1 to 35)                                                 35
+phase accumulator load, rotation of tone 0 (14 iterations, gain in two stages)        17
+first window complete (tones 1 to 23)                                                 23
 Wiener tail and rounding                                                               3
-phase step product (5), CORDIC (15), rotation and gain (15)                           35
-combine arithmetic, partition output register                                          5
+phase step product (6), CORDIC (15), rotation (14) and gain (2)                       37
+combine arithmetic, partition output register                                          6
 channel stage, east output register                                                    2
-total (limit 128)                                                                    115
+total (limit 128)                                                                    114
 =================================================================================  ======
 
 The first read of the hop buffer and its SRAM access overlap the slope CORDIC.
 Each window adds 12 tones to the first window and so 12 cycles to the total,
-which is 103 cycles at ``W = 1`` and 127 at ``W = 3``.
+which is 126 cycles at ``W = 2`` and 138 at ``W = 3``. Three windows would
+therefore miss the limit by 10 cycles.
 
 Timing plan
 -----------
