@@ -330,19 +330,21 @@ def check_macros(layout, level, target):
         if inst.getOrient() != orientation or place != (row, column):
             misses.append(f"{name} {inst.getOrient()} in the {'-'.join(place)}, not {orientation} "
                           f"in the {row}-{column}")
+    widths = ""
     if not misses:
         boxes = {name: layout.box(found[name]) for name in target["partitions"]}
         channels = {
-            "row channel, west": boxes["u_part0"][1] - boxes["u_part1"][3],
-            "row channel, east": boxes["u_part2"][1] - boxes["u_part3"][3],
-            "column channel, north": boxes["u_part2"][0] - boxes["u_part0"][2],
-            "column channel, south": boxes["u_part3"][0] - boxes["u_part1"][2],
+            "west row channel": boxes["u_part0"][1] - boxes["u_part1"][3],
+            "east row channel": boxes["u_part2"][1] - boxes["u_part3"][3],
+            "north column channel": boxes["u_part2"][0] - boxes["u_part0"][2],
+            "south column channel": boxes["u_part3"][0] - boxes["u_part1"][2],
         }
         for channel, width in channels.items():
             if layout.um(width) > CHANNEL_MAX_UM:
                 misses.append(f"{channel} {layout.um(width):.2f} um wide, over {CHANNEL_MAX_UM:g}")
+        widths = " (" + ", ".join(f"{channel} {layout.um(width):.2f} um" for channel, width in channels.items()) + ")"
     report(not misses, "partition orientation", "; ".join(misses) if misses else
-           f"{len(found)} partitions placed and turned as planned, channels {CHANNEL_MAX_UM:g} um or less")
+           f"{len(found)} partitions placed and turned as planned, channels {CHANNEL_MAX_UM:g} um or less{widths}")
 
 
 # Follow a scan path forward over buffers and inverters to the next scan element

@@ -136,6 +136,97 @@ def partition_def(variant):
     return "\n".join(lines) + "\n"
 
 
+PARTITION_LEF = """VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+MACRO sce_part
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 219 BY 112 ;
+  PIN core_clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 109.4 111.5 109.6 112 ;
+    END
+  END core_clk
+END sce_part
+END LIBRARY
+"""
+
+
+def top_def(variant):
+    # Four partitions around 12 um channels, two reference banks and a few flops in the west strip
+    width, height, inset = 506.0, 262.0, 2.16
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN sce_top ;",
+             f"UNITS DISTANCE MICRONS {UM} ;",
+             f"DIEAREA ( 0 0 ) ( {round(width * UM)} {round(height * UM)} ) ;"]
+    strip = 45.0
+    sites = int((strip - 2 * inset) / SITE)
+    for row in range(int((height - 2 * inset) / ROW)):
+        y = inset + row * ROW
+        lines.append(f"ROW row_{row} asap7sc7p5t {round(inset * UM)} {round(y * UM)} N DO {sites} BY 1 STEP 54 0 ;")
+
+    # Partitions, the north row mirrored so that every pin edge faces the row channel
+    east = 278.0 + (3.0 if variant == "top_wide_channel" else 0.0)
+    places = {"u_part0": (47.0, 140.0, "FS"), "u_part1": (47.0, 16.0, "N"),
+              "u_part2": (east, 140.0, "FS"), "u_part3": (east, 16.0, "N")}
+    if variant == "top_partition_turned":
+        places["u_part1"] = (47.0, 16.0, "FS")
+    components = [f"- {name} sce_part + FIXED ( {round(x * UM)} {round(y * UM)} ) {orientation} ;"
+                  for name, (x, y, orientation) in places.items()]
+
+    # Reference banks at both ends of the strip, with keep-outs
+    banks = [("u_ref_banks.g_bank[0].u_ram", 4.0, 4.0, "FN"), ("u_ref_banks.g_bank[1].u_ram", 4.0, 170.0, "S")]
+    blockages = []
+    for name, x, y, orientation in banks:
+        components.append(f"- {name} fakeram_256x128 + FIXED ( {round(x * UM)} {round(y * UM)} ) {orientation} ;")
+        blockages.append((x - HALO, y - HALO, x + SRAM_WIDTH + HALO, y + SRAM_HEIGHT + HALO))
+    flops = [f"u_lane.r{index}" for index in range(4)]
+    for index, name in enumerate(flops):
+        x = inset + round((30.0 - inset) / SITE) * SITE
+        y = inset + round((100.0 + 2.0 * index - inset) / ROW) * ROW
+        components.append(f"- {name} SDFHx1_ASAP7_75t_R + PLACED ( {round(x * UM)} {round(y * UM)} ) N ;")
+
+    # Pins: lanes west, estimates east, the rest north
+    pins = []
+    sides = [("tone_valid", "west"), ("est_valid", "east"), ("core_clk", "north"), ("reg_req", "north"),
+             ("scan_en", "north")] + [(f"scan_in[{k}]", "north") for k in range(21)] + \
+        [(f"scan_out[{k}]", "north") for k in range(21)]
+    if variant == "top_lane_on_north":
+        sides[0] = ("tone_valid", "north")
+    for index, (name, side) in enumerate(sides):
+        x, y = {"west": (0.24, 130.0), "east": (width - 0.24, 130.0),
+                "north": (5.0 + 2.0 * index, height - 0.24)}[side]
+        direction = "OUTPUT" if name.startswith(("est_", "scan_out")) else "INPUT"
+        box = "( -240 -12 ) ( 240 12 )" if side in ("west", "east") else "( -12 -240 ) ( 12 240 )"
+        pins.append(f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL\n"
+                    f"  + PORT + LAYER M5 {box} + PLACED ( {round(x * UM)} {round(y * UM)} ) N ;")
+    nets = [f"- {name} ( PIN {name} ) ;" for name, _ in sides if name != "core_clk"]
+    nets.append("- core_clk ( PIN core_clk ) " + " ".join(f"( {name} CLK )" for name in flops) + " ;")
+    special = [f"- VDD + USE POWER\n  + ROUTED M9 1600 + SHAPE STRIPE ( 200000 2000 ) ( 200000 260000 ) ;"]
+
+    lines.append(f"COMPONENTS {len(components)} ;")
+    lines += components
+    lines.append("END COMPONENTS")
+    lines.append(f"PINS {len(pins)} ;")
+    lines += pins
+    lines.append("END PINS")
+    lines.append(f"BLOCKAGES {len(blockages)} ;")
+    lines += [f"- PLACEMENT RECT ( {round(x0 * UM)} {round(y0 * UM)} ) ( {round(x1 * UM)} {round(y1 * UM)} ) ;"
+              for x0, y0, x1, y1 in blockages]
+    lines.append("END BLOCKAGES")
+    lines.append(f"SPECIALNETS {len(special)} ;")
+    lines += special
+    lines.append("END SPECIALNETS")
+    lines.append(f"NETS {len(nets)} ;")
+    lines += nets
+    lines.append("END NETS")
+    lines.append("END DESIGN")
+    return "\n".join(lines) + "\n"
+
+
 def write(path, text):
     with open(path, "w") as handle:
         handle.write(text)
@@ -160,6 +251,10 @@ CASES = [
     ("good", {"macro_halo": "0"}, ["keep-outs"]),
     ("good", {"MAX_ROUTING_LAYER": "M7", "pending": "targets/sce_part/routing-layers"}, ["routing layers"]),
     ("good", {"pending": "targets/sce_part/pin-sides"}, ["pending"]),
+    ("top_good", {}, []),
+    ("top_wide_channel", {}, ["partition orientation"]),
+    ("top_partition_turned", {}, ["partition orientation"]),
+    ("top_lane_on_north", {}, ["pin sides"]),
 ]
 
 
@@ -167,15 +262,20 @@ def run_case(variant, settings, expected):
     label = variant + "".join(f"+{key}={value}" for key, value in settings.items())
     folder = os.path.join(WORK, label.replace("/", "_"))
     os.makedirs(folder, exist_ok=True)
-    def_path = write(os.path.join(folder, "sce_part.def"), partition_def(variant))
+    level = "sce_top" if variant.startswith("top_") else "sce_part"
+    def_path = write(os.path.join(folder, f"{level}.def"),
+                     top_def(variant) if level == "sce_top" else partition_def(variant))
     figures = write(os.path.join(folder, "figures.tcl"),
                     f"set ::utilisation_target {settings.get('utilisation_target', '0.54')}\n"
                     f"set ::macro_halo {settings.get('macro_halo', HALO)}\n")
+    layer = settings.get("MAX_ROUTING_LAYER", "M7" if level == "sce_top" else "M6")
     config = write(os.path.join(folder, "config.mk"),
-                   "export DESIGN_NAME = sce_part\nexport PLATFORM = asap7\n"
-                   f"export MAX_ROUTING_LAYER = {settings.get('MAX_ROUTING_LAYER', 'M6')}\n")
-    command = ["openroad", "-python", "-no_splash", "-exit", CHECKER, "--level", "sce_part",
+                   f"export DESIGN_NAME = {level}\nexport PLATFORM = asap7\nexport MAX_ROUTING_LAYER = {layer}\n")
+    command = ["openroad", "-python", "-no_splash", "-exit", CHECKER, "--level", level,
                "--def", def_path, "--config", config, "--figures", figures]
+    if level == "sce_top":
+        # The top's chains run through the partitions, which this layout leaves out
+        command += ["--lef", write(os.path.join(folder, "sce_part.lef"), PARTITION_LEF), "--allow-unstitched"]
     if "pending" in settings:
         row = f"{settings['pending']}  deliberate row of the test\n"
         command += ["--pending", write(os.path.join(folder, "pending"), row)]
