@@ -13,8 +13,9 @@ import sys
 PARTITION = "sce_part"
 CHAINS = {"sce_part": 4, "sce_top": 21}
 CLOCKS = ("core_clk", "reg_clk")
-RESETS = ("core_rst_n", "reg_rst_n")
-HELD_HIGH = {"scan_en": 1, "scan_mode": 1}
+
+# Shift with both test controls asserted and both resets released
+HELD_HIGH = ("scan_en", "scan_mode", "core_rst_n", "reg_rst_n")
 FAMILIES = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 VTS = ("LVT", "RVT", "SLVT")
 SRAM = "fakeram_256x128"
@@ -395,7 +396,7 @@ def masters_of(modules):
     return {master for module in modules.values() for master, _, _ in module.instances} - set(modules)
 
 
-# Testbench: every clock from one source, scan_en and scan_mode high, resets released
+# Testbench: every clock from one source
 def write_bench(path, top, chains, cycles):
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", "  reg clock = 0;"]
     count = len(chains)
@@ -412,8 +413,6 @@ def write_bench(path, top, chains, cycles):
         direction, width, _ = top.ports[name]
         if name in CLOCKS:
             value = "clock"
-        elif name in RESETS:
-            value = "1'b1"
         elif name in HELD_HIGH:
             value = "1'b1"
         elif name == "scan_in":
