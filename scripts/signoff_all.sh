@@ -12,7 +12,7 @@ checks=$out/checks
 pending=signoff/pending
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p "$checks"
-rm -f "$checks"/*.result "$checks"/*.log
+rm -f "$checks"/*.result "$checks"/*.log "$checks/steps"
 started=$(date +%s)
 
 elapsed() {
@@ -38,6 +38,7 @@ step() {
     verdict=OPEN
   fi
   echo $verdict > "$checks/$name.result"
+  echo "$name" >> "$checks/steps"
   tail -n 15 "$checks/$name.log" | sed 's/^/    /'
   echo "signoff_all: $name $verdict at $(elapsed)"
 }
@@ -127,9 +128,9 @@ step scan_shift-test scan_cut
 # Sum up
 echo "signoff_all: done in $(elapsed), logs in $checks"
 printf "%-22s %s\n" step verdict
-for result in "$checks"/*.result; do
-  printf "%-22s %s\n" "$(basename "$result" .result)" "$(cat "$result")"
-done
+while read -r name; do
+  printf "%-22s %s\n" "$name" "$(cat "$checks/$name.result")"
+done < "$checks/steps"
 passed=$(grep -lx PASS "$checks"/*.result | wc -l)
 opened=$(grep -lx OPEN "$checks"/*.result | wc -l)
 failed=$(grep -lx FAIL "$checks"/*.result | wc -l)
