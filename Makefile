@@ -10,6 +10,7 @@ PYTHON_EXE ?= python3
 OPENROAD_EXE ?= openroad
 YOSYS_EXE ?= yosys
 NUM_CORES := 4
+ROUTE_CORES := 6
 BUILD := $(CURDIR)/build
 
 # Cells barred in every stage: the platform's bar on xp cells (which holds
@@ -31,11 +32,12 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 stamps = $(BUILD)/$(1)/stamps
 reports = $(BUILD)/$(1)/reports
 
-# Run ORFS on level $(1) with cells $(2) barred
+# Run ORFS on level $(1) with cells $(2) barred. ORFS drops SDC_FILE after
+# synthesis, so the hooks that read the constraints again take LEVEL_SDC.
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
-  VERILOG_FILES='$(abspath $(RTL))' SDC_FILE=$(abspath $($(1)_SDC)) SCE_SDC_USE=flow \
-  DONT_USE_CELLS='$(2)' $($(1)_ORFS)
+  VERILOG_FILES='$(abspath $(RTL))' SDC_FILE=$(abspath $($(1)_SDC)) LEVEL_SDC=$(abspath $($(1)_SDC)) \
+  SCE_SDC_USE=flow DONT_USE_CELLS='$(2)' QT_QPA_PLATFORM=offscreen $($(1)_ORFS)
 
 # The top reads the partition's views from this build, but not before the floorplan
 sce_top_ORFS = PARTITION_DIR=$(BUILD)/sce_part/views
@@ -50,15 +52,18 @@ FLOORPLAN_INPUTS = $(call COMMON_MK,$(1)) flow/common/floorplan.mk $($(1)_SDC) \
   $(foreach name,$(FLOORPLAN_TCL),flow/common/$(name).tcl) $(wildcard flow/$(1)/*.tcl)
 PLACE_INPUTS = $(call COMMON_MK,$(1)) flow/common/place.mk flow/common/supplies.tcl $($(1)_SDC) \
   $(wildcard flow/$(1)/*.tcl)
+CTS_INPUTS = $(call COMMON_MK,$(1)) flow/common/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl \
+  $($(1)_SDC) $(wildcard flow/$(1)/*.tcl)
+ROUTE_INPUTS = $(call COMMON_MK,$(1)) $(wildcard flow/common/route.mk flow/$(1)/*route*.tcl)
 
-.PHONY: all sce_part sce_top kit counts banned pictures ci-flow clean-stamps FORCE
+.PHONY: all sce_part sce_top kit counts banned pictures ci-flow clean-stamps signoff FORCE
 all: sce_part sce_top counts banned pictures
 
-sce_part: $(call stamps,sce_part)/views $(call stamps,sce_part)/place_report
-sce_top: $(call stamps,sce_top)/place_report
+sce_part: $(call stamps,sce_part)/views $(call stamps,sce_part)/final_report $(call stamps,sce_part)/cts_report
+sce_top: $(call stamps,sce_top)/final_report $(call stamps,sce_top)/cts_report
 
 # Single stages, e.g. make sce_top-synth
-STAGES := rtl synth floorplan global_place place place_report
+STAGES := rtl synth floorplan global_place place place_report cts cts_report grt route fill final final_report
 $(foreach level,sce_part sce_top,$(foreach stage,$(STAGES),\
   $(eval .PHONY: $(level)-$(stage))$(eval $(level)-$(stage): $(call stamps,$(level))/$(stage))))
 
@@ -94,17 +99,19 @@ $(call stamps,sce_top)/floorplan: $(call stamps,sce_top)/synth $(call stamps,sce
 	  --text "$(TOOLS)" --text "dont-use $(DONT_USE)" --output $(call results,sce_top)/2_floorplan.odb \
 	  -- $(call orfs,sce_top,$(DONT_USE)) do-1_synth do-floorplan
 
-# Global placement, then resizing and detailed placement
+# Global placement, then scan chains, resizing and detailed placement
 $(BUILD)/%/stamps/global_place: $(BUILD)/%/stamps/floorplan FORCE
 	$(STAMP) $@ $(call files,$< $(call PLACE_INPUTS,$*)) --text "$(TOOLS)" --text "dont-use $(DONT_USE)" \
 	  --output $(call results,$*)/3_3_place_gp.odb \
 	  -- $(call orfs,$*,$(DONT_USE)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(BUILD)/%/stamps/place: $(BUILD)/%/stamps/global_place FORCE
-	$(STAMP) $@ $(call files,$< $(call PLACE_INPUTS,$*)) \
+	$(STAMP) $@ $(call files,$< $(call PLACE_INPUTS,$*) flow/common/scan_chains.tcl) \
 	  --text "$(TOOLS)" --text "dont-use $(DONT_USE)" --output $(call results,$*)/3_place.odb \
 	  -- $(call orfs,$*,$(DONT_USE)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -sf results/asap7/$*/base/3_place.odb $(BUILD)/$*/3_place.odb
+	mkdir -p $(call reports,$*)
+	cp $(BUILD)/$*/reports/asap7/$*/base/scan_chains.rpt $(call reports,$*)/scan_chains.rpt
 
 # Placement figures, worst paths and the placed netlist
 $(BUILD)/%/stamps/place_report: $(BUILD)/%/stamps/place FORCE
@@ -113,8 +120,70 @@ $(BUILD)/%/stamps/place_report: $(BUILD)/%/stamps/place FORCE
 	  -- $(call orfs,$*,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl \
 	     RUN_LOG_NAME_STEM=3_report LEVEL_REPORTS=$(call reports,$*)
 
-# Partition views from the placed block, one session a corner
-$(call stamps,sce_part)/views: $(call stamps,sce_part)/place FORCE
+# Clock tree, with the SRAM branches, then timing repair against the built tree
+$(BUILD)/%/stamps/cts: $(BUILD)/%/stamps/place FORCE
+	$(STAMP) $@ $(call files,$< $(call CTS_INPUTS,$*)) --text "$(TOOLS)" --text "dont-use $(DONT_USE)" \
+	  --output $(call results,$*)/4_cts.odb \
+	  -- $(call orfs,$*,$(DONT_USE)) do-4_1_cts do-4_cts
+
+# Clock figures of the tree at the slow and fast corners, on placement parasitics
+$(BUILD)/%/stamps/cts_report: $(BUILD)/%/stamps/cts FORCE
+	$(STAMP) $@ $(call files,$< flow/common/clock_report.tcl) --text "$(TOOLS)" \
+	  --output $(call reports,$*)/clock_cts_ff.rpt \
+	  -- $(MAKE) LEVEL=$* STAGE_DB=4_cts.odb STAGE_NAME=cts CORNER_LIST="WC BC" level_clock_report
+
+# Global route, which fails on any overflow, then repair on its parasitics
+$(BUILD)/%/stamps/grt: $(BUILD)/%/stamps/cts FORCE
+	$(STAMP) $@ $(call files,$< $(call ROUTE_INPUTS,$*)) --text "$(TOOLS)" --text "dont-use $(DONT_USE)" \
+	  --output $(call results,$*)/5_1_grt.odb \
+	  -- $(call orfs,$*,$(DONT_USE)) do-5_1_grt
+
+# Detailed route, on more threads
+$(BUILD)/%/stamps/route: $(BUILD)/%/stamps/grt FORCE
+	$(STAMP) $@ $(call files,$< $(call ROUTE_INPUTS,$*)) --text "$(TOOLS)" --text "threads $(ROUTE_CORES)" \
+	  --output $(call results,$*)/5_2_route.odb \
+	  -- $(call orfs,$*,$(DONT_USE)) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+
+# Filler cells and metal fill
+$(BUILD)/%/stamps/fill: $(BUILD)/%/stamps/route FORCE
+	$(STAMP) $@ $(call files,$< $(call ROUTE_INPUTS,$*)) --text "$(TOOLS)" \
+	  --output $(call results,$*)/6_1_fill.odb \
+	  -- $(call orfs,$*,$(DONT_USE)) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc
+
+# Final database, netlist, constraints, extracted parasitics and the merged GDS
+$(BUILD)/%/stamps/final: $(BUILD)/%/stamps/fill FORCE
+	$(STAMP) $@ $(call files,$< $(call ROUTE_INPUTS,$*)) --text "$(TOOLS)" \
+	  --output $(call results,$*)/6_final.gds --output $(call results,$*)/6_final.spef \
+	  -- $(call orfs,$*,$(DONT_USE)) do-6_final.sdc do-6_report do-gds
+	for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
+	  ln -sf results/asap7/$*/base/$$file $(BUILD)/$*/$$file; \
+	done
+
+# Timing of both modes at the slow and fast corners, and clock figures, on the extracted parasitics
+$(BUILD)/%/stamps/final_report: $(BUILD)/%/stamps/final FORCE
+	$(STAMP) $@ $(call files,$< flow/common/clock_report.tcl flow/common/timing_report.tcl \
+	  constraints/$*.func.sdc constraints/$*.shift.sdc) --text "$(TOOLS)" \
+	  --output $(call reports,$*)/timing_shift_ff.rpt \
+	  -- $(MAKE) LEVEL=$* STAGE_DB=6_final.odb STAGE_NAME=final CORNER_LIST="WC BC" level_final_report
+
+.PHONY: level_clock_report level_final_report
+level_clock_report:
+	for corner in $(CORNER_LIST); do \
+	  $(call orfs,$(LEVEL),$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=clock_$(STAGE_NAME)_$$corner REPORT_CORNER=$$corner REPORT_DB=$(STAGE_DB) \
+	    REPORT_STAGE=$(STAGE_NAME) LEVEL_REPORTS=$(call reports,$(LEVEL)); \
+	done
+
+level_final_report: level_clock_report
+	for run in "func WC" "func BC" "shift WC" "shift BC"; do \
+	  set -- $$run; \
+	  $(call orfs,$(LEVEL),$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
+	    RUN_LOG_NAME_STEM=timing_$$1_$$2 REPORT_MODE=$$1 REPORT_CORNER=$$2 REPORT_DB=$(STAGE_DB) \
+	    REPORT_SDC=$(CURDIR)/constraints/$(LEVEL).$$1.sdc LEVEL_REPORTS=$(call reports,$(LEVEL)); \
+	done
+
+# Partition views from the routed block, one session a corner
+$(call stamps,sce_part)/views: $(call stamps,sce_part)/final FORCE
 	$(STAMP) $@ $(call files,$< flow/common/views.tcl $(sce_part_SDC)) --text "$(TOOLS)" \
 	  --output $(BUILD)/sce_part/views/sce_part.lef \
 	  -- $(MAKE) sce_part_views
@@ -144,12 +213,18 @@ counts: $(call stamps,sce_part)/place_report $(call stamps,sce_top)/place_report
 	done
 	$(PYTHON_EXE) scripts/project_cells.py $(BUILD)
 
-# Pictures of the placed levels
-pictures: $(call stamps,sce_part)/place $(call stamps,sce_top)/place
+# Pictures of the routed levels
+pictures: $(call stamps,sce_part)/final $(call stamps,sce_top)/final
 	for level in sce_part sce_top; do \
-	  QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/$$level/results/asap7/$$level/base/3_place.odb \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DB=$(BUILD)/$$level/results/asap7/$$level/base/6_final.odb \
 	    PICTURE=$(BUILD)/$$level/reports/layout.png $(OPENROAD_EXE) -exit -no_splash flow/common/picture.tcl; \
 	done
+
+# Every level to GDS, then the sign-off command and the project's own checks
+signoff:
+	@test -f scripts/signoff_all.sh || { echo "signoff: scripts/signoff_all.sh does not exist, so sign-off cannot run"; exit 1; }
+	$(MAKE) all
+	bash scripts/signoff_all.sh
 
 # Partition through global placement for CI, from the main build's netlist.
 # CI has about 12 minutes, so this copy skips the floorplan's timing repair
@@ -189,6 +264,9 @@ ci:
 
 clean-stamps:
 	rm -rf $(BUILD)/sce_part/stamps $(BUILD)/sce_top/stamps $(BUILD)/kit/stamps
+
+# Rules of the top's own stages
+-include flow/sce_top/rules.mk
 
 # Stamps are never intermediate files
 .SECONDARY:

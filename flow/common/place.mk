@@ -8,3 +8,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/supplies.tcl
+
+# Stitch the scan chains by location once the cells have their places
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/common/scan_chains.tcl

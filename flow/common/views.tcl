@@ -1,4 +1,4 @@
-# Timing view and abstract of a placed block
+# Timing view and abstract of a routed block
 
 # Write one corner a session, because with several corners loaded
 # write_timing_model gives every view the slow corner's clock-to-output.
@@ -8,7 +8,7 @@ set view_dir $::env(VIEW_DIR)
 set design $::env(DESIGN_NAME)
 file mkdir $view_dir
 
-# Read the corner's cells and the placed block
+# Read the corner's cells and the routed block
 source $::env(PLATFORM_TCL)
 foreach lib $::env(${corner}_NLDM_LIB_FILES) {
   read_liberty $lib
@@ -16,13 +16,17 @@ foreach lib $::env(${corner}_NLDM_LIB_FILES) {
 foreach lib $::env(ADDITIONAL_LIBS) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Read the constraints for views, which leave the clock port undriven
+# Read the extracted parasitics. The kit has one set of extraction rules, so
+# every corner takes the same SPEF.
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Read the constraints for views, which leave the clock port undriven, against the built tree
+set ::clock_tree_built 1
 set ::env(SCE_SDC_USE) views
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 
 # Leave the clock's source latency out of the model
 set_clock_latency -source 0 [all_clocks]

@@ -14,6 +14,7 @@ include $(PROJECT_DIR)/flow/common/platform.mk
 include $(PROJECT_DIR)/flow/common/synth.mk
 include $(PROJECT_DIR)/flow/common/floorplan.mk
 include $(PROJECT_DIR)/flow/common/place.mk
+include $(PROJECT_DIR)/flow/common/cts.mk
 
 # Partition floorplan, signals on M2 to M6
 export MAX_ROUTING_LAYER = M6
@@ -21,3 +22,6 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/sce_part/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/sce_part/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/sce_part/macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/sce_part/pdn.tcl
+
+# Four chains in core_clk, on scan_in[0] to scan_in[3]
+export SCAN_CHAINS = core_clk 4 0

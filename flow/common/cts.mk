@@ -1,0 +1,17 @@
+# Clock tree settings
+
+# Build the tree of BUFx12 cells, in LVT like the flip-flops
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+
+# Repair hold with a margin, because the block's hold reads a few ps worse in flat timing at the top
+export HOLD_SLACK_MARGIN = 10
+
+# Repair timing in the hook, after the SDC is read again against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+
+# SRAM clock pins, hung on a branch of their own ahead of the registers that feed them
+export SRAM_CLOCK_MASTERS = fakeram_256x128
+export SRAM_CLOCK_PIN = clk
+export SRAM_CLOCK_LEAD = 60
