@@ -32,7 +32,7 @@ netlist() {
 spef() {
   case $from in
     signoff) echo "build/signoff/$1/parasitics/$2.spef" ;;
-    flow) echo "build/$1/results/asap7/$1/base/6_final_$([ "$2" = SS ] && echo slow || echo fast).spef" ;;
+    flow) echo "build/$1/6_final.spef" ;;
     placed) echo "$out/estimated/$1.spef" ;;
   esac
 }

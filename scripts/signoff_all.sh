@@ -100,8 +100,8 @@ step banned banned
 step flat-timing bash scripts/flat_timing.sh --from signoff --out "$checks/flat_timing" --jobs "$jobs"
 
 # Scan shift through every chain of each level
-part_chains=build/sce_part/reports/asap7/sce_part/base/scan_chains.rpt
-top_chains=build/sce_top/reports/asap7/sce_top/base/scan_chains.rpt
+part_chains=build/sce_part/reports/scan_chains.rpt
+top_chains=build/sce_top/reports/scan_chains.rpt
 
 scan_part() {
   needs build/sce_part/6_final.v $part_chains &&
