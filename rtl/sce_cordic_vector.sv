@@ -80,6 +80,8 @@ module sce_cordic_vector
   logic signed [XY_BITS-1:0] x_next;
   logic signed [XY_BITS-1:0] y_next;
   logic [ANGLE_BITS-1:0]     z_step;
+  logic [ANGLE_BITS-1:0]     z_up;
+  logic [ANGLE_BITS-1:0]     z_down;
   logic [ANGLE_BITS-1:0]     z_next;
 
   // sign-extend the operands
@@ -99,8 +101,12 @@ module sce_cordic_vector
 
   // The angle may be built negated, turn for turn, which gives -vector(x, y)
   // exactly, because every step is taken modulo a whole turn.
+  // Both the sum and the difference are formed, so that the direction only
+  // picks between them.
   assign z_step = atan_of(select);
-  assign z_next = (below ^ negated) ? z_reg - z_step : z_reg + z_step;
+  assign z_up   = z_reg + z_step;
+  assign z_down = z_reg - z_step;
+  assign z_next = (below ^ negated) ? z_down : z_up;
 
   // sequence the iterations
   always_ff @(posedge clk) begin
