@@ -43,6 +43,7 @@ module sce_slope
 
   logic                           product_valid;
   logic                           product_first;
+  logic                           product_next;
   logic                           product_last;
   logic                           total_due;
   logic [PAIR_BITS-1:0]           term_sum [2];
@@ -69,10 +70,12 @@ module sce_slope
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_first <= 1'b0;
+      product_next  <= 1'b1;
       product_last  <= 1'b0;
     end else begin
       product_valid <= in_valid;
       product_first <= in_valid && first;
+      product_next  <= !(in_valid && first);
       product_last  <= in_valid && last;
     end
   end
@@ -191,15 +194,19 @@ module sce_slope
     .gated_clk (sum_clk)
   );
 
+  // The Q sum takes an active-low copy of the restart, which halves the load
+  // on each and which synthesis cannot merge with the first.
   for (genvar a = 0; a < 2; a++) begin : g_sum
+    logic                 restart;
     logic [LOW_BITS+1:0]  low_sum;
     logic [LOW_BITS-1:0]  low_base;
     logic [HIGH_BITS-1:0] high_base;
     logic [1:0]           carry_base;
 
-    assign low_base   = product_first ? '0 : acc_low[a];
-    assign high_base  = product_first ? '0 : acc_high[a];
-    assign carry_base = product_first ? '0 : acc_carry[a];
+    assign restart    = (a == 0) ? product_first : !product_next;
+    assign low_base   = restart ? '0 : acc_low[a];
+    assign high_base  = restart ? '0 : acc_high[a];
+    assign carry_base = restart ? '0 : acc_carry[a];
     assign low_sum    = (LOW_BITS+2)'(low_base) + (LOW_BITS+2)'(term_sum[a][LOW_BITS-1:0])
                       + (LOW_BITS+2)'(term_carry[a][LOW_BITS-1:0]);
 
