@@ -148,6 +148,7 @@ module sce_combine
   logic signed [SUM_BITS-1:0]     factor_next;
   logic [17:0]                    reciprocal_next;
   logic signed [SUM_BITS-1:0]     factor;
+  logic signed [SUM_BITS-1:0]     factor_low;
   logic [17:0]                    factor_reciprocal;
   logic signed [PARTIAL_BITS-1:0] partial [3];
   logic signed [PRODUCT_BITS-1:0] base_next;
@@ -290,15 +291,22 @@ module sce_combine
     reciprocal_next = (stage[LOAD] | stage[OLD_I]) ? old_reciprocal : new_reciprocal;
   end
 
+  // The upper piece takes an active-low copy of the operand, which lightens
+  // the load on each and which synthesis cannot merge with the first.
   always_ff @(posedge clk) begin
     factor            <= factor_next;
+    factor_low        <= ~factor_next;
     factor_reciprocal <= reciprocal_next;
   end
 
   // Multiply by the reciprocal in three six-bit pieces
   for (genvar k = 0; k < 3; k++) begin : g_piece
+    logic signed [SUM_BITS-1:0] operand;
+
+    assign operand = (k == 2) ? ~factor_low : factor;
+
     always_ff @(posedge clk) begin
-      partial[k] <= factor * signed'({1'b0, factor_reciprocal[PIECE_BITS*k +: PIECE_BITS]});
+      partial[k] <= operand * signed'({1'b0, factor_reciprocal[PIECE_BITS*k +: PIECE_BITS]});
     end
   end
 
