@@ -175,19 +175,19 @@ module sce_phase
   logic signed [XY_BITS-1:0]      y_reg;
   logic signed [ANGLE_BITS-1:0]   z_reg;
 
-  logic                           fold;
   logic signed [ANGLE_BITS-1:0]   z_fold;
   logic                           clockwise_first;
-  logic                           cross_negated;
   logic signed [XY_BITS-1:0]      v_x;
   logic signed [XY_BITS-1:0]      v_y;
   logic                           clockwise;
-  logic signed [XY_BITS-1:0]      x_base;
-  logic signed [XY_BITS-1:0]      x_cross;
-  logic [1:0]                     x_carry;
-  logic signed [XY_BITS-1:0]      y_base;
-  logic signed [XY_BITS-1:0]      y_cross;
-  logic [1:0]                     y_carry;
+  logic signed [XY_BITS-1:0]      first_sum;
+  logic signed [XY_BITS-1:0]      first_difference;
+  logic signed [XY_BITS-1:0]      first_reverse;
+  logic signed [XY_BITS-1:0]      first_negated;
+  logic signed [XY_BITS-1:0]      x_first;
+  logic signed [XY_BITS-1:0]      y_first;
+  logic signed [XY_BITS-1:0]      x_step;
+  logic signed [XY_BITS-1:0]      y_step;
   logic signed [ANGLE_BITS-1:0]   z_next;
 
   logic signed [SCALED_BITS-1:0]  x_wide;
@@ -349,34 +349,52 @@ module sce_phase
   assign load_angle = angle_fresh ? step_angle : hop_angle;
 
   // Fold the angle into -90 to +90 degrees and take the first iteration with
-  // the load, as a base, a cross term and a carry of up to two
+  // the load
+  // With the fold the first iteration gives one of x + y, x - y, y - x and
+  // -x - y on each axis, picked by the top two bits of the angle. All four are
+  // formed without a select, so that the angle steers only the pick behind
+  // the adders.
   assign v_x             = XY_BITS'(signed'(v_i));
   assign v_y             = XY_BITS'(signed'(v_q));
-  assign fold            = load_angle[15] ^ load_angle[14];
   assign z_fold          = {load_angle[14], load_angle[14:0]};
   assign clockwise_first = z_fold[ANGLE_BITS-1];
-  assign cross_negated   = clockwise_first ^ fold;
+
+  assign first_sum        = v_x + v_y;
+  assign first_difference = v_x + ~v_y + XY_BITS'(1);
+  assign first_reverse    = ~v_x + v_y + XY_BITS'(1);
+  assign first_negated    = ~v_x + ~v_y + XY_BITS'(2);
+
+  always_comb begin
+    case (load_angle[15:14])
+      2'b00: begin
+        x_first = first_difference;
+        y_first = first_sum;
+      end
+      2'b01: begin
+        x_first = first_negated;
+        y_first = first_difference;
+      end
+      2'b10: begin
+        x_first = first_reverse;
+        y_first = first_negated;
+      end
+      default: begin
+        x_first = first_sum;
+        y_first = first_reverse;
+      end
+    endcase
+  end
 
   // one iteration a cycle on one engine for every group
   assign clockwise = z_reg[ANGLE_BITS-1];
+  assign x_step    = x_reg + invert(shift_by(y_reg, turn), !clockwise) + XY_BITS'(!clockwise);
+  assign y_step    = y_reg + invert(shift_by(x_reg, turn), clockwise) + XY_BITS'(clockwise);
 
   always_comb begin
     if (load) begin
-      x_base  = invert(v_x, fold);
-      x_cross = invert(v_y, !cross_negated);
-      x_carry = {1'b0, fold} + {1'b0, !cross_negated};
-      y_base  = invert(v_y, fold);
-      y_cross = invert(v_x, cross_negated);
-      y_carry = {1'b0, fold} + {1'b0, cross_negated};
-      z_next  = clockwise_first ? z_fold + signed'(cordic_atan(0)) : z_fold - signed'(cordic_atan(0));
+      z_next = clockwise_first ? z_fold + signed'(cordic_atan(0)) : z_fold - signed'(cordic_atan(0));
     end else begin
-      x_base  = x_reg;
-      x_cross = invert(shift_by(y_reg, turn), !clockwise);
-      x_carry = {1'b0, !clockwise};
-      y_base  = y_reg;
-      y_cross = invert(shift_by(x_reg, turn), clockwise);
-      y_carry = {1'b0, clockwise};
-      z_next  = clockwise ? z_reg + signed'(atan_of(turn)) : z_reg - signed'(atan_of(turn));
+      z_next = clockwise ? z_reg + signed'(atan_of(turn)) : z_reg - signed'(atan_of(turn));
     end
   end
 
@@ -389,12 +407,12 @@ module sce_phase
   );
 
   always_ff @(posedge engine_clk) begin
-    if (load && anchor) begin
-      x_reg <= v_x;
-      y_reg <= v_y;
+    if (load) begin
+      x_reg <= anchor ? v_x : x_first;
+      y_reg <= anchor ? v_y : y_first;
     end else begin
-      x_reg <= x_base + x_cross + XY_BITS'(x_carry);
-      y_reg <= y_base + y_cross + XY_BITS'(y_carry);
+      x_reg <= x_step;
+      y_reg <= y_step;
     end
     z_reg <= z_next;
   end
