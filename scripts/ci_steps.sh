@@ -75,6 +75,10 @@ mutants() {
   needs "bench-$1" && signoff run "signoff/$1.toml" --only mutants -j $signoff_cores --out "$out/mutants-$1"
 }
 
+coverage() {
+  signoff run "signoff/$1.toml" --only coverage -j $signoff_cores --out "$out/coverage-$1"
+}
+
 early_top() {
   needs_file $top_netlist && signoff run signoff/sce_top.toml --early $top_netlist -j $signoff_cores --out "$out/early-sce_top"
 }
@@ -92,19 +96,44 @@ targets_part() {
 background flow-sce_part make ci-flow BUILD="$PWD/$build" NUM_CORES=$flow_cores
 background synth-sce_top make "$PWD/$build/sce_top/stamps/synth" BUILD="$PWD/$build" NUM_CORES=1
 
-# Model, cases and the target check's own test
-step model-test python3 model/test_model.py
-step cases check_cases
-step targets-test python3 tests/test_check_targets.py
+# Run the single-thread checks one after another beside the rest: the model,
+# the cases, the own tests of two scripts and the four-state reset check.
+# Each starts as failed, so that a check cut short counts as failed.
+checks="model-test cases targets-test xcheck-test xcheck"
 
-# Bench and mutants at both levels
+run_check() {
+  case $1 in
+    model-test) python3 model/test_model.py ;;
+    cases) check_cases ;;
+    targets-test) python3 tests/test_check_targets.py ;;
+    xcheck-test) python3 tests/test_xcheck.py ;;
+    xcheck) python3 scripts/xcheck.py --out "$out/xcheck" ;;
+  esac
+}
+
+for name in $checks; do
+  echo FAILED > "$out/$name.result"
+done
+echo "ci: $checks started in the background at $(elapsed)"
+(
+  for name in $checks; do
+    run_check $name > "$out/$name.log" 2>&1 && echo passed > "$out/$name.result"
+  done
+) &
+checks_pid=$!
+
+# Run the bench at both levels, then the top's mutants, the longest step, in the background
 for level in sce_part sce_top; do
   step "bench-$level" signoff run "signoff/$level.toml" --only lock,design,bench -j $signoff_cores \
     --out "$out/bench-$level"
 done
+background mutants-sce_top mutants sce_top
+
+# Measure coverage at both levels and run the partition's mutants
 for level in sce_part sce_top; do
-  step "mutants-$level" mutants $level
+  step "coverage-$level" coverage $level
 done
+step mutants-sce_part mutants sce_part
 
 # Early checks of both levels and the floorplan targets of the placed partition
 join synth-sce_top
@@ -112,6 +141,14 @@ step early-sce_top early_top
 join flow-sce_part
 step early-sce_part early_part
 step targets-sce_part targets_part
+
+# Join the checks and the top's mutants
+wait $checks_pid
+for name in $checks; do
+  tail -n 6 "$out/$name.log" | sed 's/^/    /'
+  echo "ci: $name $(cat "$out/$name.result")"
+done
+join mutants-sce_top
 
 # Count the steps
 passed=$(grep -lx passed "$out"/*.result | wc -l)
