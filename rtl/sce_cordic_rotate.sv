@@ -21,15 +21,7 @@ module sce_cordic_rotate
   localparam int XY_BITS     = IN_BITS + 2;
   localparam int ITERATIONS  = CORDIC_ITERATIONS;
   localparam int SCALED_BITS = XY_BITS + 17;
-  localparam int HIGH_BITS   = SCALED_BITS - 16;
-
-  // bitwise inversion on request
-  function automatic logic signed [XY_BITS-1:0] invert(
-    input logic signed [XY_BITS-1:0] value,
-    input logic                      enable
-  );
-    return enable ? ~value : value;
-  endfunction
+  localparam int UPPER_BITS  = SCALED_BITS - 16;
 
   // residual angle after one iteration
   function automatic logic signed [ANGLE_BITS-1:0] turn(
@@ -75,9 +67,9 @@ module sce_cordic_rotate
   endfunction
 
   // Sum the terms from bit 16 up
-  function automatic logic [HIGH_BITS-1:0] scale_high(input logic signed [SCALED_BITS-1:0] value);
+  function automatic logic [UPPER_BITS-1:0] scale_high(input logic signed [SCALED_BITS-1:0] value);
     logic [SCALED_BITS-1:0] term;
-    logic [HIGH_BITS-1:0]   high;
+    logic [UPPER_BITS-1:0]  high;
     high = '0;
     for (int k = 0; k < 7; k++) begin
       term = scale_term(value, k);
@@ -93,15 +85,17 @@ module sce_cordic_rotate
 
   logic signed [XY_BITS-1:0]     x_in;
   logic signed [XY_BITS-1:0]     y_in;
-  logic                          fold;
   logic signed [ANGLE_BITS-1:0]  z_fold;
   logic                          clockwise_first;
-  logic                          cross_negated;
+  logic signed [XY_BITS-1:0]     first_sum;
+  logic signed [XY_BITS-1:0]     first_difference;
+  logic signed [XY_BITS-1:0]     first_reverse;
+  logic signed [XY_BITS-1:0]     first_negated;
 
   logic signed [SCALED_BITS-1:0] x_wide;
   logic signed [SCALED_BITS-1:0] y_wide;
-  logic [HIGH_BITS-1:0]          x_upper;
-  logic [HIGH_BITS-1:0]          y_upper;
+  logic [UPPER_BITS-1:0]         x_upper;
+  logic [UPPER_BITS-1:0]         y_upper;
   logic [2:0]                    x_lower_carry;
   logic [2:0]                    y_lower_carry;
   logic signed [XY_BITS-1:0]     x_scaled;
@@ -121,20 +115,39 @@ module sce_cordic_rotate
   // fold the angle into -90 to +90 degrees
   assign x_in   = {{2{x[IN_BITS-1]}}, x};
   assign y_in   = {{2{y[IN_BITS-1]}}, y};
-  assign fold   = angle[15] ^ angle[14];
   assign z_fold = {angle[14], angle[14:0]};
 
   // Take the first iteration with the fold
-  // The negation of the fold and the subtraction of the iteration share one
-  // adder as a base, a cross term and a carry of up to two.
+  // With the fold the first iteration gives one of x + y, x - y, y - x and
+  // -x - y on each axis, picked by the top two bits of the angle. All four are
+  // formed without a select, so that the angle steers only the pick behind
+  // the adders.
   assign clockwise_first = z_fold[ANGLE_BITS-1];
-  assign cross_negated   = clockwise_first ^ fold;
+
+  assign first_sum        = x_in + y_in;
+  assign first_difference = x_in + ~y_in + XY_BITS'(1);
+  assign first_reverse    = ~x_in + y_in + XY_BITS'(1);
+  assign first_negated    = ~x_in + ~y_in + XY_BITS'(2);
 
   always_ff @(posedge clk) begin
-    x_pipe[1] <= invert(x_in, fold) + invert(y_in, !cross_negated)
-                 + XY_BITS'({1'b0, fold} + {1'b0, !cross_negated});
-    y_pipe[1] <= invert(y_in, fold) + invert(x_in, cross_negated)
-                 + XY_BITS'({1'b0, fold} + {1'b0, cross_negated});
+    case (angle[15:14])
+      2'b00: begin
+        x_pipe[1] <= first_difference;
+        y_pipe[1] <= first_sum;
+      end
+      2'b01: begin
+        x_pipe[1] <= first_negated;
+        y_pipe[1] <= first_difference;
+      end
+      2'b10: begin
+        x_pipe[1] <= first_reverse;
+        y_pipe[1] <= first_negated;
+      end
+      default: begin
+        x_pipe[1] <= first_sum;
+        y_pipe[1] <= first_reverse;
+      end
+    endcase
   end
 
   // one iteration a stage
@@ -143,24 +156,39 @@ module sce_cordic_rotate
   for (genvar i = 1; i < ITERATIONS; i++) begin : g_iteration
     localparam int Z_BITS = residual_bits(i - 1);
 
-    logic signed [Z_BITS-1:0] z;
-    logic                     clockwise;
+    logic signed [Z_BITS-1:0]  z_next;
+    logic signed [Z_BITS-1:0]  z;
+    logic                      clockwise;
+    logic                      counter;
+    logic signed [XY_BITS-1:0] x_up;
+    logic signed [XY_BITS-1:0] x_down;
+    logic signed [XY_BITS-1:0] y_up;
+    logic signed [XY_BITS-1:0] y_down;
 
     if (i == 1) begin : g_head
-      always_ff @(posedge clk) begin
-        z <= Z_BITS'(turn(z_fold, clockwise_first, 0));
-      end
+      assign z_next = Z_BITS'(turn(z_fold, clockwise_first, 0));
     end else begin : g_tail
-      always_ff @(posedge clk) begin
-        z <= Z_BITS'(turn(ANGLE_BITS'(g_iteration[i-1].z), g_iteration[i-1].clockwise, i - 1));
-      end
+      assign z_next = Z_BITS'(turn(ANGLE_BITS'(g_iteration[i-1].z), g_iteration[i-1].clockwise, i - 1));
+    end
+
+    // Both directions are added and the direction picks one, so that it
+    // drives no adder input. The y axis takes an active-low copy of the
+    // direction, which halves the load on each and which synthesis cannot
+    // merge with the first.
+    always_ff @(posedge clk) begin
+      z       <= z_next;
+      counter <= !z_next[Z_BITS-1];
     end
 
     assign clockwise = z[Z_BITS-1];
+    assign x_up      = x_pipe[i] + (y_pipe[i] >>> i);
+    assign x_down    = x_pipe[i] - (y_pipe[i] >>> i);
+    assign y_up      = y_pipe[i] + (x_pipe[i] >>> i);
+    assign y_down    = y_pipe[i] - (x_pipe[i] >>> i);
 
     always_ff @(posedge clk) begin
-      x_pipe[i+1] <= x_pipe[i] + invert(y_pipe[i] >>> i, !clockwise) + XY_BITS'(!clockwise);
-      y_pipe[i+1] <= y_pipe[i] + invert(x_pipe[i] >>> i, clockwise) + XY_BITS'(clockwise);
+      x_pipe[i+1] <= clockwise ? x_up : x_down;
+      y_pipe[i+1] <= counter ? y_up : y_down;
     end
   end
 
@@ -179,8 +207,8 @@ module sce_cordic_rotate
     y_lower_carry <= scale_carry(y_wide);
   end
 
-  assign x_scaled = XY_BITS'(x_upper + HIGH_BITS'(x_lower_carry));
-  assign y_scaled = XY_BITS'(y_upper + HIGH_BITS'(y_lower_carry));
+  assign x_scaled = XY_BITS'(x_upper + UPPER_BITS'(x_lower_carry));
+  assign y_scaled = XY_BITS'(y_upper + UPPER_BITS'(y_lower_carry));
 
   // saturate to the output width
   function automatic logic [OUT_BITS-1:0] saturate(input logic signed [XY_BITS-1:0] value);
