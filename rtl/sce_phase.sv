@@ -127,12 +127,16 @@ module sce_phase
     return low[18:16];
   endfunction
 
-  // Sum the terms from bit 16 up
-  function automatic logic [HIGH_BITS-1:0] scale_high(input logic signed [SCALED_BITS-1:0] value);
+  // Sum terms first to last from bit 16 up
+  function automatic logic [HIGH_BITS-1:0] scale_high(
+    input logic signed [SCALED_BITS-1:0] value,
+    input int                            first,
+    input int                            last
+  );
     logic [SCALED_BITS-1:0] term;
     logic [HIGH_BITS-1:0]   high;
     high = '0;
-    for (int k = 0; k < 7; k++) begin
+    for (int k = first; k <= last; k++) begin
       term = scale_term(value, k);
       high = high + term[SCALED_BITS-1:16];
     end
@@ -152,7 +156,8 @@ module sce_phase
 
   logic signed [SUM_BITS-1:0]     reference_i;
   logic signed [SUM_BITS-1:0]     reference_q;
-  logic signed [EST_BITS-1:0]     factor_sample;
+  logic                           sample_q;
+  logic                           sample_i;
   logic signed [SUM_BITS-1:0]     factor_reference;
   logic signed [PARTIAL_BITS-1:0] partial [3];
   logic signed [PRODUCT_BITS-1:0] product;
@@ -195,7 +200,9 @@ module sce_phase
   logic                           scaling;
   logic                           scale_clk;
   logic [HIGH_BITS-1:0]           x_upper;
+  logic [HIGH_BITS-1:0]           x_upper_minus;
   logic [HIGH_BITS-1:0]           y_upper;
+  logic [HIGH_BITS-1:0]           y_upper_minus;
   logic [2:0]                     x_lower_carry;
   logic [2:0]                     y_lower_carry;
 
@@ -236,7 +243,17 @@ module sce_phase
 
   assign product_valid = mult_step[5];
 
-  assign factor_sample = (mult_step[1] | mult_step[2]) ? v_q : v_i;
+  // Register the sample select a cycle ahead. The upper piece takes an
+  // inverted copy, which synthesis keeps apart from the first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_q <= 1'b0;
+      sample_i <= 1'b1;
+    end else begin
+      sample_q <= mult_step[0] | mult_step[1];
+      sample_i <= !(mult_step[0] | mult_step[1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (ref_load) begin
@@ -257,13 +274,19 @@ module sce_phase
   );
 
   for (genvar k = 0; k < 3; k++) begin : g_piece
+    logic signed [EST_BITS-1:0] sample;
+
     if (k < 2) begin : g_low
+      assign sample = sample_q ? v_q : v_i;
+
       always_ff @(posedge mult_clk) begin
-        partial[k] <= factor_sample * signed'({1'b0, factor_reference[PIECE_BITS*k +: PIECE_BITS]});
+        partial[k] <= sample * signed'({1'b0, factor_reference[PIECE_BITS*k +: PIECE_BITS]});
       end
     end else begin : g_high
+      assign sample = sample_i ? v_i : v_q;
+
       always_ff @(posedge mult_clk) begin
-        partial[k] <= factor_sample * signed'(factor_reference[SUM_BITS-1:2*PIECE_BITS]);
+        partial[k] <= sample * signed'(factor_reference[SUM_BITS-1:2*PIECE_BITS]);
       end
     end
   end
@@ -439,7 +462,8 @@ module sce_phase
   // 39797 = 2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 1, with the rounding
   // constant 2^15. The terms are summed in two separate halves, below and
   // from bit 16, and the first stage keeps only the carry out of the lower
-  // half, so that neither stage holds an adder of the full width.
+  // half, so that neither stage holds an adder of the full width. The upper
+  // half is kept as two sums, of the added and of the subtracted terms.
   assign x_wide = SCALED_BITS'(x_reg);
   assign y_wide = SCALED_BITS'(y_reg);
 
@@ -461,9 +485,11 @@ module sce_phase
   );
 
   always_ff @(posedge scale_clk) begin
-    x_upper       <= scale_high(x_wide);
+    x_upper       <= scale_high(x_wide, 0, 3);
+    x_upper_minus <= scale_high(x_wide, 4, 6);
     x_lower_carry <= scale_carry(x_wide);
-    y_upper       <= scale_high(y_wide);
+    y_upper       <= scale_high(y_wide, 0, 3);
+    y_upper_minus <= scale_high(y_wide, 4, 6);
     y_lower_carry <= scale_carry(y_wide);
   end
 
@@ -475,8 +501,8 @@ module sce_phase
   );
 
   always_ff @(posedge output_clk) begin
-    e_i     <= engine_anchor ? x_reg[EST_BITS-1:0] : saturate(x_upper + HIGH_BITS'(x_lower_carry));
-    e_q     <= engine_anchor ? y_reg[EST_BITS-1:0] : saturate(y_upper + HIGH_BITS'(y_lower_carry));
+    e_i     <= engine_anchor ? x_reg[EST_BITS-1:0] : saturate(x_upper + x_upper_minus + HIGH_BITS'(x_lower_carry));
+    e_q     <= engine_anchor ? y_reg[EST_BITS-1:0] : saturate(y_upper + y_upper_minus + HIGH_BITS'(y_lower_carry));
     e_group <= engine_group;
     e_last  <= engine_last;
   end
