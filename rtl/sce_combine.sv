@@ -162,6 +162,7 @@ module sce_combine
 
   logic                           step_i;
   logic                           sum_on_i;
+  logic                           sum_on_q;
   logic [2:0]                     shift;
   logic [2:0]                     shift_held;
   logic [2:0]                     shift_next;
@@ -172,6 +173,7 @@ module sce_combine
   logic signed [STEP_BITS-1:0]    difference;
   logic signed [STEP_BITS-1:0]    step;
   logic signed [AVG_BITS-1:0]     sum_average;
+  logic signed [AVG_BITS-1:0]     estimate_average;
   logic signed [OUT_BITS-1:0]     blended;
   logic signed [OUT_BITS-1:0]     rounded;
   logic [AVG_BITS-1:0]            folded;
@@ -392,6 +394,7 @@ module sce_combine
     blend_round <= STEP_BITS'((1 << shift_next) >> 1);
     step_i      <= stage[OLD_Q] | stage[E_Q];
     sum_on_i    <= stage[SUM_I] | stage[MEAN_I];
+    sum_on_q    <= !(stage[SUM_I] | stage[MEAN_I]);
   end
 
   assign step_average = step_i ? average_i : average_q;
@@ -405,10 +408,12 @@ module sce_combine
   // Add the step to the average, saturated to 15 bits for the fold
   // The estimate is sat_14((C + 1) >> 1), which is the same whether or not C
   // was saturated to 15 bits first. Its rounding one is taken in a second
-  // adder beside the first, not behind it.
-  assign sum_average = sum_on_i ? average_i : average_q;
-  assign blended     = OUT_BITS'(sum_average) + OUT_BITS'(step);
-  assign rounded     = OUT_BITS'(sum_average) + OUT_BITS'(step) + OUT_BITS'(1);
+  // adder beside the first, not behind it, with its own average select from
+  // an inverted copy of the axis flip-flop.
+  assign sum_average      = sum_on_i ? average_i : average_q;
+  assign estimate_average = sum_on_q ? average_q : average_i;
+  assign blended          = OUT_BITS'(sum_average) + OUT_BITS'(step);
+  assign rounded          = OUT_BITS'(estimate_average) + OUT_BITS'(step) + OUT_BITS'(1);
   assign folded      = saturate_average(PRODUCT_BITS'(blended));
   assign estimate    = saturate_estimate(rounded >>> 1);
 
