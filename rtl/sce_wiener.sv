@@ -67,6 +67,7 @@ module sce_wiener
   // pipeline control
   logic                 valid_s1;
   logic [W-1:0]         restart_s1;
+  logic [W-1:0]         continue_s1;
   logic                 finish_s1;
   logic                 finish_s2;
   logic                 shared_s1;
@@ -136,19 +137,21 @@ module sce_wiener
   // carry the schedule along the multiply
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_s1   <= 1'b0;
-      restart_s1 <= '0;
-      finish_s1  <= 1'b0;
-      finish_s2  <= 1'b0;
-      shared_s1  <= 1'b0;
-      shared_s2  <= 1'b0;
+      valid_s1    <= 1'b0;
+      restart_s1  <= '0;
+      continue_s1 <= '1;
+      finish_s1   <= 1'b0;
+      finish_s2   <= 1'b0;
+      shared_s1   <= 1'b0;
+      shared_s2   <= 1'b0;
     end else begin
-      valid_s1   <= in_valid;
-      restart_s1 <= restart;
-      finish_s1  <= finish;
-      finish_s2  <= finish_s1;
-      shared_s1  <= finish_shared;
-      shared_s2  <= shared_s1;
+      valid_s1    <= in_valid;
+      restart_s1  <= restart;
+      continue_s1 <= ~restart;
+      finish_s1   <= finish;
+      finish_s2   <= finish_s1;
+      shared_s1   <= finish_shared;
+      shared_s2   <= shared_s1;
     end
   end
 
@@ -241,16 +244,20 @@ module sce_wiener
     // upper half a cycle later, so neither adder spans the whole width. The
     // sum is the halves plus the carry still pending, and a restart drops
     // that carry with the rest of the old window.
+    // The Q axis takes an active-low copy of the restart, which halves the
+    // load on each and which synthesis cannot merge with the first.
     for (genvar a = 0; a < 2; a++) begin : g_acc
-      logic [LOW_BITS+1:0]  low_sum;
-      logic [LOW_BITS-1:0]  low_base;
-      logic [HIGH_BITS-1:0] high_base;
-      logic [1:0]           carry_base;
+      logic                  starting;
+      logic [LOW_BITS+1:0]   low_sum;
+      logic [LOW_BITS-1:0]   low_base;
+      logic [HIGH_BITS-1:0]  high_base;
+      logic [1:0]            carry_base;
       logic [ROUND_BITS-1:0] top;
 
-      assign low_base   = restart_s1[w] ? '0 : acc_low[a];
-      assign high_base  = restart_s1[w] ? '0 : acc_high[a];
-      assign carry_base = restart_s1[w] ? '0 : acc_carry[a];
+      assign starting   = (a == 0) ? restart_s1[w] : !continue_s1[w];
+      assign low_base   = starting ? '0 : acc_low[a];
+      assign high_base  = starting ? '0 : acc_high[a];
+      assign carry_base = starting ? '0 : acc_carry[a];
       assign low_sum    = (LOW_BITS+2)'(low_base) + (LOW_BITS+2)'(sum[a][LOW_BITS-1:0])
                         + (LOW_BITS+2)'(carry[a][LOW_BITS-1:0]);
 
