@@ -34,6 +34,9 @@ reports = $(BUILD)/$(1)/reports
 
 # Run ORFS on level $(1) with cells $(2) barred. ORFS drops SDC_FILE after
 # synthesis, so the hooks that read the constraints again take LEVEL_SDC.
+# Stages from the clock tree on repair hold and setup at the slow and fast corners
+LATE_CORNERS := CORNERS='slow fast'
+
 orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES='$(abspath $(RTL))' SDC_FILE=$(abspath $($(1)_SDC)) LEVEL_SDC=$(abspath $($(1)_SDC)) \
@@ -54,7 +57,7 @@ PLACE_INPUTS = $(call COMMON_MK,$(1)) flow/common/place.mk flow/common/supplies.
   $(wildcard flow/$(1)/*.tcl)
 CTS_INPUTS = $(call COMMON_MK,$(1)) flow/common/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl \
   $($(1)_SDC) $(wildcard flow/$(1)/*.tcl)
-ROUTE_INPUTS = $(call COMMON_MK,$(1)) $(wildcard flow/common/route.mk flow/$(1)/*route*.tcl)
+ROUTE_INPUTS = $(call COMMON_MK,$(1)) flow/common/cts.mk $(wildcard flow/common/route.mk flow/$(1)/*route*.tcl)
 
 .PHONY: all sce_part sce_top kit counts banned pictures ci-flow clean-stamps signoff FORCE
 all: sce_part sce_top counts banned pictures
@@ -124,7 +127,7 @@ $(BUILD)/%/stamps/place_report: $(BUILD)/%/stamps/place FORCE
 $(BUILD)/%/stamps/cts: $(BUILD)/%/stamps/place FORCE
 	$(STAMP) $@ $(call files,$< $(call CTS_INPUTS,$*)) --text "$(TOOLS)" --text "dont-use $(DONT_USE)" \
 	  --output $(call results,$*)/4_cts.odb \
-	  -- $(call orfs,$*,$(DONT_USE)) do-4_1_cts do-4_cts
+	  -- $(call orfs,$*,$(DONT_USE)) $(LATE_CORNERS) do-4_1_cts do-4_cts
 
 # Clock figures of the tree at the slow and fast corners, on placement parasitics
 $(BUILD)/%/stamps/cts_report: $(BUILD)/%/stamps/cts FORCE
@@ -136,25 +139,25 @@ $(BUILD)/%/stamps/cts_report: $(BUILD)/%/stamps/cts FORCE
 $(BUILD)/%/stamps/grt: $(BUILD)/%/stamps/cts FORCE
 	$(STAMP) $@ $(call files,$< $(call ROUTE_INPUTS,$*)) --text "$(TOOLS)" --text "dont-use $(DONT_USE)" \
 	  --output $(call results,$*)/5_1_grt.odb \
-	  -- $(call orfs,$*,$(DONT_USE)) do-5_1_grt
+	  -- $(call orfs,$*,$(DONT_USE)) $(LATE_CORNERS) do-5_1_grt
 
 # Detailed route, on more threads
 $(BUILD)/%/stamps/route: $(BUILD)/%/stamps/grt FORCE
 	$(STAMP) $@ $(call files,$< $(call ROUTE_INPUTS,$*)) --text "$(TOOLS)" --text "threads $(ROUTE_CORES)" \
 	  --output $(call results,$*)/5_2_route.odb \
-	  -- $(call orfs,$*,$(DONT_USE)) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	  -- $(call orfs,$*,$(DONT_USE)) $(LATE_CORNERS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 
 # Filler cells and metal fill
 $(BUILD)/%/stamps/fill: $(BUILD)/%/stamps/route FORCE
 	$(STAMP) $@ $(call files,$< $(call ROUTE_INPUTS,$*)) --text "$(TOOLS)" \
 	  --output $(call results,$*)/6_1_fill.odb \
-	  -- $(call orfs,$*,$(DONT_USE)) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc
+	  -- $(call orfs,$*,$(DONT_USE)) $(LATE_CORNERS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc
 
 # Final database, netlist, constraints, extracted parasitics and the merged GDS
 $(BUILD)/%/stamps/final: $(BUILD)/%/stamps/fill FORCE
 	$(STAMP) $@ $(call files,$< $(call ROUTE_INPUTS,$*)) --text "$(TOOLS)" \
 	  --output $(call results,$*)/6_final.gds --output $(call results,$*)/6_final.spef \
-	  -- $(call orfs,$*,$(DONT_USE)) do-6_final.sdc do-6_report do-gds
+	  -- $(call orfs,$*,$(DONT_USE)) $(LATE_CORNERS) do-6_final.sdc do-6_report do-gds
 	for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
 	  ln -sf results/asap7/$*/base/$$file $(BUILD)/$*/$$file; \
 	done

@@ -53,19 +53,13 @@ proc mean { values } {
 set out [open $report_dir/clock_${stage}_${corner_name}.rpt w]
 puts $out "Clock tree of $::env(DESIGN_NAME) after $stage, $corner_name corner"
 
-# Take the insertion delay at every register of each clock
-set macros {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend macros [$inst getName]
-  }
-}
+# Take the insertion delay at every register of each clock, macros aside
 set summary {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set times {}
   foreach pin [all_registers -clock_pins -clock $name] {
-    if { [get_name [get_cells -of_objects $pin]] in $macros } {
+    if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
       continue
     }
     set time [arrival $pin]
@@ -89,8 +83,12 @@ foreach clock [all_clocks] {
 set sram_masters [expr { [info exists ::env(SRAM_CLOCK_MASTERS)] ? $::env(SRAM_CLOCK_MASTERS) : "fakeram_256x128" }]
 set sram_clock_pin [expr { [info exists ::env(SRAM_CLOCK_PIN)] ? $::env(SRAM_CLOCK_PIN) : "clk" }]
 set leads {}
-foreach name $macros {
-  set cell [get_cells $name]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  set name [get_full_name $cell]
   if { [get_property [get_lib_cells -of_objects $cell] name] ni $sram_masters } {
     continue
   }

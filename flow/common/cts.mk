@@ -15,3 +15,11 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export SRAM_CLOCK_MASTERS = fakeram_256x128
 export SRAM_CLOCK_PIN = clk
 export SRAM_CLOCK_LEAD = 60
+
+# Repair the worst fifth of the failing setup endpoints after the tree and
+# after global route, by sizing and Vt swaps only. Misses beyond that come from
+# the logic's depth, and a full sweep with buffering costs over a quarter of an
+# hour a stage without moving the worst slack.
+export TNS_END_PERCENT = 20
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,vt_swap
+export SKIP_LAST_GASP = 1

@@ -8,8 +8,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # Slow corner for synthesis
 export CORNER = WC
 
-# Slow and fast corners for every timing repair, each with the SRAM's typical view
-export CORNERS = slow fast
+# Slow and fast corners from the clock tree on, each with the SRAM's typical view
 export SLOW_LIB_FILES ?= $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES ?= $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 

@@ -6,14 +6,27 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -placement
 
-# Late rising arrival at a pin, in ps
+# Rising arrival at a pin at the slow corner, in ps, midway between early and
+# late so that the derates cancel
+set ::slow_corner [lindex $::env(CORNERS) 0]
 proc arrival { pin } {
   sta::worst_slack_cmd max
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if { $path == "NULL" } {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [lindex [$path tag] 1] == $::slow_corner } {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if { [llength $times] == 0 } {
     return ""
   }
-  return [sta::time_sta_ui [$path arrival]]
+  return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]
 }
 
 proc pin_location { pin } {
