@@ -98,6 +98,17 @@ tree, so hold, global-route overflow and DRC have not been measured.
      - not run
      - 2,378
      - `One Wiener window`_
+   * - place-8 (07:50)
+     - sce_part
+     - 9142a71, W = 1
+     - detailed placement
+     - -30.1
+     - -374
+     - not run
+     - not run
+     - not run
+     - 5,204
+     - `Partition pipelining`_
 
 Partition area round
 --------------------
@@ -226,3 +237,55 @@ SLVT cells are 9.9% of the placed partition and 7.2% of the placed top.
 The picture of the placed partition is in ``runs/sce_part_place.png``: the
 six SRAMs stand along the south edge with the hop buffer at the west end, and
 the logic gathers under the pin edge in the north.
+
+Partition pipelining
+--------------------
+
+The worst paths of place-6 were each a wide add behind a high-fanout control
+register or a multiplexer. The RTL was pipelined unit by unit (commits
+12e362b to 9142a71):
+
+- the slope and Wiener sums add in two halves, the upper half a cycle later
+  with the lower carry;
+- the derotator runs one CORDIC iteration a stage, with both rotation
+  directions formed in every stage and the fold taken from four sums;
+- the vectoring CORDIC selects each shifter on its own and forms both angle
+  steps;
+- the phase step has its own product stage and a registered load, and the
+  gain is scaled in two halves;
+- the combine operands and blend selects are chosen a cycle ahead;
+- registers with a large fanout got an inverted copy, since Yosys merges
+  equal registers even when they carry ``keep``.
+
+The partition placed at 9142a71 (place-8, build of the committed flow):
+
+.. code-block:: text
+
+   die   237.92 x 122.04 um
+   cells 5204 um2, taps 111 um2, macros 8427 um2
+   utilisation 50.0% (cells, taps and macros over the core)
+   setup WNS -30.1 ps, TNS -374.4 ps
+   unit                    failing   worst ps
+   u_combine                    28      -30.1
+   u_derotate.u_rotate           2       -5.9
+
+=====================================  ==========  ==========
+figure                                 place-6     place-8
+=====================================  ==========  ==========
+cells at synthesis                     37,875      37,301
+flip-flops                             4,191       4,773
+cells placed                           40,672      36,476
+placed cell area, um2                  5,416       5,204
+setup WNS, ps                          -159.9      -30.1
+setup TNS, ps                          -24,428     -374
+SLVT share of placed cells             9.9%        10.8%
+hop latency, cycles                    103         114
+=====================================  ==========  ==========
+
+The placed WNS is inside the -45 ps bar. The remaining failing paths run from
+the reciprocal piece of the combine unit's 17 x 7 multiply into its partial
+products; the same paths read between -9.5 and -30.1 ps in three placements
+of nearly the same RTL. The latency grew by 11 cycles (slope 1, derotator 7,
+phase step 2, combine 1) and stays within 128. The top's twelve bench runs
+and the partition's eight pass on this RTL, and the partition's mutants pass.
+The size is still over the plan: 36,476 placed cells against 26,000.

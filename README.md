@@ -25,18 +25,18 @@ yet, and timing and size miss their targets.
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
-| functional bench, 12 runs | all pass | 12 of 12 pass | `signoff run --only bench`, 63fbd9a | closed |
-| first-estimate latency | at most 128 cycles | 103 cycles | bench figure, 63fbd9a | closed |
-| latency spread over hops | 0 | 0 | bench figure, 63fbd9a | closed |
-| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, 63fbd9a | closed |
+| functional bench, 12 runs | all pass | 12 of 12 pass | `signoff run --only bench`, 9142a71 | closed |
+| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, 9142a71 | closed |
+| latency spread over hops | 0 | 0 | bench figure, 9142a71 | closed |
+| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, 9142a71 | closed |
 | mutants, partition | 85% of 30, 70% of 20 | pass | `--only mutants`, 85eaf4e | closed |
 | mutants, top | 85% of 30, 70% of 20 | 25 of 30 (83.3%); control passes | `--only mutants`, 63fbd9a | **open** |
-| setup WNS after placement, sce_part (SS) | -45 ps or better | -159.9 ps | place-6, fa850d7 | **open** |
+| setup WNS after placement, sce_part (SS) | -45 ps or better | -30.1 ps | place-8, 9142a71 | closed at placement |
 | setup WNS after placement, sce_top (SS) | -45 ps or better | +92.7 ps (estimate) | place-7, fa850d7 | closed at placement |
-| cells, partition | about 26,000 | 37,875 at synthesis, 40,672 placed, 41,828 projected | place-6, fa850d7 | **open** |
-| cells, block | about 118,000 | 180,805 projected (4 x 41,828 + 13,493) | `make counts`, place-6 and place-7 | **open** |
+| cells, partition | about 26,000 | 37,301 at synthesis, 36,476 placed | place-8, 9142a71 | **open** |
+| cells, block | about 118,000 | 158,181 placed (4 x 36,476 + 12,277) | place-8 and place-7 | **open** |
 | `WIENER_WINDOWS` | 1 to 3, nearest the size | 1 | fa850d7 | closed |
-| partition utilisation (routed) | 54% within 2 points | 51.0% after placement | place-6 | open (not routed) |
+| partition utilisation (routed) | 54% within 2 points | 50.0% after placement | place-8 | open (not routed) |
 | channel widths | at most 12 um | at most 12 um (target check) | place-7 | closed |
 | hold at SS and FF | no violation | not run | needs the clock tree | open |
 | static IR drop | 0.5% partition, 2.0% top | not run | needs routing | open |
