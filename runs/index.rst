@@ -109,6 +109,17 @@ tree, so hold, global-route overflow and DRC have not been measured.
      - not run
      - 5,204
      - `Partition pipelining`_
+   * - grt-1 (10:00)
+     - sce_part
+     - 9142a71, flow 2f0cfa0
+     - global route (detailed route stopped at 30%)
+     - -13.2
+     - not read
+     - repaired (2,272 buffers)
+     - 0
+     - not run
+     - not read
+     - `First clock tree and global route`_
 
 Partition area round
 --------------------
@@ -289,3 +300,27 @@ of nearly the same RTL. The latency grew by 11 cycles (slope 1, derotator 7,
 phase step 2, combine 1) and stays within 128. The top's twelve bench runs
 and the partition's eight pass on this RTL, and the partition's mutants pass.
 The size is still over the plan: 36,476 placed cells against 26,000.
+
+First clock tree and global route
+---------------------------------
+
+The pipelined partition (9142a71) went on through the clock tree and global
+route with the flow of 2f0cfa0 (run grt-1): scan chains stitched by location
+(four chains of the partition's flip-flops), the six SRAM clock pins on their
+own early branch, timing repaired at the slow and fast corners. The tree's
+hold repair inserted 1,947 buffers at 990 endpoints, and global route's
+repair 325 more at 259 endpoints. Global route ended with no overflow on any
+layer (M2 25%, M3 15%, M6 15% used) and a setup slack of -13.2 ps at SS:
+
+.. code-block:: text
+
+   M2   542685  135460  24.96%   0 / 0 / 0
+   M3   707862  108887  15.38%   0 / 0 / 0
+   [INFO RSZ-0032] Inserted 325 hold buffers.
+   [INFO FLW-0009] Clock core_clk slack -13.243
+
+Detailed route was stopped at 30% of its first pass (7,917 violations open
+at that point) to free the machine; it had used 14 GB. No run has reached
+GDS yet, so DRC, LVS, IR, the full sign-off and the top's clock tree are
+still to come. The hold buffers (2,272) are 48% over the 1,317 projected
+for scan shift alone.
