@@ -20,8 +20,12 @@ channel.
 
 The design is **not signed off**. The RTL, the testbench against a bit-exact
 model, the constraints and the flow through detailed placement of both levels
-are in place. Clock trees, routing, GDS and the full sign-off are not built
-yet, and timing and size miss their targets.
+are in place, and both levels meet the placed-timing bar. The flow now
+stitches the scan chains, builds the clock trees and routes to GDS, but the
+partition has only reached global route (run grt-1: no overflow, setup
+-13.2 ps at SS) and the top has not been built on the pipelined partition.
+No GDS, full sign-off run, flat timing or IR figure exists yet, and the size
+misses its target.
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
@@ -75,7 +79,8 @@ scan target check. It ends with a line `N passed, M failed`.
 
 | command | what it does |
 |---|---|
-| `make` | synthesis, floorplan and placement of `sce_part`, its views, then `sce_top`, the counts and pictures |
+| `make` | every level from synthesis to GDS (`sce_part`, its views per corner, then `sce_top`), the counts and pictures |
+| `make signoff` | `make`, then `scripts/signoff_all.sh`: `signoff run` in full at `sce_part` and `sce_top`, the target and cell checks, banned cells, flat timing and the scan shift simulation |
 | `make ci` | the continuous-integration checks above |
 | `python3 model/gen_cases.py` | regenerate the bench cases in `tests/cases/` |
 | `python3 model/test_model.py` | the model's self-test |
