@@ -69,6 +69,8 @@ if {$sdc_use ne "signoff"} {
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   # Keep the hold check of scan_en on its launch edge.
   set_multicycle_path -hold 10 -from [get_ports scan_en]
+  # Give scan_en the same eleven core cycles into the register port's flip-flops, which the crossing bound below would hold to one.
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk] 9946.2
 }
 
 # reg_clk: register port

@@ -35,3 +35,26 @@ export PDN_TCL = $(PROJECT_DIR)/flow/sce_top/pdn.tcl
 # Spread and hold the placed stages for global placement, and fence them for detailed placement
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sce_top/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sce_top/post_global_place.tcl
+
+# Scan: four chains in core_clk on scan_in[16] to scan_in[19], one in reg_clk
+# on scan_in[20]. The partitions' chains 0 to 15 pass through the top's ports.
+export SCAN_CHAINS = core_clk 4 16 reg_clk 1 20
+
+# Clock tree at both corners, with the partitions' and the SRAM's views in each
+include $(PROJECT_DIR)/flow/common/cts.mk
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PARTITION_DIR)/sce_part_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PARTITION_DIR)/sce_part_ff.lib
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/sce_top/layer_rc.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/sce_top/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/sce_top/post_cts.tcl
+
+# Build one tree for registers and clock gates. With insertion delays on, the
+# builder puts the clock gates on a macro tree apart from the registers and
+# pads the registers with delay buffers, which left 190 ps of skew.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list "$(CTS_BUF_LIST)"
+
+# Merge the routed partition's layout into the top's GDS
+PARTITION_GDS ?= $(PARTITION_DIR)/../6_final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/sce_top/scan_chains.tcl

@@ -1,0 +1,119 @@
+# Clock arrivals at the top
+
+# Corners of the session, as the flow defined them
+proc clock_corners { } {
+  if { [info exists ::env(CORNERS)] && $::env(CORNERS) != "" } {
+    return $::env(CORNERS)
+  }
+  return default
+}
+
+# Mean of the early and late arrival of a rising core_clk at a pin, in ps
+proc pin_arrival { pin corner } {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock]
+           && $path_corner == $corner && $clock == "core_clk" } {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if { [llength $times] == 0 } {
+    return ""
+  }
+  set middle [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]
+  return [expr { $middle * 1e12 }]
+}
+
+proc instances_of_master { master_name } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == $master_name } {
+      lappend found $inst
+    }
+  }
+  return [lsort -command { apply { {a b} { string compare [$a getName] [$b getName] } } } $found]
+}
+
+# Clock pins of core_clk registers, leaving out macros and clock gates
+proc register_clock_pins { } {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    set cell [[$pin instance] cell]
+    if { [[ord::get_db] findMaster [get_name $cell]] != "NULL"
+         && [[[ord::get_db] findMaster [get_name $cell]] isBlock] } {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Minimum, mean and maximum arrival over pins, in ps
+proc arrival_spread { pins corner } {
+  set times {}
+  foreach pin $pins {
+    set time [pin_arrival $pin $corner]
+    if { $time != "" } {
+      lappend times $time
+    }
+  }
+  if { [llength $times] == 0 } {
+    return {}
+  }
+  set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  return [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+# The partition's insertion delay at a corner, in ps: the middle of the
+# earliest and latest register of its view's clock tree paths
+proc partition_insertion { corner } {
+  set key "[string toupper $corner]_LIB_FILES"
+  set lib ""
+  foreach file [expr { [info exists ::env($key)] ? $::env($key) : $::env(LIB_FILES) }] {
+    if { [string match *sce_part_*.lib [file tail $file]] } {
+      set lib $file
+    }
+  }
+  if { $lib == "" } {
+    utl::error FLW 1103 "No partition view among the $corner corner's Liberty files"
+  }
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {pin\("core_clk"\) \{(.*?)\n    \}} $text -> clock_pin] } {
+    utl::error FLW 1104 "No core_clk pin in $lib"
+  }
+  set delays {}
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)}]
+    if { ![regexp $pattern $clock_pin -> value] } {
+      utl::error FLW 1105 "No ${side}_clock_tree_path rise on core_clk in $lib"
+    }
+    lappend delays $value
+  }
+  return [expr { ([lindex $delays 0] + [lindex $delays 1]) / 2.0 }]
+}
+
+# Registers whose outputs reach an instance's input pins
+proc driving_registers { inst_name } {
+  set inputs [get_pins -quiet "$inst_name/*" -filter "direction == input"]
+  set starts [get_fanin -to $inputs -startpoints_only -flat]
+  set clock_pins {}
+  foreach pin $starts {
+    if { [get_full_name [$pin instance]] == "" } {
+      continue
+    }
+    set clock_pin [get_pins -quiet "[get_full_name [$pin instance]]/CLK"]
+    if { [llength $clock_pin] } {
+      lappend clock_pins {*}$clock_pin
+    }
+  }
+  return $clock_pins
+}
