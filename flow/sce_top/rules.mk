@@ -10,3 +10,10 @@ $(call stamps,sce_top)/top_clock_report: $(call stamps,sce_top)/final FORCE
 	     CLOCK_REPORT_NAME=clock_top_final CLOCK_REPORT_DIR=$(call reports,sce_top)
 
 sce_top: $(call stamps,sce_top)/top_clock_report
+
+# Bump feed points of the top's sign-off configuration, from the top's
+# floorplan. Run it whenever the die changes, and commit the result.
+.PHONY: bumps
+bumps: $(call stamps,sce_top)/floorplan
+	$(OPENROAD_EXE) -python -exit scripts/bump_sources.py --odb $(call results,sce_top)/2_floorplan.odb \
+	  --output signoff/sce_top.bumps.toml
