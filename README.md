@@ -34,7 +34,7 @@ misses its target.
 | latency spread over hops | 0 | 0 | bench figure, 9142a71 | closed |
 | sustained lane load (workload run) | at least 76% | 94.7% | bench figure, 9142a71 | closed |
 | mutants, partition | 85% of 30, 70% of 20 | pass | `--only mutants`, 85eaf4e | closed |
-| mutants, top | 85% of 30, 70% of 20 | 25 of 30 (83.3%); control passes | `--only mutants`, 63fbd9a | **open** |
+| mutants, top | 85% of 30, 70% of 20 | pass | `--only mutants` in the CI dry run of b5f9861 | closed |
 | setup WNS after placement, sce_part (SS) | -45 ps or better | -30.1 ps | place-8, 9142a71 | closed at placement |
 | setup WNS after placement, sce_top (SS) | -45 ps or better | +92.7 ps (estimate) | place-7, fa850d7 | closed at placement |
 | cells, partition | about 26,000 | 37,301 at synthesis, 36,476 placed | place-8, 9142a71 | **open** |
