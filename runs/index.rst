@@ -120,6 +120,28 @@ tree, so hold, global-route overflow and DRC have not been measured.
      - not run
      - not read
      - `First clock tree and global route`_
+   * - top-cts-2 (trial)
+     - sce_top
+     - 9142a71, flow c4ea84d
+     - clock tree and repair
+     - +18.5 (estimate)
+     - not read
+     - repaired at SS only (2,547 buffers)
+     - not run
+     - not run
+     - not read
+     - `Top trial clock tree and global route`_
+   * - top-grt-2 (trial)
+     - sce_top
+     - 9142a71, flow c4ea84d
+     - global route, stopped unconverged
+     - not read
+     - not read
+     - not read
+     - overflow (not converged after 27 of 30 iterations)
+     - not run
+     - not read
+     - `Top trial clock tree and global route`_
 
 Partition area round
 --------------------
@@ -324,3 +346,30 @@ at that point) to free the machine; it had used 14 GB. No run has reached
 GDS yet, so DRC, LVS, IR, the full sign-off and the top's clock tree are
 still to come. The hold buffers (2,272) are 48% over the 1,317 projected
 for scan shift alone.
+
+Top trial clock tree and global route
+-------------------------------------
+
+The top's clock tree and scan chains were tried on the placed partition's
+views with the partition's insertion delay set by hand to 250 ps at SS and
+140 ps at FF, so every figure here is an estimate. The flow took the
+partition and reference-bank clock pins off the tree before CTS, built the
+register tree, and then hung the partitions on a branch of its own padded to
+the partitions' insertion delay (top-cts-2). The chains 16 to 19 held 1,078 to
+1,079 flip-flops and chain 20 held 93.
+
+.. code-block:: text
+
+   top registers at SS   insertion 525 / 598 / 720 ps (min / mean / max), skew 195 ps
+   partition pins        pin + insertion - register mean = +2 ps
+   reference banks       lead over their drivers 10 and -21 ps (60 ps wanted)
+   setup WNS             +18.5 ps, 2 failing endpoints
+   hold                  repaired at SS only, 2,547 buffers
+
+The tree stage loaded only the slow corner, so the top's hold at FF is not
+checked. Global route (top-grt-2) did not converge and was stopped. Of the
+20,000 tiles of its congestion report, 19,423 have no capacity and lie over
+the partitions: the partition's abstract blocks M1 to M6, and M7 runs
+vertically, so nothing crosses a partition from west to east. A thinner
+abstract, with its obstructions kept back from the pin edge, or more routing
+in the channels is the next step. It decides whether the top routes at all.
