@@ -82,11 +82,18 @@ proc partition_span { } {
   return [list $west $east]
 }
 
-# Clock group of a place on the die by its x in dbu: the west strip, the east
-# strip or the channels between the partitions
+# Clock groups: the west strip, the east strip, and the row channel's west
+# and east halves between the partitions. One group for the whole row
+# channel, a line of sinks 460 um long, spread its registers over 83 ps.
+proc clock_groups { } {
+  return {west east channel_west channel_east}
+}
+
+# Clock group of a place on the die by its x in dbu
 proc clock_group { x span } {
   lassign $span west east
-  return [expr { $x < $west ? "west" : ($x > $east ? "east" : "channel") }]
+  set middle [expr { ($west + $east) / 2 }]
+  return [expr { $x < $west ? "west" : ($x > $east ? "east" : ($x < $middle ? "channel_west" : "channel_east")) }]
 }
 
 # The partition's insertion delay at a corner, in ps: its registers' mean

@@ -10,6 +10,27 @@ set ::leaf_buffer BUFx4_ASAP7_75t_L
 set ::branch_buffer BUFx12_ASAP7_75t_L
 set ::sram_lead 60.0
 
+# Pins hung on a clock net further than the reach in um from its driver get
+# a tap buffer there, whose delay in ps the choice of net leaves room for
+set ::tap_reach 10.0
+set ::tap_delay 20.0
+
+# A reference bank's clock pin, with its wire, slowed the net it was hung on
+# by 23 and 33 ps on rel1's placement
+set ::bank_load_delay 35.0
+
+# Free the clock drivers that the hook before the tree held in place, and
+# stop if the tree builder cloned a driver all the same
+foreach name $::clock_held_drivers {
+  [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+}
+set clones [lmap inst [[ord::get_db_block] getInsts] {
+  expr { [string match clone_* [$inst getName]] ? [$inst getName] : [continue] }
+}]
+if { [llength $clones] > 0 } {
+  utl::error FLW 1122 "The tree builder cloned clock drivers, whose nets get no tree: $clones"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -118,7 +139,8 @@ proc clock_candidates { } {
     set arrival [net_arrival $net]
     if { $arrival != "" } {
       set box [$net getTermBBox]
-      lappend found [list [$net getName] $arrival [$box xCenter] [$box yCenter]]
+      lappend found [list [$net getName] $arrival [$box xCenter] [$box yCenter] \
+        [string match *clock_delay* [$net getName]]]
     }
   }
   return [lsort -real -decreasing -index 1 $found]
@@ -127,8 +149,9 @@ proc clock_candidates { } {
 # Move each clock pin of a list of {instance pin target} to the ungated net
 # that arrives latest but still ahead of its target, looking within 60 um
 # first and further only where none does, then bring every pin up to its
-# target with delay buffers, in rounds over all pins.
-proc hang_clock_pins { pins } {
+# target with delay buffers, in rounds over all pins. With taps, a pin far
+# from its net's driver gets a tap buffer beside the driver.
+proc hang_clock_pins { pins { taps 1 } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set candidates [clock_candidates]
@@ -136,12 +159,21 @@ proc hang_clock_pins { pins } {
     lassign $entry inst_name pin_name target
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     lassign [lrange [$iterm getAvgXY] 1 2] x y
-    foreach reach {60.0 150.0 1000.0} {
-      foreach candidate $candidates {
-        lassign $candidate net_name arrival net_x net_y
-        set distance [expr { (abs($net_x - $x) + abs($net_y - $y)) / double($dbu) }]
-        if { $arrival < $target - $::balance_tolerance && $distance <= $reach } {
-          $iterm connect [$block findNet $net_name]
+    # Take the nets of tree buffers first, and a delay chain's net only where
+    # none arrives in time, leaving room first for a tap buffer or for the pin's load
+    set room [expr { $taps ? $::tap_delay : $::bank_load_delay }]
+    set passes [list 0 $room 1 $room 0 0 1 0]
+    foreach {chains room} $passes {
+      foreach reach {60.0 150.0 1000.0} {
+        foreach candidate $candidates {
+          lassign $candidate net_name arrival net_x net_y chain
+          set distance [expr { (abs($net_x - $x) + abs($net_y - $y)) / double($dbu) }]
+          if { $chain <= $chains && $arrival < $target - $::balance_tolerance - $room && $distance <= $reach } {
+            $iterm connect [$block findNet $net_name]
+            break
+          }
+        }
+        if { [$iterm getNet] != "NULL" } {
           break
         }
       }
@@ -151,6 +183,22 @@ proc hang_clock_pins { pins } {
     }
     if { [$iterm getNet] == "NULL" } {
       utl::error FLW 1109 "No ungated clock net arrives before [format %.1f $target] ps for $inst_name"
+    }
+
+    # Drive the pin from a tap buffer beside the net's driver, so that the
+    # net takes one buffer's input and no wire. The hung pins sit on nets
+    # near the groups' roots; wired to them straight, the reference banks'
+    # clock gates made the west group's 2,928 registers 36 ps late after
+    # they had been balanced, 24 ps of it from one gate on the delay chain
+    # ahead of the west root.
+    set driver [[$iterm getNet] getFirstOutput]
+    lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
+    if { $taps && (abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu) > $::tap_reach } {
+      estimate_parasitics -placement
+      insert_buffer -buffer_cell $::leaf_buffer -net [[$iterm getNet] getName] -load_pins [list $inst_name/$pin_name] \
+        -location [list [expr { $driver_x / double($dbu) }] [expr { $driver_y / double($dbu) }]] \
+        -buffer_name clock_tap -net_name clock_tap_net
+      estimate_parasitics -placement
     }
   }
   estimate_parasitics -placement
@@ -281,7 +329,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 set leaf_groups {}
-foreach group {west east channel} {
+foreach group [clock_groups] {
   set members [lsearch -all -inline -index 3 $units $group]
   if { [llength $members] == 0 } {
     continue
@@ -415,10 +463,10 @@ foreach side {west east} {
 trunk_line [$root getName] $crossing/A partition_trunk [list $column_x $crossing_y]
 
 # Run a trunk to each group's root, along the north margin to the strips
-foreach group {west east channel} {
+foreach group [clock_groups] {
   set root_pin [dict get $::clock_group_roots $group]/A
   lassign [pin_location [get_pins $root_pin]] x y
-  set corner_xy [expr { $group == "channel" ? [list $column_x [expr { $y / double($dbu) }]] \
+  set corner_xy [expr { [string match channel_* $group] ? [list $column_x [expr { $y / double($dbu) }]] \
     : [list [expr { $x / double($dbu) }] [lindex $::port_xy 1]] }]
   trunk_line [$root getName] $root_pin ${group}_trunk $corner_xy
 }
@@ -436,7 +484,7 @@ estimate_parasitics -placement
 # arrival, and each partition pin to it less the partition's insertion delay
 set ::partition_insertion [partition_insertion $::balance_corner]
 set arrivals {}
-foreach group {west east channel} {
+foreach group [clock_groups] {
   lassign [arrival_spread [dict get $group_registers $group] $::balance_corner] - mean
   lappend arrivals $mean
 }
@@ -446,7 +494,7 @@ foreach inst $partitions {
 set ::balance_target [tcl::mathfunc::max {*}$arrivals]
 utl::info FLW 1118 [format "Balance target %.1f ps from the branches' arrivals %s, partition insertion %.1f ps" \
   $::balance_target [lmap arrival $arrivals { format %.1f $arrival }] $::partition_insertion]
-foreach group {west east channel} {
+foreach group [clock_groups] {
   set ::balance_pins [dict get $group_registers $group]
   pad_clock [dict get $::clock_group_roots $group]/A ${group}_clock_delay {
     expr { $::balance_target - [lindex [arrival_spread $::balance_pins $::balance_corner] 1] }
@@ -455,6 +503,19 @@ foreach group {west east channel} {
 hang_clock_pins [lmap entry $gate_delays {
   list [lindex $entry 0] CLK [expr { $::balance_target - [lindex $entry 1] }]
 }]
+
+# The gates load the groups' trees unevenly, so bring every group up to the
+# latest group's mean again
+set means [lmap group [clock_groups] { lindex [arrival_spread [dict get $group_registers $group] $::balance_corner] 1 }]
+set ::balance_target [tcl::mathfunc::max $::balance_target {*}$means]
+utl::info FLW 1123 [format "Groups at %s ps with the clock gates hung, balance target %.1f ps" \
+  [lmap mean $means { format %.1f $mean }] $::balance_target]
+foreach group [clock_groups] {
+  set ::balance_pins [dict get $group_registers $group]
+  pad_clock [dict get $::clock_group_roots $group]/A ${group}_clock_delay {
+    expr { $::balance_target - [lindex [arrival_spread $::balance_pins $::balance_corner] 1] }
+  }
+}
 
 # Drive each partition pin from a buffer beside it, and delay it until the
 # partition's registers meet the top's registers' mean
@@ -488,7 +549,11 @@ foreach entry $::macro_clock_pins {
     lappend targets [list $name clk [expr { $driver_mean - $::sram_lead }]]
   }
 }
-hang_clock_pins $targets
+# Wired straight to its net, without a tap buffer: a tap's long wire to
+# the bank's clock pin made the banks 48 and 83 ps later than their targets
+# on rel1's placement. The bank's pin slows its net, so the net is chosen
+# with room for that.
+hang_clock_pins $targets 0
 foreach entry $targets {
   lassign $entry name - target
   utl::info FLW 1110 [format "%s clock at %.1f ps, %.1f ps after its target" \

@@ -52,8 +52,8 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 
-# Split core_clk's sinks into three groups: the west strip, the east strip
-# and the channels between the partitions. Each group gets a root buffer at
+# Split core_clk's sinks into four groups: the west strip, the east strip
+# and the two halves of the row channel between the partitions. Each group gets a root buffer at
 # the middle of its sinks and a tree of its own. The hook after the tree
 # joins the roots and the partitions to the clock pin by a trunk and delays
 # each branch to one arrival. The roots are BUFx12f, because the tree
@@ -62,7 +62,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set span [partition_span]
 set root_net [[$block findBTerm core_clk] getNet]
-set groups { west {} east {} channel {} }
+set groups [dict create {*}[concat {*}[lmap group [clock_groups] { list $group {} }]]]
 foreach iterm [$root_net getITerms] {
   if { ![$iterm isInputSignal] } {
     continue
@@ -88,6 +88,26 @@ dict for {group pins} $groups {
   utl::info FLW 1117 [format "Clock group %s: %d sinks under %s at (%.1f, %.1f)" \
     $group [llength $pins] [get_full_name $root] {*}$location]
 }
+
+# Hold the driver of every net that gets a tree in place during the tree
+# step. The tree builder clones the driver of a listed net whose sinks lie a
+# long wire apart, one clone a cluster (TritonCTS::cloneClockGaters), unless
+# that driver is fixed. It cloned the channel group's root on rel1's placement,
+# and the clone's net, which is not on the list, got no tree: 91 registers hung
+# behind one buffer. The roots are legalised first; the hook after the tree
+# frees every held driver again.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+set ::clock_held_drivers {}
+foreach net $clock_nets {
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" && [[$driver getInst] getPlacementStatus] == "PLACED" } {
+    [$driver getInst] setPlacementStatus FIRM
+    lappend ::clock_held_drivers [[$driver getInst] getName]
+  }
+}
+utl::info FLW 1121 "Held [llength $::clock_held_drivers] clock drivers in place for the tree"
 
 # Give the tree builder the names as they stand in the database, backslashes included
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join [lmap net $clock_nets { $net getName }]]}"
