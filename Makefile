@@ -190,20 +190,23 @@ level_final_report: level_clock_report
 	    REPORT_SDC=$(CURDIR)/constraints/$(LEVEL).$$1.sdc LEVEL_REPORTS=$(call reports,$(LEVEL)); \
 	done
 
-# Partition views from the routed block, one session a corner, at the clock
-# slew in ps that the top's tree keeps at the partition pins
+# Partition views from the routed block after its post-route ECO, one
+# session a corner, at the clock slew in ps that the top's tree keeps at the
+# partition pins
 VIEW_CLOCK_SLEW := 40
 VIEW_DIR ?= $(BUILD)/sce_part/views
+VIEW_VARIANT := eco
 
-$(call stamps,sce_part)/views: $(call stamps,sce_part)/final FORCE
+$(call stamps,sce_part)/views: $(call stamps,sce_part)/$(VIEW_VARIANT) FORCE
 	$(STAMP) $@ $(call files,$< flow/common/views.tcl $(sce_part_SDC)) --text "$(TOOLS)" \
-	  --text "clock slew $(VIEW_CLOCK_SLEW)" --output $(BUILD)/sce_part/views/sce_part.lef \
+	  --text "clock slew $(VIEW_CLOCK_SLEW)" --text "variant $(VIEW_VARIANT)" \
+	  --output $(BUILD)/sce_part/views/sce_part.lef \
 	  -- $(MAKE) sce_part_views
 
 .PHONY: sce_part_views
 sce_part_views:
 	for corner in WC BC TC; do \
-	  $(call orfs,sce_part,$(DONT_USE)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	  $(call orfs,sce_part,$(DONT_USE)) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
 	    VIEW_CLOCK_SLEW=$(VIEW_CLOCK_SLEW); \
 	done

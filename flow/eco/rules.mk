@@ -59,3 +59,12 @@ level_eco:
 	for file in $(FINAL_FILES); do \
 	  ln -sf ../results/asap7/$(LEVEL)/$(ECO_VARIANT)/$$file $(call eco_folder,$(LEVEL))/$$file; \
 	done
+
+# Hand over both levels after the closure ECO, which mends the hold that the
+# top loses between global route and extraction and the last setup misses
+# of the partition. The partition's views already read its ECO variant.
+$(foreach level,sce_part sce_top,$(eval $(level): $(call stamps,$(level))/eco))
+sce_part sce_top:
+	for file in $(FINAL_FILES); do \
+	  ln -sf eco/$$file $(BUILD)/$@/$$file; \
+	done

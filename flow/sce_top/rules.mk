@@ -11,12 +11,6 @@ $(call stamps,sce_top)/top_clock_report: $(call stamps,sce_top)/final FORCE
 
 sce_top: $(call stamps,sce_top)/top_clock_report
 
-# Hand over the top after the post-route ECO, which mends the hold that the
-# top loses between global route and extraction
-sce_top: $(call stamps,sce_top)/eco
-	for file in $(FINAL_FILES); do \
-	  ln -sf eco/$$file $(BUILD)/sce_top/$$file; \
-	done
 
 # Bump feed points of the top's sign-off configuration, from the top's
 # floorplan. Run it whenever the die changes, and commit the result.
