@@ -4,7 +4,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
-source $::env(LAYER_PARASITICS_FILE)
+# The level's layer RC, as the flow's stages load it
+if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 if { [env_var_exists_and_non_empty ECO_LAYER_RC] } {
   puts "eco: layer RC from $::env(ECO_LAYER_RC)"
   source $::env(ECO_LAYER_RC)
