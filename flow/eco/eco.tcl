@@ -224,8 +224,12 @@ if { "slew" in $repairs || "cap" in $repairs } {
   repair_design_helper
   report_slack "after design repair"
 }
+# Setup by sizing, pin swaps and Vt swaps in place. Rebuffering reads the
+# global routes, which a routed database does not hold for every net: on the
+# partition it stopped with RSZ-0074 (found route to 1 pins, expected 2).
 if { "setup" in $repairs } {
-  repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $change_limit -verbose
+  repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,vt_swap -skip_last_gasp \
+    -max_buffer_percent $change_limit -verbose
   report_slack "after setup repair"
 }
 if { "hold" in $repairs } {
