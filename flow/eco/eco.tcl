@@ -16,15 +16,21 @@ if { [env_var_exists_and_non_empty ECO_LAYER_RC] } {
 }
 
 set block [ord::get_db_block]
-set repairs [expr { [env_var_exists_and_non_empty ECO_REPAIRS] ? $::env(ECO_REPAIRS) : "setup hold" }]
+set repairs [expr { [env_var_exists_and_non_empty ECO_REPAIRS] ? $::env(ECO_REPAIRS) : "setup skew hold" }]
 set hold_margin [expr { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 5 }]
 set setup_margin [expr { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 5 }]
 set change_limit [expr { [env_var_exists_and_non_empty ECO_CHANGE_LIMIT] ? $::env(ECO_CHANGE_LIMIT) : 5 }]
 foreach repair $repairs {
-  if { $repair ni {setup hold slew cap} } {
-    error "eco: unknown repair $repair, give setup, hold, slew or cap"
+  if { $repair ni {setup skew hold slew cap} } {
+    error "eco: unknown repair $repair, give setup, skew, hold, slew or cap"
   }
 }
+
+# Useful skew: register groups of at most this many clock pins, delayed a
+# buffer at a time, whose delay at the slow corner is about the step in ps
+set skew_group_limit 64
+set skew_buffer BUFx2_ASAP7_75t_L
+set skew_step 25.0
 
 # Time against the constraints and the extracted parasitics of every corner
 set ::clock_tree_built 1
@@ -231,6 +237,71 @@ if { "setup" in $repairs } {
   repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap,vt_swap -skip_last_gasp \
     -max_buffer_percent $change_limit -verbose
   report_slack "after setup repair"
+}
+# Useful skew for what sizing left: delay the clock of a small register
+# group that a setup miss ends on, behind a delay buffer in front of all the
+# group's clock pins, where every path that the group launches has the room.
+# The hold repair below then answers for paths into the group.
+if { "skew" in $repairs } {
+  set skew_buffers 0
+  for { set round 0 } { $round < 4 } { incr round } {
+    set clock_nets {}
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
+                    -group_path_count 100 -endpoint_path_count 1] {
+      set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
+      if { $endpoint == "NULL" } {
+        continue
+      }
+      set clock_pin [[$endpoint getInst] findITerm CLK]
+      if { $clock_pin != "NULL" && [$clock_pin getNet] != "NULL" } {
+        dict set clock_nets [[$clock_pin getNet] getName] [get_property $path slack]
+      }
+    }
+    set inserted 0
+    dict for {net_name miss} $clock_nets {
+      set net [$block findNet $net_name]
+      set sinks [lmap iterm [$net getITerms] {
+        expr { [$iterm isInputSignal] ? $iterm : [continue] }
+      }]
+      if { [llength $sinks] > $skew_group_limit } {
+        continue
+      }
+      # The least setup slack of the paths the group launches, in ps
+      set launch 1e9
+      foreach iterm $sinks {
+        foreach output [get_pins -quiet -of_objects [sta::find_instance [string map {\\ {}} [[$iterm getInst] getName]]] \
+                          -filter "direction == output"] {
+          set slack [get_property $output slack_max]
+          if { [string is double -strict $slack] && abs($slack) < 1e6 } {
+            set launch [expr { min($launch, $slack) }]
+          }
+        }
+      }
+      if { $launch < $setup_margin + $skew_step } {
+        puts [format "eco: skew: %s's group launches with %.1f ps, too little to delay it" $net_name $launch]
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm $sinks {
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        lappend xs [expr { $x / double([$block getDbUnitsPerMicron]) }]
+        lappend ys [expr { $y / double([$block getDbUnitsPerMicron]) }]
+      }
+      insert_buffer -buffer_cell $skew_buffer -net $net_name \
+        -load_pins [lmap iterm $sinks { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
+        -location [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]] \
+        -buffer_name eco_skew -net_name eco_skew_net
+      incr inserted
+      puts [format "eco: skew: a delay buffer ahead of the %d clock pins of %s (setup %.1f ps, launch %.1f ps)" \
+        [llength $sinks] $net_name $miss $launch]
+    }
+    incr skew_buffers $inserted
+    if { $inserted == 0 } {
+      break
+    }
+  }
+  report_slack "after $skew_buffers skew buffers"
 }
 if { "hold" in $repairs } {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \

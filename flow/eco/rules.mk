@@ -1,12 +1,14 @@
 # Post-route ECO of each level
 
-# The stage reads a level's final database and writes a flow variant of its
-# own, so the flow's results stay as they are. Give the kit update's settings
-# on the command line, for example
-#   make sce_top-eco ECO_VARIANT=kit ECO_DONT_USE=build/kit/banned_cells.txt \
-#     ECO_LAYER_RC=build/kit/layer_rc.tcl ECO_RCX_RULES=build/kit/rcx_patterns.rules
+# The stage reads a level's final database, of the flow (ECO_FROM = base,
+# after the stage ECO_AFTER = final) or of another variant, and writes a flow
+# variant of its own, so its input stays as it is. The kit update (make eco,
+# flow/kit/rules.mk) gives its settings on the command line.
 ECO_VARIANT ?= eco
-ECO_REPAIRS ?= setup hold
+ECO_FROM ?= base
+ECO_AFTER ?= final
+ECO_EXTRA_INPUTS ?=
+ECO_REPAIRS ?= setup skew hold
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 5
 ECO_CHANGE_LIMIT ?= 5
@@ -17,9 +19,10 @@ ECO_LAYER_RC ?=
 ECO_SCRIPTS := flow/eco/extract.tcl flow/eco/eco.tcl
 
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
+eco_input = $(BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)
 eco_folder = $(BUILD)/$(1)/$(ECO_VARIANT)
 eco_settings = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LATE_CORNERS) \
-  ECO_INPUT=$(call results,$(1))/6_final.odb ECO_SPEF=$(call eco_results,$(1))/5_eco_input.spef \
+  ECO_INPUT=$(call eco_input,$(1))/6_final.odb ECO_SPEF=$(call eco_results,$(1))/5_eco_input.spef \
   ECO_RCX_RULES=$(abspath $(ECO_RCX_RULES)) ECO_REPAIRS='$(ECO_REPAIRS)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
   $(if $(ECO_DONT_USE),ECO_DONT_USE=$(abspath $(ECO_DONT_USE))) $(if $(ECO_LAYER_RC),ECO_LAYER_RC=$(abspath $(ECO_LAYER_RC)))
@@ -28,10 +31,10 @@ orfs_eco = $(call orfs,$(1),$(DONT_USE)) $(call eco_settings,$(1))
 # One target a level, e.g. make sce_top-eco
 $(foreach level,sce_part sce_top,$(eval .PHONY: $(level)-eco)$(eval $(level)-eco: $(call stamps,$(level))/$(ECO_VARIANT)))
 
-$(BUILD)/%/stamps/$(ECO_VARIANT): $(BUILD)/%/stamps/final FORCE
-	$(STAMP) $@ $(call files,$(call results,$*)/6_final.odb $(call results,$*)/6_final.sdc $(ECO_SCRIPTS) \
+$(BUILD)/%/stamps/$(ECO_VARIANT): $(BUILD)/%/stamps/$(ECO_AFTER) FORCE
+	$(STAMP) $@ $(call files,$(call eco_input,$*)/6_final.odb $(call eco_input,$*)/6_final.sdc $(ECO_SCRIPTS) \
 	  $(call ROUTE_INPUTS,$*) flow/common/timing_report.tcl constraints/$*.func.sdc constraints/$*.shift.sdc \
-	  $(ECO_RCX_RULES) $(ECO_DONT_USE) $(ECO_LAYER_RC)) \
+	  $(ECO_RCX_RULES) $(ECO_DONT_USE) $(ECO_LAYER_RC) $(ECO_EXTRA_INPUTS)) \
 	  --text "$(TOOLS)" --text "dont-use $(DONT_USE)" --text "threads $(ROUTE_CORES)" \
 	  --text "repairs $(ECO_REPAIRS), hold $(ECO_HOLD_MARGIN) ps, setup $(ECO_SETUP_MARGIN) ps, limit $(ECO_CHANGE_LIMIT)%" \
 	  --text "route attempts $(ECO_ROUTE_ATTEMPTS)" \
@@ -46,8 +49,8 @@ level_eco:
 	mkdir -p $(call eco_folder,$(LEVEL))/reports
 	$(call orfs_eco,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	$(call orfs_eco,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco
-	cp $(call results,$(LEVEL))/6_final.sdc $(call eco_results,$(LEVEL))/6_1_fill.sdc
-	cp $(call results,$(LEVEL))/6_final.sdc $(call eco_results,$(LEVEL))/6_final.sdc
+	cp $(call eco_input,$(LEVEL))/6_final.sdc $(call eco_results,$(LEVEL))/6_1_fill.sdc
+	cp $(call eco_input,$(LEVEL))/6_final.sdc $(call eco_results,$(LEVEL))/6_final.sdc
 	$(call orfs_eco,$(LEVEL)) RCX_RULES=$(abspath $(ECO_RCX_RULES)) do-6_report do-gds
 	for run in "func WC" "func BC" "shift WC" "shift BC"; do \
 	  set -- $$run; \
@@ -63,7 +66,9 @@ level_eco:
 # Hand over both levels after the closure ECO, which mends the hold that the
 # top loses between global route and extraction and the last setup misses
 # of the partition. The partition's views already read its ECO variant.
+ifeq ($(ECO_VARIANT),eco)
 $(foreach level,sce_part sce_top,$(eval $(level): $(call stamps,$(level))/eco))
+endif
 sce_part sce_top:
 	for file in $(FINAL_FILES); do \
 	  ln -sf eco/$$file $(BUILD)/$@/$$file; \
