@@ -71,6 +71,15 @@ signoff_level() {
 step signoff-sce_part signoff_level sce_part
 step signoff-sce_top signoff_level sce_top
 
+# Sign-off of the kit update's ECO of each level, against its frozen database
+signoff_eco() {
+  needs "build/$1/kit/6_final.odb" "build/$1/kit/6_final.gds" "build/$1/6_final.odb" &&
+    signoff run "signoff/$1_eco.toml" -j "$jobs" --out "$out/$1_eco"
+}
+
+step signoff-sce_part_eco signoff_eco sce_part
+step signoff-sce_top_eco signoff_eco sce_top
+
 # Floorplan and scan targets of the final databases
 targets() {
   needs "build/$1/6_final.odb" &&
@@ -93,8 +102,16 @@ banned() {
     python3 scripts/banned_cells.py --list "$checks/banned_cells.txt" build/sce_part/6_final.v build/sce_top/6_final.v
 }
 
+# The kit update's ECO netlists hold no banned cell
+banned_eco() {
+  needs build/sce_part/kit/6_final.v build/sce_top/kit/6_final.v &&
+    python3 flow/kit/banned_cells.py --platform "$FLOW_HOME/platforms/asap7" --output "$checks/banned_cells.txt" &&
+    python3 scripts/banned_cells.py --list "$checks/banned_cells.txt" build/sce_part/kit/6_final.v build/sce_top/kit/6_final.v
+}
+
 step cells cells
 step banned banned
+step banned-eco banned_eco
 
 # Flat timing on the netlists and parasitics that sign-off wrote
 step flat-timing bash scripts/flat_timing.sh --from signoff --out "$checks/flat_timing" --jobs "$jobs"

@@ -22,3 +22,23 @@ KIT_VARIANT ?= kit
 .PHONY: kit-banned
 kit-banned: $(BUILD)/kit/banned_cells.txt
 	$(PYTHON_EXE) scripts/banned_cells.py --list $< $(foreach level,sce_part sce_top,$(BUILD)/$(level)/$(KIT_VARIANT)/6_final.v)
+
+# Kit update by ECO on each level's frozen database, its closure ECO variant:
+# the partition, then its views, then the top on those views
+KIT_VIEWS := $(BUILD)/sce_part/kit/views
+kit_eco = ECO_VARIANT=$(KIT_VARIANT) ECO_FROM=eco ECO_AFTER=eco ECO_DONT_USE=$(BUILD)/kit/banned_cells.txt \
+  ECO_LAYER_RC=$(KIT_LAYER_RC) ECO_RCX_RULES=$(KIT_RULES)
+
+.PHONY: eco
+eco: sce_part sce_top $(BUILD)/kit/banned_cells.txt $(BUILD)/kit/stamps/capacitance
+	$(MAKE) $(kit_eco) sce_part-eco
+	$(MAKE) $(call stamps,sce_part)/kit_views
+	$(MAKE) $(kit_eco) sce_top_ORFS=PARTITION_DIR=$(KIT_VIEWS) \
+	  ECO_EXTRA_INPUTS="$(KIT_VIEWS)/sce_part.lef $(KIT_VIEWS)/sce_part_ss.lib $(KIT_VIEWS)/sce_part_ff.lib" sce_top-eco
+	$(MAKE) kit-banned
+
+# The partition's views after the kit update, for the top's ECO
+$(call stamps,sce_part)/kit_views: FORCE
+	$(STAMP) $@ $(call files,$(call stamps,sce_part)/$(KIT_VARIANT) flow/common/views.tcl $(sce_part_SDC)) \
+	  --text "$(TOOLS)" --text "clock slew $(VIEW_CLOCK_SLEW)" --output $(KIT_VIEWS)/sce_part.lef \
+	  -- $(MAKE) VIEW_VARIANT=$(KIT_VARIANT) VIEW_DIR=$(KIT_VIEWS) sce_part_views
