@@ -1,12 +1,15 @@
 #!/bin/bash
 # Sign-off of every level and the project's own checks
 #
-# bash scripts/signoff_all.sh   (SIGNOFF_JOBS sets the threads of each step, 2 by default)
+# bash scripts/signoff_all.sh   (SIGNOFF_JOBS sets the threads of each step, 2 by default;
+#                               SIGNOFF_RECORD=1 records the figures in runs/signoff.csv)
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-2}
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures (commit it after)
+record=$([ "${SIGNOFF_RECORD:-0}" = 1 ] && echo --record || true)
 out=build/signoff
 checks=$out/checks
 pending=signoff/pending
@@ -65,7 +68,7 @@ step own-tests own_tests
 # Sign-off of the partition, then of the top, which reads the partition's report
 signoff_level() {
   needs "build/$1/6_final.odb" "build/$1/6_final.gds" &&
-    signoff run "signoff/$1.toml" -j "$jobs" --out "$out/$1"
+    signoff run "signoff/$1.toml" -j "$jobs" --out "$out/$1" $record
 }
 
 step signoff-sce_part signoff_level sce_part
@@ -74,7 +77,7 @@ step signoff-sce_top signoff_level sce_top
 # Sign-off of the kit update's ECO of each level, against its frozen database
 signoff_eco() {
   needs "build/$1/kit/6_final.odb" "build/$1/kit/6_final.gds" "build/$1/6_final.odb" &&
-    signoff run "signoff/$1_eco.toml" -j "$jobs" --out "$out/$1_eco"
+    signoff run "signoff/$1_eco.toml" -j "$jobs" --out "$out/$1_eco" $record
 }
 
 step signoff-sce_part_eco signoff_eco sce_part

@@ -1,5 +1,5 @@
-# Channel estimator top sign-off after the kit update ECO
-include = ["signoff/sce_top.limits.toml", "signoff/sce_top.bumps.toml"]
+# Channel estimator top sign-off after the kit update's ECO
+include = ["signoff/sce_top.limits.toml", "signoff/sce_top.bumps.toml", "signoff/sce_top.common.toml"]
 design = "design.json"
 
 [files]
@@ -23,86 +23,19 @@ name = "FF"
 role = "fast"
 rcx = "build/kit/rcx_patterns.rules"
 
-# The ECO edits the frozen database, so its logic, ports, pins and outline stay
+# The ECO edits the frozen database, the closure ECO variant that
+# build/sce_top/6_final.odb links to: its logic, ports, pins, pin order and
+# outline stay, and no start cell moves
 [frozen]
 start = "build/sce_top/6_final.odb"
-keep = ["logic", "ports", "pins", "pin_order", "outline"]
-reason = "The kit update is taken as an ECO on the frozen top: cells are resized and buffered, and nothing else may change."
+keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
+reason = "The kit update is taken as an ECO on the frozen top: cells are swapped, resized and buffered, and nothing else may change."
 
-# At most 5% of the standard cells changed
+# At most 5% of the start's standard cells changed
 [[goal]]
 figure = "eco_changed_pct"
-value = "(cells_added + cells_removed + cells_resized) * 100.0 / placed_cells"
+value = "(cells_added + cells_removed + cells_resized) * 100.0 / (placed_cells - cells_added + cells_removed)"
 max = 5.0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sce_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sce_top.shift.sdc"]
-
-# scan ports: the budgets of their clock's other ports in functional mode, the tester's in shift
-[[timing.port]]
-name = "scan_in[20]"
-modes = ["func"]
-input_ns = [0.0, 7.3]
-
-[[timing.port]]
-name = "scan_out[20]"
-modes = ["func"]
-output_ns = [0.0, 7.3]
-
-[[timing.port]]
-name = "scan_in"
-modes = ["func"]
-input_ns = [0.0, 0.36]
-
-[[timing.port]]
-name = "scan_out"
-modes = ["func"]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = ["scan_in", "core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_out"
-modes = ["shift"]
-output_ns = [0.0, 4.0]
-
-# functional ports keep their budgets in shift
-[[timing.port]]
-name = "tone_*"
-modes = ["shift"]
-input_ns = [0.0, 0.36]
-
-[[timing.port]]
-name = "est_*"
-modes = ["shift"]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = ["reg_req", "reg_we", "reg_addr", "reg_wdata"]
-modes = ["shift"]
-input_ns = [0.0, 7.3]
-
-[[timing.port]]
-name = ["reg_ack", "reg_rdata"]
-modes = ["shift"]
-output_ns = [0.0, 7.3]
-
-# drivers and loads of every port
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[macro]]
-name = "fakeram_256x128"
 
 [[macro]]
 name = "sce_part"
@@ -110,39 +43,3 @@ lef = "build/sce_part/kit/views/sce_part.lef"
 gds = "build/sce_part/kit/6_final.gds"
 lib = { slow = "build/sce_part/kit/views/sce_part_ss.lib", typical = "build/sce_part/kit/views/sce_part_tt.lib", fast = "build/sce_part/kit/views/sce_part_ff.lib" }
 report = "build/signoff/sce_part_eco/report.json"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "The flow adds the scan flip-flops and chains after synthesis."
-
-# register port
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_port.xfer_req", "u_regfile.core_done", "u_reset.core_ready"]
-gated_by = ["u_reset.core_ready"]
-reason = "The request into core_clk, and the done pulse and core-in-reset status into reg_clk, each pass a two-stage sce_sync. The stretched core reset clears the core side's synchroniser."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.xfer_we", "u_reg_port.xfer_addr", "u_reg_port.xfer_wdata"]
-reason = "The reg_clk side holds them from request to acknowledge, and the core takes them only after the synchronised request."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regfile.core_rdata"]
-reason = "The core's read holding register is stable before its done pulse, which the reg_clk side synchronises before it captures the data."
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "Asynchronous reset pins, each through its own two-stage synchroniser."
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "scan_mode routes the reset pins past their synchronisers, so that the tester drives every reset."
