@@ -2,7 +2,8 @@
 # Sign-off of every level and the project's own checks
 #
 # bash scripts/signoff_all.sh   (SIGNOFF_JOBS sets the threads of each step, 2 by default;
-#                               SIGNOFF_RECORD=1 records the figures in runs/signoff.csv)
+#                               SIGNOFF_RECORD=1 records the figures in runs/signoff.csv,
+#                               SIGNOFF_PARALLEL=1 runs the frozen and the ECO sign-off side by side)
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -71,17 +72,35 @@ signoff_level() {
     signoff run "signoff/$1.toml" -j "$jobs" --out "$out/$1" $record
 }
 
-step signoff-sce_part signoff_level sce_part
-step signoff-sce_top signoff_level sce_top
-
 # Sign-off of the kit update's ECO of each level, against its frozen database
 signoff_eco() {
   needs "build/$1/kit/6_final.odb" "build/$1/kit/6_final.gds" "build/$1/6_final.odb" &&
     signoff run "signoff/$1_eco.toml" -j "$jobs" --out "$out/$1_eco" $record
 }
 
-step signoff-sce_part_eco signoff_eco sce_part
-step signoff-sce_top_eco signoff_eco sce_top
+# The frozen design's and the ECO's sign-off, one after the other or, with
+# SIGNOFF_PARALLEL=1, side by side (each level after its partition)
+frozen_chain() {
+  step signoff-sce_part signoff_level sce_part
+  step signoff-sce_top signoff_level sce_top
+}
+eco_chain() {
+  # Start after the frozen partition's run, so that no two runs record their
+  # figures in runs/signoff.csv at the same moment
+  while [ ! -f "$checks/signoff-sce_part.result" ]; do
+    sleep 10
+  done
+  step signoff-sce_part_eco signoff_eco sce_part
+  step signoff-sce_top_eco signoff_eco sce_top
+}
+if [ "${SIGNOFF_PARALLEL:-0}" = 1 ]; then
+  frozen_chain &
+  eco_chain &
+  wait
+else
+  frozen_chain
+  eco_chain
+fi
 
 # Floorplan and scan targets of the final databases
 targets() {
