@@ -56,3 +56,12 @@ handoff_level:
 	done
 	$(OPENROAD_EXE) -python -no_splash -exit scripts/pin_table.py --odb $(call handoff_files,$(LEVEL))/6_final.odb \
 	  --out $(HANDOFF)/$(LEVEL)/$(LEVEL)_pins.rst
+
+# Pin tables of both levels' ECO design for the documents. Run it after
+# make eco, and commit doc/pins_sce_part.rst and doc/pins_sce_top.rst.
+.PHONY: pin-tables
+pin-tables:
+	for level in sce_part sce_top; do \
+	  $(OPENROAD_EXE) -python -no_splash -exit scripts/pin_table.py --odb $(call handoff_files,$$level)/6_final.odb \
+	    --out doc/pins_$$level.rst; \
+	done
