@@ -26,8 +26,12 @@ kit-banned: $(BUILD)/kit/banned_cells.txt
 # Kit update by ECO on each level's frozen database, its closure ECO variant:
 # the partition, then its views, then the top on those views
 KIT_VIEWS := $(BUILD)/sce_part/kit/views
+# The update repairs slew and capacitance too, and keeps 20 ps of setup in
+# hand: the first kit ECO of rel3's partition met setup by 5.2 ps on its
+# estimate and missed it by 7.4 ps extracted, with three pins over the slew
+# limit that no repair had looked at.
 kit_eco = ECO_VARIANT=$(KIT_VARIANT) ECO_FROM=eco ECO_AFTER=eco ECO_DONT_USE=$(BUILD)/kit/banned_cells.txt \
-  ECO_LAYER_RC=$(KIT_LAYER_RC) ECO_RCX_RULES=$(KIT_RULES)
+  ECO_LAYER_RC=$(KIT_LAYER_RC) ECO_RCX_RULES=$(KIT_RULES) ECO_REPAIRS='slew cap setup skew hold' ECO_SETUP_MARGIN=20
 
 .PHONY: eco
 eco: sce_part sce_top $(BUILD)/kit/banned_cells.txt $(BUILD)/kit/stamps/capacitance
