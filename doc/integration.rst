@@ -49,15 +49,16 @@ records the mean insertion delay of the level's own registers, in
 ==========  ================  ===========================  =================================
 corner      Liberty           sign-off uses it for         partition's mean insertion delay
 ==========  ================  ===========================  =================================
-SS          ``_ss.lib``       setup and hold               247.1 ps (run rel1)
-TT          ``_tt.lib``       clock slew and power         186.5 ps (run rel1)
-FF          ``_ff.lib``       hold                         152.4 ps (run rel1)
+SS          ``_ss.lib``       setup and hold               273.0 ps (run rel3-kit)
+TT          ``_tt.lib``       clock slew and power         206.2 ps (run rel3-kit)
+FF          ``_ff.lib``       hold                         168.7 ps (run rel3-kit)
 ==========  ================  ===========================  =================================
 
-The SS corner is 0.63 V and 100 C. The top's own insertion delay after
-routing is given by the sign-off run record in *Runs*. At the clock-tree
-stage of run top-route-10 the top's registers saw 464 to 541 ps at SS and
-285 to 331 ps at FF.
+The SS corner is 0.63 V and 100 C. The views are those of the kit update's
+ECO design; the frozen partition's views gave 268.2, 202.7 and 165.9 ps
+(run rel3). The top's own insertion delay after routing is given by the
+sign-off run record in *Runs*. At the clock-tree stage of run rel3 the top's
+registers saw 493 to 540 ps at SS and 301 to 334 ps at FF.
 
 The constraint files are written by flow/handoff/write_sdc.tcl. It reads the
 project's constraints as sign-off reads them, on the routed level with its
@@ -246,19 +247,20 @@ Power
 -----
 
 The supplies are ``VDD`` and ``VSS``. The block's supply pins are its M9
-straps, which run north to south as pairs of 1.6 um straps every 25 um, over
-an M8 mesh of the same pitch. Signals use M2 to M7, and M8 and M9 carry only
+straps, which run north to south as pairs of 2.0 um straps every 8 um, over
+an M8 mesh of the same pitch and M7 straps every 3.6 um. Signals use M2 to M7, and M8 and M9 carry only
 the supply over the whole die. No layer is left free for chip wiring across
-the block. Sign-off of rel1 gave one partition 60.05 mW at TT with the
-activity of the top testbench's workload run. The top's power is given by the
+the block. Sign-off of rel3 gave one partition 60.16 mW at TT with the
+activity of the top testbench's workload run (60.31 mW after the kit
+update). The top's power is given by the
 sign-off run record.
 
 Feed the block from bumps over it. The top's drop is analysed with an
 assumed bump array: each rail has bumps 50 um apart, with the VSS array
 offset from the VDD array by half a pitch both ways, and a 16 um pad centred
 over an M9 strap of its rail. Each M9 strap under a pad is fed every 4 um.
-On the frozen die that is 55 VDD bumps with 275 feed points and 50 VSS bumps
-with 250 (signoff/sce_top.bumps.toml, written by scripts/bump_sources.py from
+On the frozen die that is 55 VDD bumps with 825 feed points and 50 VSS bumps
+with 750 (signoff/sce_top.bumps.toml, written by scripts/bump_sources.py from
 the top's floorplan). A sparser or shifted bump map needs the analysis again
 with your bumps.
 
@@ -274,7 +276,9 @@ level       share  measured (VDD, VSS)                              run
 sce_part    0.5%   1.816%, 0.774% with the grid as first built      route-3
 sce_part    0.5%   0.263%, 0.158% with the present grid             part-ir
 sce_part    0.5%   0.184%, 0.169% with the present grid             rel1
+sce_part    0.5%   0.157%, 0.170% with the present grid             rel3
 sce_top     2.0%   6.82%, 5.68%, worst at the partitions' pins      rel1-eco
+sce_top     2.0%   1.23%, 1.43% with the present grid               rel3-kit
 ==========  =====  ===============================================  ======================
 
 The present partition grid takes no halo around the SRAMs and has an M5
@@ -310,23 +314,18 @@ invert once at each flip-flop of a chain. The scan shift simulation
 What is still open
 ------------------
 
-The block is not signed off: no level has given SIGNOFF PASS. These misses
-stand, each with its last figure:
+The block is not signed off. The kit update's partition gives SIGNOFF PASS
+(run rel3-kit); the frozen partition, the frozen top and the kit update's
+top do not. These misses stand, each with its last figure (signoff/pending
+holds the full list with the causes):
 
 =================================  ===========================================================
 item                               state
 =================================  ===========================================================
-setup of the partition             -2.6 ps at SS on one endpoint of the phase unit (run rel1).
-die area of both levels            one site wider than the frozen outlines (run rel1): the
-                                   floorplan sized the partition from its netlist. The flow
-                                   now keeps the frozen core, and no build has run with it.
-static IR drop of the top          6.82% on VDD and 5.68% on VSS against 2.0% (run rel1-eco),
-                                   worst at the partitions' supply pins.
-clocks and slew of the top         clock slew 142 ps at TT on 103 pins and signal slew
-                                   0.416 ns on five pins of the channel stages (run
-                                   rel1-eco), where the tree builder cloned the channel
-                                   group's root.
-flat timing                        setup -2.6 ps at SS (the partition's endpoint) and hold
-                                   -6.4 ps at FF on four endpoints of the top's channel
-                                   stages (runs rel1 and rel1-eco).
+setup of the frozen partition      -4.6 ps at SS on one endpoint of the phase unit (run rel3);
+                                   the kit update's partition meets it (+8.5 ps).
+clocks of the top                  port-register skew 52.0 ps against 45.2 ps and clock slew
+                                   63.6 ps at TT against 60 on 10 pins (run rel3).
+gate simulation of the top         the final netlist fails from one of four random starts in
+                                   every functional run (run rel3); not diagnosed.
 =================================  ===========================================================

@@ -763,13 +763,20 @@ M5 and M6 straps, and adds:
 =======  ==============================================  =====  =======  =====
 layer    use                                             width  spacing  pitch
 =======  ==============================================  =====  =======  =====
-M7       straps across the die, joined to the            0.544  0.096    10.8
+M7       straps across the die, joined to the            0.544  0.096    3.6
          partitions' M6 pins
-M8       mesh over the whole die                         1.6    0.4      25
-M9       mesh over the whole die, the block's supply     1.6    0.4      25
+M8       mesh over the whole die                         2.0    0.4      8
+M9       mesh over the whole die, the block's supply     2.0    0.4      8
          pins
 =======  ==============================================  =====  =======  =====
 
+The four partitions draw about 60 mW each, some 2.2 W/mm2 over their
+outlines, through this grid. With M7 at 10.8 um and M8 and M9 of 1.6 um at
+25 um the top dropped 6.8% on VDD (run rel1-eco); a drop study of grid
+designs on the floorplan (scripts/grid_study.sh, run top-grid) found the M7
+straps that join the partitions' pins to carry most of it, and the grid
+above gives 1.23% and 1.43% in sign-off (run rel3-kit). M7 may be at most
+0.64 um wide and M8 and M9 2.0 um; M7 keeps 70% of its tracks for signals.
 The M6 to M7 and M8 to M9 cuts are spaced wider than the grid generator's
 default, which breaks the kit's cut spacing. The reference banks get M5 straps
 over their M4 supply pins, as in the partition. Signals use M2 to M7, and M8
@@ -790,8 +797,8 @@ both ways. A 16 um pad is centred over an M9 strap of its rail, and each M9
 strap under a pad gets a feed point every 4 um. scripts/bump_sources.py writes
 these points from the top's floorplan into the top's sign-off configuration
 (signoff/sce_top.bumps.toml), and must be run again whenever the die changes.
-On the frozen die there are 55 VDD bumps with 275 points and 50 VSS bumps with
-250 points.
+On the frozen die there are 55 VDD bumps with 825 points and 50 VSS bumps with
+750 points, two or three M9 straps under each pad.
 
 The frozen partition (run route-3) drops 1.82% on VDD and 0.77% on VSS,
 over its 0.5% share. The drop sits in the first cell row above the SRAMs and
@@ -805,7 +812,7 @@ Clocking
 --------
 
 ``core_clk`` enters on the north edge above the column channel, with
-``core_rst_n`` beside it (x = 298.14 um in the top's floorplan). Each
+``core_rst_n`` beside it. Each
 partition takes ``core_clk`` at the middle of its pin edge (x = 122.51 um of
 245.05 um). ``reg_clk`` enters at the west end of the north edge
 (x = 1.98 um), above the corner of the strip that holds the register port.
@@ -848,27 +855,38 @@ west strip           a root at the middle of its sinks and a tree of its own,
                      taps and the register file
 east strip           the same for the output stages of the estimate lanes
 channel stages       the same for the lane, broadcast and estimate stages in
-                     the channels
+                     the row channel, in two groups, its west and its east
+                     half (one group, a line of sinks 460 um long, spread
+                     its registers over 83 ps)
 reference banks      hung on the west tree, ahead of the registers that drive
                      them
 ``reg_clk``          a tree of its own from its pin at the north-west corner
 ===================  ==========================================================
 
-Inside each group the tree builder balances the clock pins it is given. A
+The group roots and every other driver of a net that gets a tree are held
+in place during the tree step, because the tree builder otherwise clones a
+driver whose sinks lie a long wire apart and leaves the clone's net without a
+tree (run rel1). Inside each group the tree builder balances the clock pins
+it is given. A
 clock gate of up to 24 registers drives them straight, so they come about
 45 ps after the free registers of the same leaf. The free registers of each
 leaf and each small gate are therefore delayed on their own to the group's
 ninth decile, and the gates of larger registers banks are hung early by the
-delay of their own trees. The trunk is then built and each branch is delayed
-at its root to the latest branch, the partitions by their recorded insertion
-delay. Clock slew is held to 60 ps at TT at every pin, partition pins
+delay of their own trees, each behind a tap buffer beside the driver of the
+net it hangs on, so that the group's root net does not take its wire. The
+trunk is then built and each branch is delayed at its root to the latest
+branch, the partitions by their recorded insertion delay, and once more after
+the gates are hung. Clock slew is held to 60 ps at TT at every pin, partition pins
 included.
 
-Built this way on route-3's views (run top-route-10), the top's registers
-see 464 to 541 ps at SS (77 ps of skew) and 285 to 331 ps at FF, the
-partitions' registers meet the top's mean within 6 ps at SS, and the top
-needs about 3,900 hold buffers, most of them on scan links. The reference
-banks come 13 to 22 ps ahead of their drivers, short of the 60 ps planned.
+Built this way on rel3's placement and views (run rel3), the top's
+registers see 493 to 540 ps at SS (46.8 ps of skew) and 301 to 334 ps at FF
+after the tree stage, the partitions' registers meet the top's mean within
+6 ps at SS, and the top needs about 3,100 hold buffers, most of them on scan
+links. After routing, sign-off reads 52.0 ps of skew at the port registers
+against the 45.2 ps allowed and 63.6 ps of clock slew on 10 pins against
+60 ps, both open. The reference banks come about 40 to 47 ps ahead of their
+drivers, short of the 60 ps planned.
 
 Sizes
 -----

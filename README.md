@@ -11,71 +11,85 @@ SRAM macros.
 
 ![sce_top after routing](runs/sce_top_route.png)
 
-The picture is the routed top of run rel1 (cbca5fa, before its post-route
-ECO, see [runs](runs/index.rst)): the four partitions in a 2 x 2 array with
-the row and column channels between them, and the two reference banks at the
-west edge of the strip. rel1's routed partition is in
+The picture is the routed top of run rel3 after its post-route ECO (flow of
+2398582, see [runs](runs/index.rst)): the four partitions in a 2 x 2 array
+with the row and column channels between them, the west strip with the two
+reference banks, and the east output stages. rel3's routed partition is in
 runs/sce_part_route.png and its placement density in
-runs/sce_part_density.png; the IR drop map of the new partition grid (run
-part-ir) is in runs/sce_part_ir.png.
+runs/sce_part_density.png; the drop maps of both levels from rel3's sign-off
+(`scripts/ir_map.py`, VDD above and VSS below) are runs/sce_part_ir.png and
+runs/sce_top_ir.png (the top from its second sign-off run).
 
 ## Status
 
-The design is **not signed off**. The last clean build, rel1, ran
-`make signoff` on an export of cbca5fa into an empty build folder. Its top was
-then taken through the post-route ECO stage (rel1-eco, flow of 1f367af) and
-signed off again with the sign-off configuration of 6bbdb28. Every miss stands with its figure and cause in
-`signoff/pending`:
+The design is **not signed off**. The last clean build, rel3, started from an
+empty build folder and built both levels with `make` (see
+[runs](runs/index.rst), Clean build of the frozen core). Its partition stages
+to GDS ran on an export of 7beec63, and its later stages on exports of
+2398582 (top, post-route ECO) and 8d1cf41 (the partition's ECO and views) into
+the same folder; the partition's inputs are the same files in all three, so
+its stamps stood. The sign-off runs used the configuration of c27063e, and
+`scripts/signoff_all.sh` was not run as one script: its steps ran one by one
+on the same databases, as runs/index.rst records. Every miss stands with its
+figure and cause in `signoff/pending`:
 
-- `sce_part` passes 25 checks, IR drop included (0.18%), and misses setup by
-  2.6 ps on one endpoint and its die-area goal by one site. The assertion-only
-  RTL change of cbca5fa moved synthesis by 141 cells, and the floorplan, which
-  then sized the core from the netlist, widened the outline by 0.054 um. The
-  flow keeps the frozen core from 1f367af on, but no build has run with it.
-- `sce_top` after the ECO meets setup and hold at every corner and passes
-  structure, crossings, power, equiv, rtl, lvs, routing, bench and coverage.
-  It misses its IR drop (6.82% on VDD against 2.0%, worst at the partitions'
-  supply pins), the die-area goal (it follows the partition), and clock and
-  signal slew in the channel stages, where the tree builder cloned the
-  channel group's root on rel1's placement. Gate simulation passes on the synthesised and the final
-  netlist from every start. `levels` fails with the partition.
-- Both levels also fail sign-off's `record` check, which compares their
-  figures with the runs recorded before (route-3, route-7) until a full run
-  is made with `--record`.
-- Flat timing across the hierarchy misses setup by 2.6 ps (the partition's
-  endpoint) and hold by 6.4 ps at FF on four endpoints of the top's channel
-  stages, against -55.5 ps on route-7.
+- `sce_part` (frozen design, rel3) passes 28 checks, IR drop (0.16% / 0.17%),
+  drc, lvs, equiv, rtl, gatesim and the die-area goal among them. It misses
+  setup by 4.6 ps at SS on one endpoint of the phase unit's product add,
+  after three attempts (flow margin, ECO sizing, ECO useful skew): SIGNOFF
+  OPEN, 28 checks passed, with the figures recorded in runs/signoff.csv.
+- `sce_top` (frozen design, rel3, after its post-route ECO) meets setup and
+  hold at every corner and in both modes, its IR drop (1.23% VDD, 1.43% VSS against
+  2.0%, 6.8% before the grid was redesigned), electrical, the
+  die-area goal, equiv, rtl, lvs, routing and bench. It misses the
+  port-register skew (52.0 ps against 45.2 ps, 26 of 328 port registers) and
+  clock slew at TT (63.6 ps against 60 on 10 of 4,408 pins), and gate
+  simulation of the final netlist fails from one of the four starts in all
+  ten functional runs (an assertion of u_part2 at 1,000 ns), not diagnosed.
+  `levels` fails with the partition.
+- The kit update, taken as an ECO on both frozen databases (`make eco`, flow
+  of 463c5ee): the partition's ECO gives **SIGNOFF PASS** with
+  `signoff/sce_part_eco.toml` (29 checks, the frozen table among them: 43 of
+  40,477 cells changed, 0 banned cells, setup +8.5 ps at SS on the raised
+  rules). The top's ECO (484 of 16,076 cells changed, 3.01%; 0 banned
+  cells) gives SIGNOFF FAIL with `signoff/sce_top_eco.toml`: 28 checks pass,
+  frozen, slack (setup +55.4 ps at SS, hold +1.0 ps at FF), electrical, IR
+  (1.23% / 1.43%), drc, lvs and levels among them; clocks (port-register skew
+  53.0 ps, clock slew 67.4 ps at TT on 30 pins) and gatesim fail as at the
+  frozen top.
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
-| functional bench (9 runs partition, 12 top) | all pass | all pass | rel1 sign-off (cbca5fa); rel1-eco sign-off (ECO flow 1f367af on rel1) | closed |
-| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel1 sign-off (cbca5fa) | closed |
-| latency spread over hops | 0 | 0 | bench figure, rel1 sign-off (cbca5fa) | closed |
-| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel1 sign-off (cbca5fa) | closed |
-| coverage, both levels (in CI) | 90% lines and branches | pass | rel1 sign-off (cbca5fa); rel1-eco sign-off (ECO flow 1f367af on rel1) | closed |
-| mutants, partition | 85% of 30, 70% of 20 | pass | rel1 sign-off (cbca5fa) | closed |
-| setup at SS, partition | no violation, about 30 ps kept | -2.6 ps on one endpoint | rel1 sign-off (cbca5fa) | **open** |
-| hold at SS and FF, partition | no violation | +2.8 ps at FF | rel1 sign-off (cbca5fa) | closed |
-| setup at SS, top | no violation | +64.4 ps | rel1-eco flow report (1f367af) | closed |
-| hold at SS and FF, top | no violation | met at every corner (-31.6 ps before the ECO) | rel1-eco sign-off (ECO flow 1f367af on rel1) | closed |
-| flat timing across the hierarchy | no violation | setup -2.6 ps at SS; hold -6.4 ps at FF | `scripts/flat_timing.sh --from flow` on rel1 and rel1-eco (1f367af) | **open** |
-| clock slew and port-register skew, top | 60 ps, 45 ps | 142 ps at TT on 103 pins | rel1-eco sign-off (ECO flow 1f367af on rel1) | **open** |
-| signal slew, top | 0.32 ns | 0.416 ns on 5 pins (0.97 ns on route-7) | rel1-eco sign-off (ECO flow 1f367af on rel1) | **open** |
-| static IR drop, partition | 0.5% | 0.184% VDD, 0.169% VSS (1.82% on route-3) | rel1 sign-off (cbca5fa) | closed |
-| static IR drop, top | 2.0% | 6.82% VDD, 5.68% VSS | rel1-eco sign-off (ECO flow 1f367af on rel1) | **open** |
-| die area, both levels | locked goals | one site wide at both levels | rel1 sign-off (cbca5fa) | **open** |
-| DRC, LVS, GDS, both levels | clean | clean | rel1 sign-off (cbca5fa); rel1-eco sign-off (ECO flow 1f367af on rel1) | closed |
-| mutants, top | 85% of 30, 70% of 20 | pass | rel1-eco sign-off (ECO flow 1f367af on rel1) | closed |
-| post-route ECO, top | at most 5% of cells changed | 286 of 16,029 (1.78%), 0 routing violations | rel1-eco, `make sce_top-eco` stage (1f367af) | closed |
-| partition utilisation (routed) | 54% within 2 points | 54.1% | rel1 sign-off (cbca5fa) | closed |
-| scan chains and shift, partition | 4 chains, each in one domain | 4 chains shift correctly | `scripts/scan_shift.py` on rel1 | closed |
-| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of 6bbdb28 | closed |
-| SLVT share | at most 32% of cells | 17.3% partition, 8.4% top | rel1 (cbca5fa), rel1-eco (1f367af) | closed |
-| cells, partition | 39,400 routed within 10% (estimate 26,000) | 37,016 at synthesis, 40,619 routed (+3.1%) | rel1 (cbca5fa) | closed |
-| cells, top | 15,600 routed within 10% (estimate 14,000) | 16,222 routed (+4.0%), 3,484 hold buffers | rel1-eco (1f367af) | closed |
-| cells, block | 173,200 routed within 10% (estimate about 118,000) | 4 x 40,619 + 16,222 = 178,698 (+3.2%) | rel1 (cbca5fa) and rel1-eco (1f367af) | closed |
+| functional bench (12 runs partition, 16 top) | all pass | all pass | rel3 sign-off (c27063e) | closed |
+| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel3 sign-off (c27063e) | closed |
+| latency spread over hops | 0 | 0 | bench figure, rel3 sign-off (c27063e) | closed |
+| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel3 sign-off (c27063e) | closed |
+| coverage, both levels (in CI) | 90% lines and branches | pass | rel3 sign-off (c27063e) | closed |
+| mutants, both levels | 85% of 30, 70% of 20 | pass | rel3 sign-off (c27063e) | closed |
+| setup at SS, partition | no violation, about 30 ps kept | -4.6 ps on one endpoint | rel3 sign-off (c27063e) | **open** |
+| hold at SS and FF, partition | no violation | +4.7 ps | rel3 sign-off (c27063e) | closed |
+| setup and hold, top | no violation | met at every corner, both modes; setup +80.3 ps at SS (flow report) | rel3 sign-off (c27063e) | closed |
+| flat timing across the hierarchy | no violation | setup -4.5 ps at SS (the partition's endpoint); hold -3.5 ps at FF on four scan inputs inside two partitions; the top's endpoints and the boundary paths meet | `scripts/flat_timing.sh --from signoff` on rel3 (c27063e) | **open** |
+| port-register skew, top | 45.2 ps | 52.0 ps at SS, 26 of 328 port registers | rel3 sign-off (c27063e) | **open** |
+| clock slew, top | 60 ps | 63.6 ps at TT on 10 of 4,408 pins (142 ps in rel1) | rel3 sign-off (c27063e) | **open** |
+| signal slew, top | 0.32 ns | met (0.416 ns in rel1) | rel3 sign-off (c27063e) | closed |
+| static IR drop, partition | 0.5% | 0.157% VDD, 0.170% VSS | rel3 sign-off (c27063e) | closed |
+| static IR drop, top | 2.0% | 1.23% VDD, 1.43% VSS (6.82% in rel1) | rel3 second top sign-off run (c27063e) | closed |
+| gate simulation, top final netlist | every run from every start | 14 of 24 (fails from one start in 10 functional runs) | rel3 sign-off (c27063e) | **open** |
+| die area, both levels | locked goals | 27,756 and 142,380 um2, met | rel3 sign-off (c27063e) | closed |
+| DRC, LVS, GDS, both levels | clean | clean | rel3 sign-off (c27063e) | closed |
+| post-route ECO, both levels | at most 5% of cells changed | 8 of 40,472 (partition), 381 of 15,839 (top), 0 routing violations at the top | rel3, `make sce_part` and `make sce_top` (8d1cf41, 2398582) | closed |
+| partition utilisation (routed) | 54% within 2 points | 54.1% | rel3 (c27063e) | closed |
+| scan chains and shift, both levels | chains in one domain, each shifts | 4 and 21 chains shift correctly | `scripts/scan_shift.py` on rel3 (c27063e) | closed |
+| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run | closed |
+| SLVT share | at most 32% of cells | 17.4% partition, 8.4% top, 16.6% block | `scripts/check_cells.py` on rel3 | closed |
+| cells, partition | 39,400 routed within 10% (estimate 26,000) | 37,016 at synthesis, 40,477 routed (+2.7%) | rel3 | closed |
+| cells, top | 15,600 routed within 10% (estimate 14,000) | 16,076 routed (+3.1%), 3,309 hold buffers | rel3 | closed |
+| cells, block | 173,200 routed within 10% (estimate about 118,000) | 4 x 40,477 + 16,076 = 177,984 (+2.8%) | rel3 | closed |
 | `WIENER_WINDOWS` | 1 to 3, nearest the size | 1 | set at fa850d7 | closed |
-| banned cells of the kit update | none | 0 in both final netlists | `scripts/banned_cells.py` on rel1 and rel1-eco (1f367af) | closed before the update |
+| banned cells of the kit update | none | 0 in both frozen netlists | `scripts/banned_cells.py` on rel3 | closed before the update |
+| kit update, partition | sign-off with the raised rules, frozen table, at most 5% of cells changed, no banned cell | SIGNOFF PASS; 43 of 40,477 cells (0.11%), 0 banned | rel3-kit sign-off (463c5ee, configuration of 451b1ec) | closed |
+| kit update, top | the same | SIGNOFF FAIL: clocks and gatesim; 484 of 16,076 cells (3.01%), 0 banned | rel3-kit sign-off (463c5ee, configuration of 451b1ec and the except list of this commit) | **open** |
 
 The planned size is corrected to the frozen RTL at one Wiener window, the
 low end of its accepted range. The specification's Sizes section derives it
@@ -84,6 +98,36 @@ sign-off limits of 52,000 cells a partition and 28,000 at the top are
 ceilings at twice each level's estimate, so the project's own count
 (`scripts/check_cells.py`) holds every level to the corrected plan within
 10%. The top is over it by its hold buffers.
+
+### Release 1.0
+
+Release 1.0 is the hand-off of this commit's design: the kit update's ECO of
+the frozen rel3 databases, built by `make` (closure) and `make eco` (kit
+update) and handed over by `make views` into `build/handoff/` (GDS, abstract
+LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner, a stand-alone
+SDC of each mode, the pin tables). The committed pin tables are
+doc/pins_sce_part.rst and doc/pins_sce_top.rst (`make pin-tables`,
+generated). **The block is not signed off**: the release carries its open
+items, and chip integration should read doc/integration.rst before using
+the views.
+
+| level | frozen design (rel3) | kit update's ECO (rel3-kit) |
+|---|---|---|
+| `sce_part` | SIGNOFF OPEN (28 checks pass): setup -4.6 ps at SS on one endpoint | **SIGNOFF PASS** (29 checks) |
+| `sce_top` | SIGNOFF FAIL: clocks (port-register skew, clock slew) and gatesim of the final netlist; levels follows the partition | SIGNOFF FAIL (28 checks pass): clocks and gatesim of the final netlist |
+
+Closed: function, bench, coverage and mutants at both levels; equivalence
+and RTL comparison of both final netlists; setup and hold of the top at every
+corner; IR drop of both levels; DRC, LVS and routing; the die-area goals;
+the post-route ECO and the kit update's ECO within their change limits, with
+no banned cell; scan shift of every chain; the cell counts and SLVT share.
+
+Open (signoff/pending): the frozen partition's setup (-4.6 ps), the top's
+port-register skew and clock slew, gate simulation of the top's final
+netlist from one random start, and the levels check that follows them.
+Flat timing across the hierarchy, on sign-off's netlists and parasitics of
+the frozen design, misses setup by 4.5 ps (the partition's endpoint) and
+hold by 3.5 ps at FF on four scan inputs inside two partitions.
 
 ### RTL freeze
 
@@ -125,11 +169,16 @@ scan target check. It ends with a line `N passed, M failed`.
 
 | command | what it does |
 |---|---|
-| `make` | every level from synthesis to GDS (`sce_part`, its views per corner, then `sce_top` and its post-route ECO), the counts and pictures |
+| `make` | every level from synthesis to GDS and through its post-route ECO (`sce_part` and its views per corner, then `sce_top`), the counts and pictures: the frozen design |
 | `make sce_top-eco`, `make sce_part-eco` | the post-route ECO stage on a level's routed database, into a flow variant (`ECO_VARIANT`, default `eco`) |
 | `make kit` | the kit update's banned-cell list and raised extraction rules and layer RC, derived from the installed kit into `build/kit/` |
-| `make views` | the hand-off set of both levels into `build/handoff/` |
-| `make signoff` | `make`, then `scripts/signoff_all.sh`: `signoff run` in full at `sce_part` and `sce_top`, the target and cell checks, banned cells, flat timing and the scan shift simulation |
+| `make eco` | the kit update as an ECO on both frozen databases: the partition, its views, then the top, into the `kit` variant |
+| `make views` | the hand-off set of the kit update's design into `build/handoff/` (after `make eco`) |
+| `make pin-tables` | the committed pin tables doc/pins_sce_part.rst and doc/pins_sce_top.rst (after `make eco`) |
+| `make bumps` | the top's bump feed points, signoff/sce_top.bumps.toml, from the top's floorplan |
+| `make signoff` | `make`, `make eco`, then `scripts/signoff_all.sh`: `signoff run` in full on the frozen and the ECO configuration of both levels, the target and cell checks, banned cells, flat timing and the scan shift simulation (`SIGNOFF_PARALLEL=1` runs the two chains side by side, `SIGNOFF_RECORD=1` records the figures) |
+| `bash scripts/grid_study.sh DB GRID OUT` | the static drop of a top grid design at the floorplan, an estimate for designing the grid |
+| `python3 scripts/ir_map.py --dir build/signoff/LEVEL/ir ...` | a level's drop map from sign-off's voltage files |
 | `make ci` | the continuous-integration checks above |
 | `python3 model/gen_cases.py` | regenerate the bench cases in `tests/cases/` |
 | `python3 model/test_model.py` | the model's self-test |
@@ -137,7 +186,10 @@ scan target check. It ends with a line `N passed, M failed`.
 
 `build/` is a link to a folder under `/var/cache` on the build machine; a
 clean checkout builds into a plain `build/` folder. Stages are redone when
-the content of their inputs changes.
+the content of their inputs changes. The detailed route and the ECO stages
+also stamp their thread count (`ROUTE_CORES`), so a later `make` on the same
+build folder must give the count the build was made with (rel3: 8), or those
+stages and all after them run again.
 
 ## Tools
 
