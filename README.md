@@ -28,7 +28,8 @@ empty build folder and built both levels with `make` (see
 to GDS ran on an export of 7beec63, and its later stages on exports of
 2398582 (top, post-route ECO) and 8d1cf41 (the partition's ECO and views) into
 the same folder; the partition's inputs are the same files in all three, so
-its stamps stood. The sign-off runs used the configuration of c27063e, and
+its stamps stood. The sign-off runs used the configuration of c27063e (the
+kit update's with the `except` lists of 451b1ec and 5be0e4b), and
 `scripts/signoff_all.sh` was not run as one script: its steps ran one by one
 on the same databases, as runs/index.rst records. Every miss stands with its
 figure and cause in `signoff/pending`:
@@ -38,7 +39,9 @@ figure and cause in `signoff/pending`:
   setup by 4.6 ps at SS on one endpoint of the phase unit's product add,
   after three attempts (flow margin, ECO sizing, ECO useful skew): SIGNOFF
   OPEN, 28 checks passed, with the figures recorded in runs/signoff.csv.
-- `sce_top` (frozen design, rel3, after its post-route ECO) meets setup and
+- `sce_top` (frozen design, rel3, after its post-route ECO) gives SIGNOFF
+  OPEN in its second run (26 checks pass; open: gatesim, clocks, levels). It
+  meets setup and
   hold at every corner and in both modes, its IR drop (1.23% VDD, 1.43% VSS against
   2.0%, 6.8% before the grid was redesigned), electrical, the
   die-area goal, equiv, rtl, lvs, routing and bench. It misses the
@@ -114,7 +117,7 @@ the views.
 | level | frozen design (rel3) | kit update's ECO (rel3-kit) |
 |---|---|---|
 | `sce_part` | SIGNOFF OPEN (28 checks pass): setup -4.6 ps at SS on one endpoint | **SIGNOFF PASS** (29 checks) |
-| `sce_top` | SIGNOFF FAIL: clocks (port-register skew, clock slew) and gatesim of the final netlist; levels follows the partition | SIGNOFF FAIL (28 checks pass): clocks and gatesim of the final netlist |
+| `sce_top` | SIGNOFF OPEN (26 checks pass): clocks (port-register skew, clock slew), gatesim of the final netlist, and levels, which follows the partition | SIGNOFF FAIL (28 checks pass): clocks and gatesim of the final netlist |
 
 Closed: function, bench, coverage and mutants at both levels; equivalence
 and RTL comparison of both final netlists; setup and hold of the top at every
