@@ -10,6 +10,10 @@ HANDOFF_VARIANT := $(KIT_VARIANT)
 HANDOFF_PART_VIEWS := $(BUILD)/sce_part/$(HANDOFF_VARIANT)/views
 handoff_files = $(BUILD)/$(1)/$(HANDOFF_VARIANT)
 
+# Pin table of level $(1) of the hand-off design into file $(2)
+pin_table = $(OPENROAD_EXE) -python -no_splash -exit scripts/pin_table.py --odb $(call handoff_files,$(1))/6_final.odb \
+  --out $(2)
+
 .PHONY: views handoff_views handoff_level handoff_top_views
 
 # Collect every view of the ECO's design into build/handoff/LEVEL/, after make eco
@@ -54,14 +58,12 @@ handoff_level:
 	    HANDOFF_SDC=$(HANDOFF)/$(LEVEL)/$(LEVEL).$$mode.sdc HANDOFF_MACRO_LIBS=$(HANDOFF_RAM_LIB) \
 	    $(if $(filter sce_top,$(LEVEL)),HANDOFF_BLOCK_VIEWS=$(HANDOFF_PART_VIEWS) PARTITION_DIR=$(HANDOFF_PART_VIEWS)); \
 	done
-	$(OPENROAD_EXE) -python -no_splash -exit scripts/pin_table.py --odb $(call handoff_files,$(LEVEL))/6_final.odb \
-	  --out $(HANDOFF)/$(LEVEL)/$(LEVEL)_pins.rst
+	$(call pin_table,$(LEVEL),$(HANDOFF)/$(LEVEL)/$(LEVEL)_pins.rst)
 
 # Pin tables of both levels' ECO design for the documents. Run it after
 # make eco, and commit doc/pins_sce_part.rst and doc/pins_sce_top.rst.
 .PHONY: pin-tables
 pin-tables:
 	for level in sce_part sce_top; do \
-	  $(OPENROAD_EXE) -python -no_splash -exit scripts/pin_table.py --odb $(call handoff_files,$$level)/6_final.odb \
-	    --out doc/pins_$$level.rst; \
+	  $(call pin_table,$$level,doc/pins_$$level.rst); \
 	done
