@@ -84,13 +84,13 @@ figure and cause in `signoff/pending`:
 | post-route ECO, both levels | at most 5% of cells changed | 8 of 40,472 (partition), 381 of 15,839 (top), 0 routing violations at the top | rel3, `make sce_part` and `make sce_top` (8d1cf41, 2398582) | closed |
 | partition utilisation (routed) | 54% within 2 points | 54.1% | rel3 (c27063e) | closed |
 | scan chains and shift, both levels | chains in one domain, each shifts | 4 and 21 chains shift correctly | `scripts/scan_shift.py` on rel3 (c27063e) | closed |
-| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run | closed |
-| SLVT share | at most 32% of cells | 17.4% partition, 8.4% top, 16.6% block | `scripts/check_cells.py` on rel3 | closed |
-| cells, partition | 39,400 routed within 10% (estimate 26,000) | 37,016 at synthesis, 40,477 routed (+2.7%) | rel3 | closed |
-| cells, top | 15,600 routed within 10% (estimate 14,000) | 16,076 routed (+3.1%), 3,309 hold buffers | rel3 | closed |
-| cells, block | 173,200 routed within 10% (estimate about 118,000) | 4 x 40,477 + 16,076 = 177,984 (+2.8%) | rel3 | closed |
+| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of d0fc397 | closed |
+| SLVT share | at most 32% of cells | 17.4% partition, 8.4% top, 16.6% block | `scripts/check_cells.py` (c27063e) on rel3 | closed |
+| cells, partition | 39,400 routed within 10% (estimate 26,000) | 37,016 at synthesis, 40,477 routed (+2.7%) | `scripts/check_cells.py` (c27063e) on rel3 | closed |
+| cells, top | 15,600 routed within 10% (estimate 14,000) | 16,076 routed (+3.1%), 3,309 hold buffers | `scripts/check_cells.py` (c27063e) on rel3; flow report of the top's ECO (2398582) | closed |
+| cells, block | 173,200 routed within 10% (estimate about 118,000) | 4 x 40,477 + 16,076 = 177,984 (+2.8%) | `scripts/check_cells.py` (c27063e) on rel3 | closed |
 | `WIENER_WINDOWS` | 1 to 3, nearest the size | 1 | set at fa850d7 | closed |
-| banned cells of the kit update | none | 0 in both frozen netlists | `scripts/banned_cells.py` on rel3 | closed before the update |
+| banned cells of the kit update | none | 0 in both frozen netlists | `scripts/banned_cells.py` (c27063e) on rel3 | closed before the update |
 | kit update, partition | sign-off with the raised rules, frozen table, at most 5% of cells changed, no banned cell | SIGNOFF PASS; 43 of 40,477 cells (0.11%), 0 banned | rel3-kit sign-off (463c5ee, configuration of 451b1ec) | closed |
 | kit update, top | the same | SIGNOFF FAIL: clocks and gatesim; 484 of 16,076 cells (3.01%), 0 banned | rel3-kit sign-off (463c5ee, configuration of 451b1ec and the except list of this commit) | **open** |
 
