@@ -49,13 +49,17 @@ module sce_combine
   output logic [EST_TAG_WIDTH-1:0] est_tag
 );
 
-  // Hold the checks off until rst_n has been low once. Gate simulation starts
-  // every register at random, and the pin reset takes five core_clk edges to
-  // reach rst_n in functional mode.
+  // Hold the checks off until rst_n has been low at two edges in a row. Gate
+  // simulation starts every register at random, so rst_n can read low at one
+  // edge at time zero before any reset has acted, while a check's own
+  // registers still hold their random start. The pin reset takes five
+  // core_clk edges to reach rst_n in functional mode.
+  logic reset_low  = 1'b0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
       reset_seen <= 1'b1;
     end
   end
