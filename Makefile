@@ -243,13 +243,12 @@ pictures: sce_part sce_top
 	  PICTURE=$(CURDIR)/runs/sce_part_density.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_splash flow/common/density.tcl
 
-# Every level to GDS and through the kit update's ECO, then the sign-off
-# command on the frozen and the ECO design and the project's own checks
+# Every level to GDS and through the kit update's ECO, the sign-off command
+# on the frozen and the ECO design, each as soon as its inputs are built,
+# then the reports and pictures of make all and the project's own checks
 signoff:
 	@test -f scripts/signoff_all.sh || { echo "signoff: scripts/signoff_all.sh does not exist, so sign-off cannot run"; exit 1; }
-	$(MAKE) all
-	$(MAKE) eco
-	bash scripts/signoff_all.sh
+	SIGNOFF_BUILD=1 bash scripts/signoff_all.sh
 
 # Partition through global placement for CI, from the main build's netlist.
 # CI has about 12 minutes, so this copy skips the floorplan's timing repair

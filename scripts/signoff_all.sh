@@ -3,7 +3,9 @@
 #
 # bash scripts/signoff_all.sh   (SIGNOFF_JOBS sets the threads of each step, 2 by default;
 #                               SIGNOFF_RECORD=1 records the figures in runs/signoff.csv,
-#                               SIGNOFF_PARALLEL=1 runs the frozen and the ECO sign-off side by side)
+#                               SIGNOFF_PARALLEL=1 runs the frozen and the ECO sign-off side by side,
+#                               SIGNOFF_BUILD=1 builds every level and the kit update first, as
+#                               make signoff does, each sign-off starting once its inputs are built)
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -58,7 +60,8 @@ needs() {
 # Show first that the project's own checks fail on bad inputs
 own_tests() {
   local failed=0 test
-  for test in tests/test_check_targets.py tests/test_check_cells.py tests/test_banned_cells.py tests/test_flat_timing.py; do
+  for test in tests/test_check_targets.py tests/test_check_cells.py tests/test_banned_cells.py tests/test_flat_timing.py \
+      tests/test_frozen_except.py; do
     python3 $test || failed=1
   done
   return $failed
@@ -78,28 +81,62 @@ signoff_eco() {
     signoff run "signoff/$1_eco.toml" -j "$jobs" --out "$out/$1_eco" $record
 }
 
-# The frozen design's and the ECO's sign-off, one after the other or, with
-# SIGNOFF_PARALLEL=1, side by side (each level after its partition)
-frozen_chain() {
-  step signoff-sce_part signoff_level sce_part
-  step signoff-sce_top signoff_level sce_top
-}
-eco_chain() {
-  # Start after the frozen partition's run, so that no two runs record their
-  # figures in runs/signoff.csv at the same moment
-  while [ ! -f "$checks/signoff-sce_part.result" ]; do
-    sleep 10
+# Wait until a step has its verdict
+wait_for() {
+  local name
+  for name in "$@"; do
+    while [ ! -f "$checks/$name.result" ]; do
+      sleep 10
+    done
   done
-  step signoff-sce_part_eco signoff_eco sce_part
-  step signoff-sce_top_eco signoff_eco sce_top
 }
-if [ "${SIGNOFF_PARALLEL:-0}" = 1 ]; then
-  frozen_chain &
-  eco_chain &
+
+if [ "${SIGNOFF_BUILD:-0}" = 1 ]; then
+  # Build the partition with its closure ECO and views, and the kit update's
+  # inputs. Then two chains side by side: the top's build, and the
+  # partition's kit ECO with both partition sign-offs; then the top's kit
+  # ECO beside the frozen top's sign-off, and the ECO top's sign-off. Every
+  # make here takes the command line's variables from make signoff.
+  step build-sce_part make sce_part kit
+  part_chain() {
+    step build-kit-sce_part make kit-part
+    step signoff-sce_part signoff_level sce_part
+    step signoff-sce_part_eco signoff_eco sce_part
+  }
+  top_chain() {
+    step build-sce_top make sce_top
+    wait_for signoff-sce_part build-kit-sce_part
+    step signoff-sce_top signoff_level sce_top &
+    step build-kit-sce_top make kit-top
+    step signoff-sce_top_eco signoff_eco sce_top
+    wait
+  }
+  part_chain &
+  top_chain &
   wait
+  step build-reports make counts banned pictures
 else
-  frozen_chain
-  eco_chain
+  # The frozen design's and the ECO's sign-off, one after the other or, with
+  # SIGNOFF_PARALLEL=1, side by side (each level after its partition)
+  frozen_chain() {
+    step signoff-sce_part signoff_level sce_part
+    step signoff-sce_top signoff_level sce_top
+  }
+  eco_chain() {
+    # Start after the frozen partition's run, so that no two runs record their
+    # figures in runs/signoff.csv at the same moment
+    wait_for signoff-sce_part
+    step signoff-sce_part_eco signoff_eco sce_part
+    step signoff-sce_top_eco signoff_eco sce_top
+  }
+  if [ "${SIGNOFF_PARALLEL:-0}" = 1 ]; then
+    frozen_chain &
+    eco_chain &
+    wait
+  else
+    frozen_chain
+    eco_chain
+  fi
 fi
 
 # Floorplan and scan targets of the final databases

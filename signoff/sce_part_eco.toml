@@ -30,10 +30,13 @@ rcx = "build/kit/rcx_patterns.rules"
 start = "build/sce_part/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
 reason = "The kit update is taken as an ECO on the frozen partition: cells are swapped, resized and buffered, and nothing else may change."
-# The cells that the update upsized, which legalisation shifted by one to four
-# sites within their rows (rel3's kit ECO); no other start cell moved
+# The cells that the update resized, which legalisation shifted within their
+# rows: the ECO locks every other start cell, names each start cell that
+# moved in its change report, and make eco writes them here
+# except: begin, written by scripts/frozen_except.py from the ECO's change report
 except = ["_51499_", "_51894_", "place8925", "u_slope.sum_q[1]$_DFF_P_", "u_vector.x_reg[17]$_DFF_P_",
           "u_vector.x_reg[26]$_DFF_P_", "u_vector.x_reg[2]$_DFF_P_"]
+# except: end
 
 # At most 5% of the start's standard cells changed
 [[goal]]

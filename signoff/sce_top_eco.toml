@@ -30,12 +30,15 @@ rcx = "build/kit/rcx_patterns.rules"
 start = "build/sce_top/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
 reason = "The kit update is taken as an ECO on the frozen top: cells are swapped, resized and buffered, and nothing else may change."
-# The cells that the update upsized, which legalisation shifted within their
-# rows (rel3's kit ECO); no other start cell moved
+# The cells that the update resized, which legalisation shifted within their
+# rows: the ECO locks every other start cell, names each start cell that
+# moved in its change report, and make eco writes them here
+# except: begin, written by scripts/frozen_except.py from the ECO's change report
 except = ["_08822_", "_09251_", "_09258_", "_09264_", "_09266_", "_09314_", "_11759_", "_11760_", "_11762_",
           "_11767_", "u_channel_in.data_out[71]$_DFF_P_", "u_channel_out.data_out[125]$_DFF_P_",
           "u_regfile.core_rdata[18]$_SDFFCE_PP0P_", "place3896", "place3934", "place3949", "place4151",
           "place4196", "place4198", "place4199", "place4200", "place4206", "place4208"]
+# except: end
 
 # At most 5% of the start's standard cells changed
 [[goal]]

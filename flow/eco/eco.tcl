@@ -21,8 +21,8 @@ set hold_margin [expr { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(
 set setup_margin [expr { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 5 }]
 set change_limit [expr { [env_var_exists_and_non_empty ECO_CHANGE_LIMIT] ? $::env(ECO_CHANGE_LIMIT) : 5 }]
 foreach repair $repairs {
-  if { $repair ni {setup skew hold slew cap} } {
-    error "eco: unknown repair $repair, give setup, skew, hold, slew or cap"
+  if { $repair ni {clock setup skew hold slew cap} } {
+    error "eco: unknown repair $repair, give clock, setup, skew, hold, slew or cap"
   }
 }
 
@@ -159,6 +159,175 @@ proc cell_setup_slack { inst } {
     }
   }
   return $worst
+}
+
+# Clock repair: size up, in place, the drivers of the clock nets whose pins
+# see too much slew, and of the nets whose port registers arrive later than
+# the window around the port registers' mean arrival. Port registers are
+# those that a port matching ECO_PORT_REGEX reaches through buffers alone.
+# Both are read at the slow corner, against ECO_CLOCK_SLEW and ECO_PORT_SKEW
+# in ps; the wires stay as extracted, so only the drivers' pins move.
+if { "clock" in $repairs } {
+  set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+  set port_skew_limit $::env(ECO_PORT_SKEW)
+  set port_regex $::env(ECO_PORT_REGEX)
+  set dbu [$block getDbUnitsPerMicron]
+
+  proc passes_buffer { inst } {
+    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+  }
+  # Registers that a net reaches through buffers, forwards or backwards
+  proc port_registers { net forward depth } {
+    set found {}
+    if { $net eq "NULL" || $depth > 16 } {
+      return $found
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal]) } {
+        continue
+      }
+      if { [passes_buffer $inst] } {
+        foreach other [$inst getITerms] {
+          if { ($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal]) } {
+            lappend found {*}[port_registers [$other getNet] $forward [expr { $depth + 1 }]]
+          }
+        }
+      } elseif { [$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK" } {
+        lappend found $inst
+      }
+    }
+    return $found
+  }
+  set port_regs {}
+  foreach bterm [$block getBTerms] {
+    if { [regexp $port_regex [$bterm getName]] } {
+      lappend port_regs {*}[port_registers [$bterm getNet] [expr { [$bterm getIoType] eq "INPUT" }] 0]
+    }
+  }
+  set port_regs [lsort -unique $port_regs]
+  if { [llength $port_regs] == 0 } {
+    error "eco: clock: no register at a port matching $port_regex"
+  }
+
+  # The next larger drive of a clock cell's function, in its Vt, that no list bars
+  proc larger_clock_cell { name } {
+    if { ![regexp $::drive_pattern $name - base - flavour] } {
+      return ""
+    }
+    set area [get_property [lindex [get_lib_cells $name] 0] area]
+    set best ""
+    foreach cell [get_lib_cells -quiet ${base}x*_ASAP7_75t_$flavour] {
+      set candidate [get_name $cell]
+      if { $candidate in $::listed || [string match *xp* $candidate] || [string match *x1p* $candidate]
+           || ![regexp $::drive_pattern $candidate - candidate_base] || $candidate_base ne $base
+           || ![sta::equiv_cells [lindex [get_lib_cells $name] 0] $cell] } {
+        continue
+      }
+      set candidate_area [get_property $cell area]
+      if { $candidate_area > $area && ($best eq "" || $candidate_area < [lindex $best 1]) } {
+        set best [list $candidate $candidate_area]
+      }
+    }
+    return [lindex $best 0]
+  }
+  proc clock_pin_arrival { inst } {
+    set pin [get_pins -quiet [get_full_name [sta::find_instance [string map {\\ {}} [$inst getName]]]]/CLK]
+    return [get_property $pin arrival_max_rise]
+  }
+
+  # The latest clock arrival or the worst slew at a driver's sinks, in ps
+  proc clock_sinks_worst { inst cause } {
+    set worst -1e9
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach sink [[$iterm getNet] getITerms] {
+        if { ![$sink isInputSignal] } {
+          continue
+        }
+        set pin [sta::find_pin [string map {\\ {}} [[$sink getInst] getName]]/[[$sink getMTerm] getName]]
+        set value [get_property $pin [expr { $cause eq "late" ? "arrival_max_rise" : "slew_max" }]]
+        if { [string is double -strict $value] } {
+          set worst [expr { max($worst, $value) }]
+        }
+      }
+    }
+    return $worst
+  }
+
+  set clock_sized 0
+  set clock_done {}
+  for { set round 1 } { $round <= 6 } { incr round } {
+    # Late port registers
+    set arrivals {}
+    foreach inst $port_regs {
+      lappend arrivals [clock_pin_arrival $inst]
+    }
+    set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    set drivers [dict create]
+    set late 0
+    set worst_skew 0.0
+    foreach inst $port_regs arrival $arrivals {
+      set worst_skew [expr { max($worst_skew, abs($arrival - $mean)) }]
+      if { $arrival - $mean > $port_skew_limit } {
+        incr late
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if { $driver ne "NULL" } {
+          dict set drivers [[$driver getInst] getName] late
+        }
+      }
+    }
+    # Clock pins over the slew limit
+    set slow_pins 0
+    set worst_slew 0.0
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      set worst_slew [expr { max($worst_slew, $slew) }]
+      if { $slew > $clock_slew_limit } {
+        incr slow_pins
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if { $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+          dict set drivers [[[$net getFirstOutput] getInst] getName] slew
+        }
+      }
+    }
+    puts [format "eco: clock: round %d, %d port registers, %.1f ps from their mean (%d over %.1f), clock slew %.1f ps (%d pins over %.1f)" \
+      $round [llength $port_regs] $worst_skew $late $port_skew_limit $worst_slew $slow_pins $clock_slew_limit]
+    # Size each driver up by one drive, and keep it only where its sinks gain
+    set sized 0
+    dict for {name cause} $drivers {
+      set inst [$block findInst $name]
+      if { [[$inst getMaster] isBlock] || $name in $clock_done } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set larger [larger_clock_cell $master]
+      if { $larger eq "" } {
+        puts "eco: clock: $name $master has no larger drive"
+        lappend clock_done $name
+        continue
+      }
+      set sta_inst [sta::find_instance [string map {\\ {}} $name]]
+      set before [clock_sinks_worst $inst $cause]
+      replace_cell $sta_inst $larger
+      set after [clock_sinks_worst $inst $cause]
+      if { $after > $before - 0.5 } {
+        replace_cell $sta_inst $master
+        puts [format "eco: clock: %s stays %s, %s gave %.1f ps against %.1f ps (%s)" $name $master $larger $after $before $cause]
+        lappend clock_done $name
+        continue
+      }
+      puts [format "eco: clock: %s %s now %s, %.1f ps to %.1f ps (%s)" $name $master $larger $before $after $cause]
+      incr sized
+    }
+    incr clock_sized $sized
+    if { $sized == 0 } {
+      break
+    }
+  }
+  report_slack "after sizing $clock_sized clock drivers"
 }
 
 # Swap the cells that drive each hold path to a slower Vt, nearest the
@@ -399,9 +568,11 @@ foreach inst [concat $added $resized] {
     }
   }
 }
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation] } {
+    lappend moved $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
@@ -416,6 +587,14 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
+
+# Name each start cell that legalisation moved, for the frozen check's exceptions
+set report [open $::env(REPORTS_DIR)/eco_changes.rpt a]
+foreach name $moved {
+  puts $report "moved $name"
+}
+close $report
+puts "eco: [llength $moved] start cells moved"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 source_step_tcl POST GLOBAL_ROUTE

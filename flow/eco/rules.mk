@@ -21,9 +21,27 @@ ECO_SCRIPTS := flow/eco/extract.tcl flow/eco/eco.tcl
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 eco_input = $(BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)
 eco_folder = $(BUILD)/$(1)/$(ECO_VARIANT)
+# Settings of one level, on top of those of every level
+# The partition keeps 10 ps of hold in hand, since flat timing reads hold
+# inside a partition 4 to 6 ps worse than the partition alone (rel3: -3.5 ps
+# flat on scan inputs that the partition alone met by 4.7 ps).
+sce_part_ECO_HOLD_MARGIN ?= 10
+# The top also sizes its clock drivers, for the port registers' window of
+# 45.2 ps around their mean and the clock slew limit of 60 ps at TT. Both
+# are read here at the slow corner, with the flow's derates: on rel3's top
+# the latest port register read 71.9 ps from the mean where sign-off read
+# 52.0, so 50 ps here stands for about 36 at sign-off.
+sce_top_ECO_EXTRA_REPAIRS ?= clock
+sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_SKEW=50 ECO_CLOCK_SLEW=70
+eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
+eco_repairs = $(strip $($(1)_ECO_EXTRA_REPAIRS) $(ECO_REPAIRS))
+eco_level_text = repairs $(call eco_repairs,$(1)), hold $(call eco_hold_margin,$(1)) ps, \
+  setup $(ECO_SETUP_MARGIN) ps, limit $(ECO_CHANGE_LIMIT)%, $($(1)_ECO_CLOCK_SETTINGS)
+
 eco_settings = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LATE_CORNERS) \
   ECO_INPUT=$(call eco_input,$(1))/6_final.odb ECO_SPEF=$(call eco_results,$(1))/5_eco_input.spef \
-  ECO_RCX_RULES=$(abspath $(ECO_RCX_RULES)) ECO_REPAIRS='$(ECO_REPAIRS)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_RCX_RULES=$(abspath $(ECO_RCX_RULES)) ECO_REPAIRS='$(call eco_repairs,$(1))' \
+  ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)) $($(1)_ECO_CLOCK_SETTINGS) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
   $(if $(ECO_DONT_USE),ECO_DONT_USE=$(abspath $(ECO_DONT_USE))) $(if $(ECO_LAYER_RC),ECO_LAYER_RC=$(abspath $(ECO_LAYER_RC)))
 orfs_eco = $(call orfs,$(1),$(DONT_USE)) $(call eco_settings,$(1))
@@ -36,7 +54,7 @@ $(BUILD)/%/stamps/$(ECO_VARIANT): $(BUILD)/%/stamps/$(ECO_AFTER) FORCE
 	  $(call ROUTE_INPUTS,$*) flow/common/timing_report.tcl constraints/$*.func.sdc constraints/$*.shift.sdc \
 	  $(ECO_RCX_RULES) $(ECO_DONT_USE) $(ECO_LAYER_RC) $(ECO_EXTRA_INPUTS)) \
 	  --text "$(TOOLS)" --text "dont-use $(DONT_USE)" --text "threads $(ROUTE_CORES)" \
-	  --text "repairs $(ECO_REPAIRS), hold $(ECO_HOLD_MARGIN) ps, setup $(ECO_SETUP_MARGIN) ps, limit $(ECO_CHANGE_LIMIT)%" \
+	  --text "$(call eco_level_text,$*)" \
 	  --text "route attempts $(ECO_ROUTE_ATTEMPTS)" \
 	  --output $(call eco_results,$*)/6_final.gds --output $(call eco_results,$*)/6_final.spef \
 	  --output $(call eco_folder,$*)/reports/timing_shift_ff.rpt \
