@@ -26,6 +26,10 @@ eco_folder = $(BUILD)/$(1)/$(ECO_VARIANT)
 # inside a partition 4 to 6 ps worse than the partition alone (rel3: -3.5 ps
 # flat on scan inputs that the partition alone met by 4.7 ps).
 sce_part_ECO_HOLD_MARGIN ?= 10
+# It also keeps 15 ps of setup in hand: on rel3's partition the useful-skew
+# step read +8.7 ps before routing, with its new nets unextracted, and the
+# routed result read -4.6 ps.
+sce_part_ECO_SETUP_MARGIN ?= 15
 # The top also sizes its clock drivers, for the port registers' window of
 # 45.2 ps around their mean and the clock slew limit of 60 ps at TT. Both
 # are read here at the slow corner, with the flow's derates: on rel3's top
@@ -33,16 +37,18 @@ sce_part_ECO_HOLD_MARGIN ?= 10
 # 52.0, so 50 ps here stands for about 36 at sign-off.
 sce_top_ECO_EXTRA_REPAIRS ?= clock
 sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_SKEW=50 ECO_CLOCK_SLEW=70
+comma := ,
 eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
+eco_setup_margin = $(or $($(1)_ECO_SETUP_MARGIN),$(ECO_SETUP_MARGIN))
 eco_repairs = $(strip $($(1)_ECO_EXTRA_REPAIRS) $(ECO_REPAIRS))
 eco_level_text = repairs $(call eco_repairs,$(1)), hold $(call eco_hold_margin,$(1)) ps, \
-  setup $(ECO_SETUP_MARGIN) ps, limit $(ECO_CHANGE_LIMIT)%, $($(1)_ECO_CLOCK_SETTINGS)
+  setup $(call eco_setup_margin,$(1)) ps, limit $(ECO_CHANGE_LIMIT)%$(if $($(1)_ECO_CLOCK_SETTINGS),$(comma) $($(1)_ECO_CLOCK_SETTINGS))
 
 eco_settings = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LATE_CORNERS) \
   ECO_INPUT=$(call eco_input,$(1))/6_final.odb ECO_SPEF=$(call eco_results,$(1))/5_eco_input.spef \
   ECO_RCX_RULES=$(abspath $(ECO_RCX_RULES)) ECO_REPAIRS='$(call eco_repairs,$(1))' \
   ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)) $($(1)_ECO_CLOCK_SETTINGS) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+  ECO_SETUP_MARGIN=$(call eco_setup_margin,$(1)) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
   $(if $(ECO_DONT_USE),ECO_DONT_USE=$(abspath $(ECO_DONT_USE))) $(if $(ECO_LAYER_RC),ECO_LAYER_RC=$(abspath $(ECO_LAYER_RC)))
 orfs_eco = $(call orfs,$(1),$(DONT_USE)) $(call eco_settings,$(1))
 

@@ -31,7 +31,8 @@ KIT_VIEWS := $(BUILD)/sce_part/kit/views
 # estimate and missed it by 7.4 ps extracted, with three pins over the slew
 # limit that no repair had looked at.
 kit_eco = ECO_VARIANT=$(KIT_VARIANT) ECO_FROM=eco ECO_AFTER=eco ECO_DONT_USE=$(BUILD)/kit/banned_cells.txt \
-  ECO_LAYER_RC=$(KIT_LAYER_RC) ECO_RCX_RULES=$(KIT_RULES) ECO_REPAIRS='slew cap setup skew hold' ECO_SETUP_MARGIN=20
+  ECO_LAYER_RC=$(KIT_LAYER_RC) ECO_RCX_RULES=$(KIT_RULES) ECO_REPAIRS='slew cap setup skew hold' ECO_SETUP_MARGIN=20 \
+  sce_part_ECO_SETUP_MARGIN=20
 
 # make eco runs both levels; make kit-part and make kit-top one level each
 # (kit-top after kit-part), so that the top's closure can run beside kit-part
