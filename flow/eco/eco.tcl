@@ -161,9 +161,10 @@ proc cell_setup_slack { inst } {
   return $worst
 }
 
-# Clock repair: size up, in place, the drivers of the clock nets whose pins
-# see too much slew, and of the nets whose port registers arrive later than
-# the window around the port registers' mean arrival. Port registers are
+# Clock repair: size, in place, the drivers of the clock nets whose pins see
+# too much slew (up) and of the nets whose port registers arrive outside the
+# window around the port registers' mean arrival (up when late, down when
+# early, within the slew limit). Port registers are
 # those that a port matching ECO_PORT_REGEX reaches through buffers alone.
 # Both are read at the slow corner, against ECO_CLOCK_SLEW and ECO_PORT_SKEW
 # in ps; the wires stay as extracted, so only the drivers' pins move.
@@ -210,8 +211,9 @@ if { "clock" in $repairs } {
     error "eco: clock: no register at a port matching $port_regex"
   }
 
-  # The next larger drive of a clock cell's function, in its Vt, that no list bars
-  proc larger_clock_cell { name } {
+  # The next larger (step 1) or smaller (step -1) drive of a clock cell's
+  # function, in its Vt, that no list bars
+  proc other_clock_cell { name step } {
     if { ![regexp $::drive_pattern $name - base - flavour] } {
       return ""
     }
@@ -225,7 +227,7 @@ if { "clock" in $repairs } {
         continue
       }
       set candidate_area [get_property $cell area]
-      if { $candidate_area > $area && ($best eq "" || $candidate_area < [lindex $best 1]) } {
+      if { $step * ($candidate_area - $area) > 0 && ($best eq "" || $step * ($candidate_area - [lindex $best 1]) < 0) } {
         set best [list $candidate $candidate_area]
       }
     }
@@ -236,7 +238,9 @@ if { "clock" in $repairs } {
     return [get_property $pin arrival_max_rise]
   }
 
-  # The latest clock arrival or the worst slew at a driver's sinks, in ps
+  # At a driver's sinks, in ps: the latest clock arrival (late), the
+  # earliest arrival negated (early) or the worst slew (slew), so that less
+  # is better
   proc clock_sinks_worst { inst cause } {
     set worst -1e9
     foreach iterm [$inst getITerms] {
@@ -248,9 +252,9 @@ if { "clock" in $repairs } {
           continue
         }
         set pin [sta::find_pin [string map {\\ {}} [[$sink getInst] getName]]/[[$sink getMTerm] getName]]
-        set value [get_property $pin [expr { $cause eq "late" ? "arrival_max_rise" : "slew_max" }]]
+        set value [get_property $pin [dict get {late arrival_max_rise early arrival_max_rise slew slew_max} $cause]]
         if { [string is double -strict $value] } {
-          set worst [expr { max($worst, $value) }]
+          set worst [expr { max($worst, $cause eq "early" ? -$value : $value) }]
         }
       }
     }
@@ -259,7 +263,7 @@ if { "clock" in $repairs } {
 
   set clock_sized 0
   set clock_done {}
-  for { set round 1 } { $round <= 6 } { incr round } {
+  for { set round 1 } { $round <= 8 } { incr round } {
     # Late port registers
     set arrivals {}
     foreach inst $port_regs {
@@ -271,11 +275,11 @@ if { "clock" in $repairs } {
     set worst_skew 0.0
     foreach inst $port_regs arrival $arrivals {
       set worst_skew [expr { max($worst_skew, abs($arrival - $mean)) }]
-      if { $arrival - $mean > $port_skew_limit } {
+      if { abs($arrival - $mean) > $port_skew_limit } {
         incr late
         set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
         if { $driver ne "NULL" } {
-          dict set drivers [[$driver getInst] getName] late
+          dict set drivers [[$driver getInst] getName] [expr { $arrival > $mean ? "late" : "early" }]
         }
       }
     }
@@ -295,32 +299,60 @@ if { "clock" in $repairs } {
     }
     puts [format "eco: clock: round %d, %d port registers, %.1f ps from their mean (%d over %.1f), clock slew %.1f ps (%d pins over %.1f)" \
       $round [llength $port_regs] $worst_skew $late $port_skew_limit $worst_slew $slow_pins $clock_slew_limit]
-    # Size each driver up by one drive, and keep it only where its sinks gain
+    # Size each driver by one drive, and keep it only where its sinks gain.
+    # A late group whose own driver gains nothing more tries the buffers
+    # ahead of it, nearest first, since a larger last buffer loads the one
+    # before it.
     set sized 0
     dict for {name cause} $drivers {
       set inst [$block findInst $name]
-      if { [[$inst getMaster] isBlock] || $name in $clock_done } {
+      if { [[$inst getMaster] isBlock] } {
         continue
       }
-      set master [[$inst getMaster] getName]
-      set larger [larger_clock_cell $master]
-      if { $larger eq "" } {
-        puts "eco: clock: $name $master has no larger drive"
-        lappend clock_done $name
-        continue
+      set candidates [list $inst]
+      set cell $inst
+      while { $cause eq "late" && [llength $candidates] < 4 } {
+        set ahead NULL
+        foreach iterm [$cell getITerms] {
+          if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL" } {
+            set ahead [[[$iterm getNet] getFirstOutput] getInst]
+          }
+        }
+        if { $ahead eq "NULL" || ![string match BUF* [[$ahead getMaster] getName]] } {
+          break
+        }
+        lappend candidates $ahead
+        set cell $ahead
       }
-      set sta_inst [sta::find_instance [string map {\\ {}} $name]]
-      set before [clock_sinks_worst $inst $cause]
-      replace_cell $sta_inst $larger
-      set after [clock_sinks_worst $inst $cause]
-      if { $after > $before - 0.5 } {
-        replace_cell $sta_inst $master
-        puts [format "eco: clock: %s stays %s, %s gave %.1f ps against %.1f ps (%s)" $name $master $larger $after $before $cause]
-        lappend clock_done $name
-        continue
+      foreach candidate $candidates {
+        set candidate_name [$candidate getName]
+        if { [list $candidate_name $cause] in $clock_done } {
+          continue
+        }
+        # An early group takes a smaller drive, as long as its pins keep the slew limit
+        set master [[$candidate getMaster] getName]
+        set other [other_clock_cell $master [expr { $cause eq "early" ? -1 : 1 }]]
+        if { $other eq "" } {
+          puts "eco: clock: $candidate_name $master has no other drive for $cause"
+          lappend clock_done [list $candidate_name $cause]
+          continue
+        }
+        set sta_inst [sta::find_instance [string map {\\ {}} $candidate_name]]
+        set sinks_before [clock_sinks_worst $inst $cause]
+        replace_cell $sta_inst $other
+        set sinks_after [clock_sinks_worst $inst $cause]
+        if { $sinks_after > $sinks_before - 0.5 || ($cause eq "early" && [clock_sinks_worst $inst slew] > $clock_slew_limit) } {
+          replace_cell $sta_inst $master
+          puts [format "eco: clock: %s stays %s, %s gave %.1f ps against %.1f ps at %s's pins (%s)" \
+            $candidate_name $master $other $sinks_after $sinks_before $name $cause]
+          lappend clock_done [list $candidate_name $cause]
+          continue
+        }
+        puts [format "eco: clock: %s %s now %s, %.1f ps to %.1f ps at %s's pins (%s)" \
+          $candidate_name $master $other $sinks_before $sinks_after $name $cause]
+        incr sized
+        break
       }
-      puts [format "eco: clock: %s %s now %s, %.1f ps to %.1f ps (%s)" $name $master $larger $before $after $cause]
-      incr sized
     }
     incr clock_sized $sized
     if { $sized == 0 } {

@@ -34,9 +34,10 @@ sce_part_ECO_SETUP_MARGIN ?= 15
 # 45.2 ps around their mean and the clock slew limit of 60 ps at TT. Both
 # are read here at the slow corner, with the flow's derates: on rel3's top
 # the latest port register read 71.9 ps from the mean where sign-off read
-# 52.0, so 50 ps here stands for about 36 at sign-off.
+# 52.0, so 40 ps here stands for about 29 at sign-off, and 70 ps of slew at
+# the slow corner for about 56 at TT (79.6 ps read 63.6 at sign-off).
 sce_top_ECO_EXTRA_REPAIRS ?= clock
-sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_SKEW=50 ECO_CLOCK_SLEW=70
+sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_SKEW=40 ECO_CLOCK_SLEW=70
 comma := ,
 eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
 eco_setup_margin = $(or $($(1)_ECO_SETUP_MARGIN),$(ECO_SETUP_MARGIN))
