@@ -37,6 +37,7 @@ sce_part_ECO_SETUP_MARGIN ?= 15
 # 52.0, so 40 ps here stands for about 29 at sign-off, and 70 ps of slew at
 # the slow corner for about 56 at TT (79.6 ps read 63.6 at sign-off).
 sce_top_ECO_EXTRA_REPAIRS ?= clock
+sce_top_ECO_INPUTS := flow/eco/clock.tcl
 sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_SKEW=40 ECO_CLOCK_SLEW=70
 comma := ,
 eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
@@ -48,7 +49,7 @@ eco_level_text = repairs $(call eco_repairs,$(1)), hold $(call eco_hold_margin,$
 eco_settings = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LATE_CORNERS) \
   ECO_INPUT=$(call eco_input,$(1))/6_final.odb ECO_SPEF=$(call eco_results,$(1))/5_eco_input.spef \
   ECO_RCX_RULES=$(abspath $(ECO_RCX_RULES)) ECO_REPAIRS='$(call eco_repairs,$(1))' \
-  ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)) $($(1)_ECO_CLOCK_SETTINGS) \
+  ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)) $($(1)_ECO_CLOCK_SETTINGS) ECO_CLOCK_TCL=$(abspath flow/eco/clock.tcl) \
   ECO_SETUP_MARGIN=$(call eco_setup_margin,$(1)) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
   $(if $(ECO_DONT_USE),ECO_DONT_USE=$(abspath $(ECO_DONT_USE))) $(if $(ECO_LAYER_RC),ECO_LAYER_RC=$(abspath $(ECO_LAYER_RC)))
 orfs_eco = $(call orfs,$(1),$(DONT_USE)) $(call eco_settings,$(1))
@@ -59,7 +60,7 @@ $(foreach level,sce_part sce_top,$(eval .PHONY: $(level)-eco)$(eval $(level)-eco
 $(BUILD)/%/stamps/$(ECO_VARIANT): $(BUILD)/%/stamps/$(ECO_AFTER) FORCE
 	$(STAMP) $@ $(call files,$(call eco_input,$*)/6_final.odb $(call eco_input,$*)/6_final.sdc $(ECO_SCRIPTS) \
 	  $(call ROUTE_INPUTS,$*) flow/common/timing_report.tcl constraints/$*.func.sdc constraints/$*.shift.sdc \
-	  $(ECO_RCX_RULES) $(ECO_DONT_USE) $(ECO_LAYER_RC) $(ECO_EXTRA_INPUTS)) \
+	  $(ECO_RCX_RULES) $(ECO_DONT_USE) $(ECO_LAYER_RC) $(ECO_EXTRA_INPUTS) $($*_ECO_INPUTS)) \
 	  --text "$(TOOLS)" --text "dont-use $(DONT_USE)" --text "threads $(ROUTE_CORES)" \
 	  --text "$(call eco_level_text,$*)" \
 	  --text "route attempts $(ECO_ROUTE_ATTEMPTS)" \
