@@ -883,10 +883,26 @@ Built this way on rel3's placement and views (run rel3), the top's
 registers see 493 to 540 ps at SS (46.8 ps of skew) and 301 to 334 ps at FF
 after the tree stage, the partitions' registers meet the top's mean within
 6 ps at SS, and the top needs about 3,100 hold buffers, most of them on scan
-links. After routing, sign-off reads 52.0 ps of skew at the port registers
+links. After routing, sign-off read 52.0 ps of skew at the port registers
 against the 45.2 ps allowed and 63.6 ps of clock slew on 10 pins against
-60 ps, both open. The reference banks come about 40 to 47 ps ahead of their
-drivers, short of the 60 ps planned.
+60 ps. The late port registers sit behind the delay chains ahead of the
+lanes' registers (BUFx4 driving 17 to 23 clock pins), and the slow pins
+under the taps' ICGx4 gates of 17 registers each, which routing slowed.
+
+The top's post-route ECO therefore sizes clock drivers in place before its
+other repairs (``flow/eco/clock.tcl``), at the slow corner with the flow's
+derates: a larger drive for a late port-register group, or for the buffers
+ahead of it where its own driver gains nothing more; a smaller drive for an
+early group, within the slew limit; a larger drive wherever a clock pin sees
+more than 70 ps. A size stays only where its own pins gain, and the ECO's
+hold repair answers for what the earlier clocks cost. Its window is 40 ps
+from the port registers' mean, which on rel3's top stood for about 29 ps at
+sign-off, and 70 ps of slew at SS for about 56 ps at TT. On rel3's routed
+top it gave 35.7 ps of port-register skew and 59.8 ps of clock slew at
+sign-off (runs, Top clock repair by ECO on rel3). The kit update's ECO runs
+the same repair on the frozen top, whose tree the raised capacitance slows.
+The reference banks come about 40 to 47 ps ahead of their drivers, short of
+the 60 ps planned.
 
 Sizes
 -----

@@ -134,12 +134,19 @@ hold by 3.5 ps at FF on four scan inputs inside two partitions.
 
 ### RTL freeze
 
-The RTL was frozen at 9142a71. One change followed, at cbca5fa: each module
-that holds assertions now also disables them until its reset has been low
-once, because gate simulation of the synthesised top judged random state
-before the pin reset reached the partitions (runs, Gate simulation of the
-synthesised top). What the assertions check is unchanged, and synthesis
-drops the flag. The outlines are frozen:
+The RTL was frozen at 9142a71. Two changes followed, both to the guard that
+holds the partitions' assertions off after power-up, and both with a failing
+sign-off run as their reason. At cbca5fa each module that holds assertions
+began to disable them until its reset had been low once, because gate
+simulation of the synthesised top judged random state before the pin reset
+reached the partitions (runs, Gate simulation of the synthesised top). At
+dccbd2b the guard waits for the reset to be low at two edges in a row,
+because a random start could read the reset low at a single edge at time
+zero and live the checks before any reset had acted (runs, Gate simulation
+of the top's final netlist). What the assertions check is unchanged, and
+synthesis drops the guard; the second change still moved the partition's
+synthesis (37,428 cells in its statistics against 37,022), since it renumbers the elaborated
+design. The outlines are frozen:
 
 | level | outline | core |
 |---|---|---|
@@ -173,13 +180,13 @@ scan target check. It ends with a line `N passed, M failed`.
 | command | what it does |
 |---|---|
 | `make` | every level from synthesis to GDS and through its post-route ECO (`sce_part` and its views per corner, then `sce_top`), the counts and pictures: the frozen design |
-| `make sce_top-eco`, `make sce_part-eco` | the post-route ECO stage on a level's routed database, into a flow variant (`ECO_VARIANT`, default `eco`) |
+| `make sce_top-eco`, `make sce_part-eco` | the post-route ECO stage on a level's routed database, into a flow variant (`ECO_VARIANT`, default `eco`): clock-driver sizing (the top), hold Vt swaps, setup sizing, useful skew and hold buffers, then incremental routing |
 | `make kit` | the kit update's banned-cell list and raised extraction rules and layer RC, derived from the installed kit into `build/kit/` |
-| `make eco` | the kit update as an ECO on both frozen databases: the partition, its views, then the top, into the `kit` variant |
+| `make eco` | the kit update as an ECO on both frozen databases: the partition, its views, then the top, into the `kit` variant (`make kit-part`, then `make kit-top`); each writes the start cells that its ECO moved as the `[frozen]` exceptions of `signoff/LEVEL_eco.toml` (`scripts/frozen_except.py`, generated lines) |
 | `make views` | the hand-off set of the kit update's design into `build/handoff/` (after `make eco`) |
 | `make pin-tables` | the committed pin tables doc/pins_sce_part.rst and doc/pins_sce_top.rst (after `make eco`) |
 | `make bumps` | the top's bump feed points, signoff/sce_top.bumps.toml, from the top's floorplan |
-| `make signoff` | `make`, `make eco`, then `scripts/signoff_all.sh`: `signoff run` in full on the frozen and the ECO configuration of both levels, the target and cell checks, banned cells, flat timing and the scan shift simulation (`SIGNOFF_PARALLEL=1` runs the two chains side by side, `SIGNOFF_RECORD=1` records the figures) |
+| `make signoff` | `scripts/signoff_all.sh` with `SIGNOFF_BUILD=1`: the partition with its ECO and views, then the top's build beside the partition's kit ECO and both partition sign-offs, then the top's kit ECO beside the frozen top's sign-off, then the ECO top's sign-off (`signoff run` in full on the frozen and the ECO configuration of both levels), the reports and pictures of `make`, the target and cell checks, banned cells, flat timing and the scan shift simulation (`SIGNOFF_JOBS` sets each sign-off's threads, `SIGNOFF_RECORD=1` records the figures; the rel4 release ran `make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`) |
 | `bash scripts/grid_study.sh DB GRID OUT` | the static drop of a top grid design at the floorplan, an estimate for designing the grid |
 | `python3 scripts/ir_map.py --dir build/signoff/LEVEL/ir ...` | a level's drop map from sign-off's voltage files |
 | `make ci` | the continuous-integration checks above |
