@@ -11,10 +11,10 @@ SRAM macros.
 
 ![sce_top after routing](runs/sce_top_route.png)
 
-The picture is the routed top of run rel3 after its post-route ECO (flow of
-2398582, see [runs](runs/index.rst)): the four partitions in a 2 x 2 array
+The picture is the routed top of run rel4 after its post-route ECO (6dde8a8,
+see [runs](runs/index.rst)): the four partitions in a 2 x 2 array
 with the row and column channels between them, the west strip with the two
-reference banks, and the east output stages. rel3's routed partition is in
+reference banks, and the east output stages. rel4's routed partition is in
 runs/sce_part_route.png and its placement density in
 runs/sce_part_density.png; the drop maps of both levels from rel3's sign-off
 (`scripts/ir_map.py`, VDD above and VSS below) are runs/sce_part_ir.png and
@@ -22,115 +22,48 @@ runs/sce_top_ir.png (the top from its second sign-off run).
 
 ## Status
 
-The design is **not signed off**. The last clean build, rel3, started from an
-empty build folder and built both levels with `make` (see
-[runs](runs/index.rst), Clean build of the frozen core). Its partition stages
-to GDS ran on an export of 7beec63, and its later stages on exports of
-2398582 (top, post-route ECO) and 8d1cf41 (the partition's ECO and views) into
-the same folder; the partition's inputs are the same files in all three, so
-its stamps stood. The sign-off runs used the configuration of c27063e (the
-kit update's with the `except` lists of 451b1ec and 5be0e4b), and
-`scripts/signoff_all.sh` was not run as one script: its steps ran one by one
-on the same databases, as runs/index.rst records. Every miss stands with its
-figure and cause in `signoff/pending`:
+The design is **not signed off**. The figures below are those of the rel4
+release run: `make signoff` on an export of 6dde8a8 (runs/index.rst, Release
+run (rel4)). Its build folder already held the partition's stages to GDS,
+built by `make` from dccbd2b, whose inputs are the same files, so they read
+up to date; every later stage, all four sign-offs and the own checks ran in
+that run. Every miss stands with its figure, cause and next step in
+`signoff/pending`.
 
-- `sce_part` (frozen design, rel3) passes 28 checks, IR drop (0.16% / 0.17%),
-  drc, lvs, equiv, rtl, gatesim and the die-area goal among them. It misses
-  setup by 4.6 ps at SS on one endpoint of the phase unit's product add,
-  after three attempts (flow margin, ECO sizing, ECO useful skew): SIGNOFF
-  OPEN, 28 checks passed, with the figures recorded in runs/signoff.csv.
-- `sce_top` (frozen design, rel3, after its post-route ECO) gives SIGNOFF
-  OPEN in its second run (26 checks pass; open: gatesim, clocks, levels). It
-  meets setup and
-  hold at every corner and in both modes, its IR drop (1.23% VDD, 1.43% VSS against
-  2.0%, 6.8% before the grid was redesigned), electrical, the
-  die-area goal, equiv, rtl, lvs, routing and bench. It misses the
-  port-register skew (52.0 ps against 45.2 ps, 26 of 328 port registers) and
-  clock slew at TT (63.6 ps against 60 on 10 of 4,408 pins), and gate
-  simulation of the final netlist fails from one of the four starts in all
-  ten functional runs (an assertion of u_part2 at 1,000 ns), not diagnosed.
-  `levels` fails with the partition.
-- The kit update, taken as an ECO on both frozen databases (`make eco`, flow
-  of 463c5ee): the partition's ECO gives **SIGNOFF PASS** with
-  `signoff/sce_part_eco.toml` (29 checks, the frozen table among them: 43 of
-  40,477 cells changed, 0 banned cells, setup +8.5 ps at SS on the raised
-  rules). The top's ECO (484 of 16,076 cells changed, 3.01%; 0 banned
-  cells) gives SIGNOFF FAIL with `signoff/sce_top_eco.toml`: 28 checks pass,
-  frozen, slack (setup +55.4 ps at SS, hold +1.0 ps at FF), electrical, IR
-  (1.23% / 1.43%), drc, lvs and levels among them; clocks (port-register skew
-  53.0 ps, clock slew 67.4 ps at TT on 30 pins) and gatesim fail as at the
-  frozen top.
+| level | frozen design (rel4) | kit update's ECO (rel4-kit) |
+|---|---|---|
+| `sce_part` | SIGNOFF FAIL: electrical (signal slew 0.374 ns on 44 pins of one repair net), clocks (clock slew 113.1 ps at TT on one leaf) | SIGNOFF FAIL: slack (hold -1.2 ps at FF, one scan input), clocks (133.9 ps) |
+| `sce_top` | SIGNOFF FAIL: slack (hold -1.6 ps at FF, 4 endpoints), lvs and drc (gds/cells reading of sce_part, not diagnosed), levels | SIGNOFF FAIL: slack (setup -6.8 ps at SS, one endpoint), electrical (one pin), levels |
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
-| functional bench (12 runs partition, 16 top) | all pass | all pass | rel3 sign-off (c27063e) | closed |
-| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel3 sign-off (c27063e) | closed |
-| latency spread over hops | 0 | 0 | bench figure, rel3 sign-off (c27063e) | closed |
-| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel3 sign-off (c27063e) | closed |
-| coverage, both levels (in CI) | 90% lines and branches | pass | rel3 sign-off (c27063e) | closed |
-| mutants, both levels | 85% of 30, 70% of 20 | pass | rel3 sign-off (c27063e) | closed |
-| setup at SS, partition | no violation, about 30 ps kept | -4.6 ps on one endpoint | rel3 sign-off (c27063e) | **open** |
-| hold at SS and FF, partition | no violation | +4.7 ps | rel3 sign-off (c27063e) | closed |
-| setup and hold, top | no violation | met at every corner, both modes; setup +80.3 ps at SS (flow report) | rel3 sign-off (c27063e) | closed |
-| flat timing across the hierarchy | no violation | setup -4.5 ps at SS (the partition's endpoint); hold -3.5 ps at FF on four scan inputs inside two partitions; the top's endpoints and the boundary paths meet | `scripts/flat_timing.sh --from signoff` on rel3 (c27063e) | **open** |
-| port-register skew, top | 45.2 ps | 52.0 ps at SS, 26 of 328 port registers | rel3 sign-off (c27063e) | **open** |
-| clock slew, top | 60 ps | 63.6 ps at TT on 10 of 4,408 pins (142 ps in rel1) | rel3 sign-off (c27063e) | **open** |
-| signal slew, top | 0.32 ns | met (0.416 ns in rel1) | rel3 sign-off (c27063e) | closed |
-| static IR drop, partition | 0.5% | 0.157% VDD, 0.170% VSS | rel3 sign-off (c27063e) | closed |
-| static IR drop, top | 2.0% | 1.23% VDD, 1.43% VSS (6.82% in rel1) | rel3 second top sign-off run (c27063e) | closed |
-| gate simulation, top final netlist | every run from every start | 14 of 24 (fails from one start in 10 functional runs) | rel3 sign-off (c27063e) | **open** |
-| die area, both levels | locked goals | 27,756 and 142,380 um2, met | rel3 sign-off (c27063e) | closed |
-| DRC, LVS, GDS, both levels | clean | clean | rel3 sign-off (c27063e) | closed |
-| post-route ECO, both levels | at most 5% of cells changed | 8 of 40,472 (partition), 381 of 15,839 (top), 0 routing violations at the top | rel3, `make sce_part` and `make sce_top` (8d1cf41, 2398582) | closed |
-| partition utilisation (routed) | 54% within 2 points | 54.1% | rel3 (c27063e) | closed |
-| scan chains and shift, both levels | chains in one domain, each shifts | 4 and 21 chains shift correctly | `scripts/scan_shift.py` on rel3 (c27063e) | closed |
-| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of d0fc397 | closed |
-| SLVT share | at most 32% of cells | 17.4% partition, 8.4% top, 16.6% block | `scripts/check_cells.py` (c27063e) on rel3 | closed |
-| cells, partition | 39,400 routed within 10% (estimate 26,000) | 37,016 at synthesis, 40,477 routed (+2.7%) | `scripts/check_cells.py` (c27063e) on rel3 | closed |
-| cells, top | 15,600 routed within 10% (estimate 14,000) | 16,076 routed (+3.1%), 3,309 hold buffers | `scripts/check_cells.py` (c27063e) on rel3; flow report of the top's ECO (2398582) | closed |
-| cells, block | 173,200 routed within 10% (estimate about 118,000) | 4 x 40,477 + 16,076 = 177,984 (+2.8%) | `scripts/check_cells.py` (c27063e) on rel3 | closed |
-| `WIENER_WINDOWS` | 1 to 3, nearest the size | 1 | set at fa850d7 | closed |
-| banned cells of the kit update | none | 0 in both frozen netlists | `scripts/banned_cells.py` (c27063e) on rel3 | closed before the update |
-| kit update, partition | sign-off with the raised rules, frozen table, at most 5% of cells changed, no banned cell | SIGNOFF PASS; 43 of 40,477 cells (0.11%), 0 banned | rel3-kit sign-off (463c5ee, configuration of 451b1ec) | closed |
-| kit update, top | the same | SIGNOFF FAIL: clocks and gatesim; 484 of 16,076 cells (3.01%), 0 banned | rel3-kit sign-off (463c5ee, configuration of 451b1ec and the except list of this commit) | **open** |
+| gate simulation, every level, every start | all pass | pass at all four levels | rel4 (6dde8a8) | closed |
+| setup at SS, partition | no violation | +16.9 ps (frozen), +15.2 ps (kit) | rel4 | closed |
+| hold, partition | no violation | +9.1 ps (frozen), -1.2 ps at FF (kit) | rel4 | **open** (kit) |
+| setup and hold, top | no violation | setup +62.2 ps; hold -1.6 ps at FF on 4 endpoints (frozen); setup -6.8 ps at SS (kit) | rel4 | **open** |
+| port-register skew, top | 45.2 ps | 42.1 ps (frozen), 36.8 ps (kit) | rel4 | closed |
+| clock slew, top | 60 ps at TT | 57.7 ps (frozen), 59.0 ps (kit) | rel4 | closed |
+| clock slew, partition | 60 ps at TT | 113.1 ps on 18 pins of one leaf | rel4 | **open** |
+| signal slew | 0.32 ns | partition 0.374 ns on 44 pins; kit top 0.361 ns on one pin | rel4 | **open** |
+| static IR drop | 0.5% partition, 2.0% top | 0.26% / 0.27% partition, 0.78% / 1.43% top | rel4 | closed |
+| flat timing | no violation | setup +16.9 ps at SS; hold -1.6 ps at FF on the top's 4 endpoints | `scripts/flat_timing.sh --from signoff`, rel4 | **open** |
+| die area, both levels | locked goals | 27,756 and 142,379 um2 | rel4 | closed |
+| ECO change limit and banned cells | at most 5%, none | partition 0.25%, top 2.98%; 0 banned | rel4-kit | closed |
+| cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,362 + 15,887 = 177,335 (+2.4%) | `scripts/check_cells.py`, rel4 | closed |
+| scan chains and shift | each chain shifts | all chains of both levels | `scripts/scan_shift.py`, rel4 | closed |
+| functional bench, coverage, mutants | all pass | pass | CI dry run of 6dde8a8 (20 passed, 0 failed) | closed |
 
-The planned size is corrected to the frozen RTL at one Wiener window, the
-low end of its accepted range. The specification's Sizes section derives it
-and compares each unit with its share of the original estimate. The locked
-sign-off limits of 52,000 cells a partition and 28,000 at the top are
-ceilings at twice each level's estimate, so the project's own count
-(`scripts/check_cells.py`) holds every level to the corrected plan within
-10%. The top is over it by its hold buffers.
+The planned size is corrected to the frozen RTL at one Wiener window (the
+specification's Sizes section); the locked limits of 52,000 and 28,000 cells
+are ceilings at twice each level's estimate.
 
 ### Release 1.0
 
-Release 1.0 is the hand-off of this commit's design: the kit update's ECO of
-the frozen rel3 databases, built by `make` (closure) and `make eco` (kit
-update) and handed over by `make views` into `build/handoff/` (GDS, abstract
-LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner, a stand-alone
-SDC of each mode, the pin tables). The committed pin tables are
-doc/pins_sce_part.rst and doc/pins_sce_top.rst (`make pin-tables`,
-generated). **The block is not signed off**: the release carries its open
-items, and chip integration should read doc/integration.rst before using
-the views.
-
-| level | frozen design (rel3) | kit update's ECO (rel3-kit) |
-|---|---|---|
-| `sce_part` | SIGNOFF OPEN (28 checks pass): setup -4.6 ps at SS on one endpoint | **SIGNOFF PASS** (29 checks) |
-| `sce_top` | SIGNOFF OPEN (26 checks pass): clocks (port-register skew, clock slew), gatesim of the final netlist, and levels, which follows the partition | SIGNOFF FAIL (28 checks pass): clocks and gatesim of the final netlist |
-
-Closed: function, bench, coverage and mutants at both levels; equivalence
-and RTL comparison of both final netlists; setup and hold of the top at every
-corner; IR drop of both levels; DRC, LVS and routing; the die-area goals;
-the post-route ECO and the kit update's ECO within their change limits, with
-no banned cell; scan shift of every chain; the cell counts and SLVT share.
-
-Open (signoff/pending): the frozen partition's setup (-4.6 ps), the top's
-port-register skew and clock slew, gate simulation of the top's final
-netlist from one random start, and the levels check that follows them.
-Flat timing across the hierarchy, on sign-off's netlists and parasitics of
-the frozen design, misses setup by 4.5 ps (the partition's endpoint) and
-hold by 3.5 ps at FF on four scan inputs inside two partitions.
+Release 1.0 is not cut: no commit has a clean `make signoff` with SIGNOFF
+PASS. The hand-off rules (`make views`, `make pin-tables`) stand, but were
+not run on rel4; the committed pin tables are rel3's, whose frozen outline
+and pins rel4 keeps. The earlier rel3 figures are in runs/index.rst (Clean
+build of the frozen core, Kit update by ECO).
 
 ### RTL freeze
 
