@@ -314,6 +314,13 @@ invert once at each flip-flop of a chain. The scan shift simulation
 What is still open
 ------------------
 
+The figures of this section are rel3's. The release run rel4 (README,
+Status; runs, Release run (rel4)) passes gate simulation at every level and
+the top's clocks, and misses the items that signoff/pending lists for it:
+the partition's signal and clock slew, hold at the top and in the kit
+partition by 1 to 2 ps at FF, the kit top's setup by 6.8 ps, and sign-off's
+gds/cells reading at the top. The views of rel4 were not written.
+
 The block is not signed off. The kit update's partition gives SIGNOFF PASS
 (run rel3-kit); the frozen partition, the frozen top and the kit update's
 top do not. These misses stand, each with its last figure (signoff/pending

@@ -131,7 +131,7 @@ scan target check. It ends with a line `N passed, M failed`.
 clean checkout builds into a plain `build/` folder. Stages are redone when
 the content of their inputs changes. The detailed route and the ECO stages
 also stamp their thread count (`ROUTE_CORES`), so a later `make` on the same
-build folder must give the count the build was made with (rel3: 8), or those
+build folder must give the count the build was made with (rel3 and rel4: 8), or those
 stages and all after them run again.
 
 ## Tools
