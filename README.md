@@ -37,21 +37,30 @@ that run. Every miss stands with its figure, cause and next step in
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
-| gate simulation, every level, every start | all pass | pass at all four levels | rel4 (6dde8a8) | closed |
-| setup at SS, partition | no violation | +16.9 ps (frozen), +15.2 ps (kit) | rel4 | closed |
-| hold, partition | no violation | +9.1 ps (frozen), -1.2 ps at FF (kit) | rel4 | **open** (kit) |
-| setup and hold, top | no violation | setup +62.2 ps; hold -1.6 ps at FF on 4 endpoints (frozen); setup -6.8 ps at SS (kit) | rel4 | **open** |
-| port-register skew, top | 45.2 ps | 42.1 ps (frozen), 36.8 ps (kit) | rel4 | closed |
-| clock slew, top | 60 ps at TT | 57.7 ps (frozen), 59.0 ps (kit) | rel4 | closed |
-| clock slew, partition | 60 ps at TT | 113.1 ps on 18 pins of one leaf | rel4 | **open** |
-| signal slew | 0.32 ns | partition 0.374 ns on 44 pins; kit top 0.361 ns on one pin | rel4 | **open** |
-| static IR drop | 0.5% partition, 2.0% top | 0.26% / 0.27% partition, 0.78% / 1.43% top | rel4 | closed |
-| flat timing | no violation | setup +16.9 ps at SS; hold -1.6 ps at FF on the top's 4 endpoints | `scripts/flat_timing.sh --from signoff`, rel4 | **open** |
-| die area, both levels | locked goals | 27,756 and 142,379 um2 | rel4 | closed |
-| ECO change limit and banned cells | at most 5%, none | partition 0.25%, top 2.98%; 0 banned | rel4-kit | closed |
-| cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,362 + 15,887 = 177,335 (+2.4%) | `scripts/check_cells.py`, rel4 | closed |
-| scan chains and shift | each chain shifts | all chains of both levels | `scripts/scan_shift.py`, rel4 | closed |
-| functional bench, coverage, mutants | all pass | pass | CI dry run of 6dde8a8 (20 passed, 0 failed) | closed |
+| functional bench (12 runs partition, 16 top) | all pass | all pass | rel4 sign-off (6dde8a8) | closed |
+| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel4 sign-off (6dde8a8) | closed |
+| latency spread over hops | 0 | 0 | bench figure, rel4 sign-off (6dde8a8) | closed |
+| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel4 sign-off (6dde8a8) | closed |
+| gate simulation, every level, every start | all pass | pass at all four levels | rel4 sign-off (6dde8a8) | closed |
+| setup at SS, partition | no violation | +16.9 ps (frozen), +15.2 ps (kit) | rel4 sign-off (6dde8a8) | closed |
+| hold, partition | no violation | +9.1 ps (frozen), -1.2 ps at FF (kit) | rel4 sign-off (6dde8a8) | **open** (kit) |
+| setup and hold, top | no violation | setup +62.2 ps; hold -1.6 ps at FF on 4 endpoints (frozen); setup -6.8 ps at SS (kit) | rel4 sign-off (6dde8a8) | **open** |
+| port-register skew, top | 45.2 ps | 42.1 ps (frozen), 36.8 ps (kit) | rel4 sign-off (6dde8a8) | closed |
+| clock slew, top | 60 ps at TT | 57.7 ps (frozen), 59.0 ps (kit) | rel4 sign-off (6dde8a8) | closed |
+| clock slew, partition | 60 ps at TT | 113.1 ps on 18 pins of one leaf | rel4 sign-off (6dde8a8) | **open** |
+| signal slew | 0.32 ns | partition 0.374 ns on 44 pins; kit top 0.361 ns on one pin | rel4 sign-off (6dde8a8) | **open** |
+| static IR drop | 0.5% partition, 2.0% top | 0.26% / 0.27% partition, 0.78% / 1.43% top | rel4 sign-off (6dde8a8) | closed |
+| flat timing | no violation | setup +16.9 ps at SS; hold -1.6 ps at FF on the top's 4 endpoints | `scripts/flat_timing.sh --from signoff` on rel4 (6dde8a8) | **open** |
+| die area, both levels | locked goals | 27,756 and 142,379 um2 | rel4 sign-off (6dde8a8) | closed |
+| ECO change limit and banned cells | at most 5%, none | partition 0.25%, top 2.98%; 0 banned | rel4-kit sign-off (6dde8a8) | closed |
+| cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,362 + 15,887 = 177,335 (+2.4%) | `scripts/check_cells.py` on rel4 (6dde8a8) | closed |
+| scan chains and shift | each chain shifts | all chains of both levels | `scripts/scan_shift.py` on rel4 (6dde8a8) | closed |
+| coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | CI dry run of 6dde8a8 (20 passed, 0 failed) | closed |
+| post-route ECO (closure) | at most 5% of cells changed | 57 of 40,362 (partition, Vt swaps only), 345 of 15,721 (top, 2.19%) | rel4, eco_changes.rpt of each level (6dde8a8) | closed |
+| partition utilisation (routed) | 54% within 2 points | 54.0% | `scripts/check_targets.py` on rel4 (6dde8a8) | closed |
+| SLVT share | at most 32% of cells | 16.8% partition, 8.5% top, 16.1% block | `scripts/check_cells.py` on rel4 (6dde8a8) | closed |
+| cells, partition and top | 39,400 and 15,600 routed within 10% | 40,362 (+2.4%) and 15,887 (+1.8%) | `scripts/check_cells.py` on rel4 (6dde8a8) | closed |
+| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of 6dde8a8 | closed |
 
 The planned size is corrected to the frozen RTL at one Wiener window (the
 specification's Sizes section); the locked limits of 52,000 and 28,000 cells
