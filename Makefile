@@ -163,8 +163,9 @@ $(BUILD)/%/stamps/final: $(BUILD)/%/stamps/fill FORCE
 	$(STAMP) $@ $(call files,$< $(call ROUTE_INPUTS,$*)) --text "$(TOOLS)" \
 	  --output $(call results,$*)/6_final.gds --output $(call results,$*)/6_final.spef \
 	  -- $(call orfs,$*,$(DONT_USE)) $(LATE_CORNERS) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(BUILD)/$*/base
 	for file in $(FINAL_FILES); do \
-	  ln -sf results/asap7/$*/base/$$file $(BUILD)/$*/$$file; \
+	  ln -sf ../results/asap7/$*/base/$$file $(BUILD)/$*/base/$$file; \
 	done
 
 # Timing of both modes at the slow and fast corners, and clock figures, on the extracted parasitics
@@ -202,6 +203,13 @@ $(call stamps,sce_part)/views: $(call stamps,sce_part)/$(VIEW_VARIANT) FORCE
 	  --text "clock slew $(VIEW_CLOCK_SLEW)" --text "variant $(VIEW_VARIANT)" \
 	  --output $(BUILD)/sce_part/views/sce_part.lef \
 	  -- $(MAKE) sce_part_views
+	$(call view_gds,$(VIEW_VARIANT),$(VIEW_DIR))
+
+# The layout that goes with a views folder, for the top's GDS merge: link
+# to variant $(1)'s GDS in folder $(2). The level's own links
+# (build/LEVEL/6_final.*) name the design that it hands over, and no stage
+# of another variant changes them while the top is built or signed off.
+view_gds = ln -sfr $(BUILD)/sce_part/results/asap7/sce_part/$(1)/6_final.gds $(2)/sce_part.gds
 
 .PHONY: sce_part_views
 sce_part_views:

@@ -10,10 +10,18 @@
 # those that a port matching ECO_PORT_REGEX reaches through buffers alone.
 # Both are read at the slow corner, against ECO_CLOCK_SLEW and ECO_PORT_SKEW
 # in ps; the wires stay as extracted, so only the drivers' pins move.
+# A level without ECO_PORT_REGEX (the partition) has no port-register
+# window, and only the slew part runs. ECO_CLOCK_MOVE, in um, enables the
+# move of leaf drivers described below.
 set clock_slew_limit $::env(ECO_CLOCK_SLEW)
-set port_skew_limit $::env(ECO_PORT_SKEW)
-set port_regex $::env(ECO_PORT_REGEX)
+set port_regex [expr { [env_var_exists_and_non_empty ECO_PORT_REGEX] ? $::env(ECO_PORT_REGEX) : "" }]
+set port_skew_limit [expr { $port_regex ne "" ? $::env(ECO_PORT_SKEW) : 0 }]
+set clock_move [expr { [env_var_exists_and_non_empty ECO_CLOCK_MOVE] ? $::env(ECO_CLOCK_MOVE) : 0 }]
 set dbu [$block getDbUnitsPerMicron]
+# Cells that this repair moves and their targets, which the ECO places once
+# incremental global route has started, then legalises and routes again
+set clock_moved {}
+set clock_targets [dict create]
 
 proc passes_buffer { inst } {
   regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
@@ -42,14 +50,86 @@ proc port_registers { net forward depth } {
   return $found
 }
 set port_regs {}
-foreach bterm [$block getBTerms] {
-  if { [regexp $port_regex [$bterm getName]] } {
-    lappend port_regs {*}[port_registers [$bterm getNet] [expr { [$bterm getIoType] eq "INPUT" }] 0]
+if { $port_regex ne "" } {
+  foreach bterm [$block getBTerms] {
+    if { [regexp $port_regex [$bterm getName]] } {
+      lappend port_regs {*}[port_registers [$bterm getNet] [expr { [$bterm getIoType] eq "INPUT" }] 0]
+    }
+  }
+  set port_regs [lsort -unique $port_regs]
+  if { [llength $port_regs] == 0 } {
+    error "eco: clock: no register at a port matching $port_regex"
   }
 }
-set port_regs [lsort -unique $port_regs]
-if { [llength $port_regs] == 0 } {
-  error "eco: clock: no register at a port matching $port_regex"
+
+# Leaf drivers placed away from their registers. The tree builder clusters
+# registers by place, and where one group lies in two channels on either
+# side of SRAMs, the leaf buffer stands in one channel and drives the other
+# across the SRAMs (rel4's partition: a BUFx12f at x = 114 um driving eight
+# registers at x = 72 um, 117 ps of slew at the slow corner). A larger drive
+# does not mend a long wire, so such a driver, with the tree builder's dummy
+# loads on its net, moves to the middle of its registers, and the wire
+# crosses the SRAMs ahead of it instead, on the stronger net before it.
+# Drivers further than ECO_CLOCK_MOVE um from that middle, whose pins are
+# over the slew limit, move there (clock_targets); the ECO places,
+# legalises and routes them.
+if { $clock_move > 0 } {
+  set move_nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property $pin slew_max] > $clock_slew_limit } {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if { $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+        dict set move_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $move_nets {
+    set driver [[$net getFirstOutput] getInst]
+    if { ![passes_buffer $driver] } {
+      continue
+    }
+    # The registers' middle, and the dummy loads: cells without a clock pin
+    # whose outputs drive nothing (the tree builder's clkload inverters)
+    set xs {}
+    set ys {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set drives 0
+      foreach other [$inst getITerms] {
+        if { [$other isOutputSignal] && [$other getNet] ne "NULL" } {
+          set drives 1
+        }
+      }
+      if { !$drives && [$inst findITerm CLK] eq "NULL" } {
+        lappend loads $inst
+        continue
+      }
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if { [llength $xs] == 0 } {
+      continue
+    }
+    set middle_x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
+    set middle_y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr { (abs($middle_x - $driver_x) + abs($middle_y - $driver_y)) / double($dbu) }]
+    if { $distance <= $clock_move } {
+      continue
+    }
+    foreach inst [concat [list $driver] $loads] {
+      lappend clock_moved $inst
+      dict set clock_targets [$inst getName] [list $middle_x $middle_y]
+    }
+    puts [format "eco: clock: %s moved %.1f um to the middle of its %d registers on %s, with %d dummy loads" \
+      [$driver getName] $distance [llength $xs] $name [llength $loads]]
+  }
+  puts "eco: clock: [llength $clock_moved] cells moved"
 }
 
 # The next larger (step 1) or smaller (step -1) drive of a clock cell's
@@ -129,7 +209,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
   foreach inst $port_regs {
     lappend arrivals [clock_pin_arrival $inst]
   }
-  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  set mean [expr { [llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0 }]
   set drivers [dict create]
   set late 0
   set worst_skew 0.0
@@ -166,7 +246,8 @@ for { set round 1 } { $round <= 8 } { incr round } {
   set sized 0
   dict for {name cause} $drivers {
     set inst [$block findInst $name]
-    if { [[$inst getMaster] isBlock] } {
+    # A moved driver's net keeps its old parasitics until it is routed again
+    if { [[$inst getMaster] isBlock] || $inst in $clock_moved } {
       continue
     }
     set candidates [list $inst]

@@ -161,7 +161,10 @@ proc cell_setup_slack { inst } {
   return $worst
 }
 
-# Clock repair (flow/eco/clock.tcl, for the levels that name it)
+# Clock repair (flow/eco/clock.tcl, for the levels that name it), which
+# names the cells it moves in clock_moved, with their places in clock_targets
+set clock_moved {}
+set clock_targets [dict create]
 if { "clock" in $repairs } {
   source $::env(ECO_CLOCK_TCL)
 }
@@ -229,6 +232,11 @@ if { "hold" in $repairs } {
 remove_fillers
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
+
+# Move the clock repair's cells, so that incremental global route sees it
+dict for {name target} $clock_targets {
+  [$block findInst $name] setLocation {*}$target
+}
 
 # Repair with sizing and buffers
 if { "slew" in $repairs || "cap" in $repairs } {
@@ -378,7 +386,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set locked {}
 foreach inst [$block getInsts] {
-  if { $inst in $added || $inst in $resized } {
+  if { $inst in $added || $inst in $resized || $inst in $clock_moved } {
     continue
   }
   if { [$inst getPlacementStatus] eq "PLACED" } {
@@ -387,7 +395,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $locked] cells locked"
-if { [llength $added] + [llength $resized] > 0 } {
+if { [llength $added] + [llength $resized] + [llength $clock_moved] > 0 } {
   detailed_placement
 }
 foreach inst $locked {

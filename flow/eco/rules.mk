@@ -16,20 +16,34 @@ ECO_ROUTE_ATTEMPTS ?= 3
 ECO_RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ECO_DONT_USE ?=
 ECO_LAYER_RC ?=
+# Slew margin in % of design repair, when not the level's flow setting
+ECO_SLEW_MARGIN ?=
 ECO_SCRIPTS := flow/eco/extract.tcl flow/eco/eco.tcl
 
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 eco_input = $(BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)
 eco_folder = $(BUILD)/$(1)/$(ECO_VARIANT)
 # Settings of one level, on top of those of every level
-# The partition keeps 10 ps of hold in hand, since flat timing reads hold
-# inside a partition 4 to 6 ps worse than the partition alone (rel3: -3.5 ps
-# flat on scan inputs that the partition alone met by 4.7 ps).
-sce_part_ECO_HOLD_MARGIN ?= 10
+# The partition keeps 15 ps of hold in hand, since flat timing reads hold
+# inside a partition 4 to 8 ps worse than the partition alone (rel3: -3.5 ps
+# flat on scan inputs that the partition alone met by 4.7 ps), and the
+# clock repair's moved leaf drivers are timed on their old wires until
+# routing: with 10 ps, sign-off read +3.2 ps at FF from a register under a
+# moved driver (u_store.port_data[3] to a scan input, run ecoleaf).
+sce_part_ECO_HOLD_MARGIN ?= 15
 # It also keeps 15 ps of setup in hand: on rel3's partition the useful-skew
 # step read +8.7 ps before routing, with its new nets unextracted, and the
 # routed result read -4.6 ps.
 sce_part_ECO_SETUP_MARGIN ?= 15
+# The partition repairs slew and capacitance, which its flow left on one
+# repair buffer's net (rel4: 0.374 ns on 44 pins against 0.32), and its
+# clock: a leaf driver further than 15 um from the middle of its registers
+# moves there, and drivers of pins over 65 ps at the slow corner are sized
+# (rel4: 117 ps at the slow corner on one leaf that crossed two SRAMs, read
+# as 113 ps at TT by sign-off, whose limit is 60).
+sce_part_ECO_EXTRA_REPAIRS ?= clock slew cap
+sce_part_ECO_INPUTS := flow/eco/clock.tcl
+sce_part_ECO_CLOCK_SETTINGS ?= ECO_CLOCK_SLEW=65 ECO_CLOCK_MOVE=15
 # The top also sizes its clock drivers, for the port registers' window of
 # 45.2 ps around their mean and the clock slew limit of 60 ps at TT. Both
 # are read here at the slow corner, with the flow's derates: on rel3's top
@@ -37,6 +51,9 @@ sce_part_ECO_SETUP_MARGIN ?= 15
 # 52.0, so 40 ps here stands for about 29 at sign-off, and 70 ps of slew at
 # the slow corner for about 56 at TT (79.6 ps read 63.6 at sign-off).
 sce_top_ECO_EXTRA_REPAIRS ?= clock
+# The top keeps 10 ps of hold in hand: with 5 ps, routing the ECO's
+# changes left hold at -1.6 ps at FF on four lane registers (rel4).
+sce_top_ECO_HOLD_MARGIN ?= 10
 sce_top_ECO_INPUTS := flow/eco/clock.tcl
 sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_SKEW=40 ECO_CLOCK_SLEW=70
 comma := ,
@@ -44,14 +61,16 @@ eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
 eco_setup_margin = $(or $($(1)_ECO_SETUP_MARGIN),$(ECO_SETUP_MARGIN))
 eco_repairs = $(strip $($(1)_ECO_EXTRA_REPAIRS) $(ECO_REPAIRS))
 eco_level_text = repairs $(call eco_repairs,$(1)), hold $(call eco_hold_margin,$(1)) ps, \
-  setup $(call eco_setup_margin,$(1)) ps, limit $(ECO_CHANGE_LIMIT)%$(if $($(1)_ECO_CLOCK_SETTINGS),$(comma) $($(1)_ECO_CLOCK_SETTINGS))
+  setup $(call eco_setup_margin,$(1)) ps, limit $(ECO_CHANGE_LIMIT)%$(if $($(1)_ECO_CLOCK_SETTINGS),$(comma) $($(1)_ECO_CLOCK_SETTINGS))\
+  $(if $(ECO_SLEW_MARGIN),$(comma) slew margin $(ECO_SLEW_MARGIN)%)
 
 eco_settings = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LATE_CORNERS) \
   ECO_INPUT=$(call eco_input,$(1))/6_final.odb ECO_SPEF=$(call eco_results,$(1))/5_eco_input.spef \
   ECO_RCX_RULES=$(abspath $(ECO_RCX_RULES)) ECO_REPAIRS='$(call eco_repairs,$(1))' \
   ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)) $($(1)_ECO_CLOCK_SETTINGS) ECO_CLOCK_TCL=$(abspath flow/eco/clock.tcl) \
   ECO_SETUP_MARGIN=$(call eco_setup_margin,$(1)) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
-  $(if $(ECO_DONT_USE),ECO_DONT_USE=$(abspath $(ECO_DONT_USE))) $(if $(ECO_LAYER_RC),ECO_LAYER_RC=$(abspath $(ECO_LAYER_RC)))
+  $(if $(ECO_DONT_USE),ECO_DONT_USE=$(abspath $(ECO_DONT_USE))) $(if $(ECO_LAYER_RC),ECO_LAYER_RC=$(abspath $(ECO_LAYER_RC))) \
+  $(if $(ECO_SLEW_MARGIN),SLEW_MARGIN=$(ECO_SLEW_MARGIN))
 orfs_eco = $(call orfs,$(1),$(DONT_USE)) $(call eco_settings,$(1))
 
 # One target a level, e.g. make sce_top-eco

@@ -30,9 +30,17 @@ KIT_VIEWS := $(BUILD)/sce_part/kit/views
 # hand: the first kit ECO of rel3's partition met setup by 5.2 ps on its
 # estimate and missed it by 7.4 ps extracted, with three pins over the slew
 # limit that no repair had looked at.
+#
+# Design repair keeps 20% of slew in hand at both levels, the partition's
+# flow setting. At the top's 40%, rel4's kit ECO put 307 buffers on nets
+# that the extraction read well within the limit. The ECO times a new
+# buffer's nets without wires (EST-0027), so such buffers look free: one
+# BUFx2 then broke the slew limit (0.361 ns against 0.32) and another, on
+# the setup miss from u_reset to u_east (-6.8 ps), made the stretch it split
+# 142 ps long where the frozen design read 99 ps.
 kit_eco = ECO_VARIANT=$(KIT_VARIANT) ECO_FROM=eco ECO_AFTER=eco ECO_DONT_USE=$(BUILD)/kit/banned_cells.txt \
   ECO_LAYER_RC=$(KIT_LAYER_RC) ECO_RCX_RULES=$(KIT_RULES) ECO_REPAIRS='slew cap setup skew hold' ECO_SETUP_MARGIN=20 \
-  sce_part_ECO_SETUP_MARGIN=20
+  sce_part_ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=20
 
 # make eco runs both levels; make kit-part and make kit-top one level each
 # (kit-top after kit-part), so that the top's closure can run beside kit-part
@@ -62,3 +70,4 @@ $(call stamps,sce_part)/kit_views: FORCE
 	$(STAMP) $@ $(call files,$(call stamps,sce_part)/$(KIT_VARIANT) flow/common/views.tcl $(sce_part_SDC)) \
 	  --text "$(TOOLS)" --text "clock slew $(VIEW_CLOCK_SLEW)" --output $(KIT_VIEWS)/sce_part.lef \
 	  -- $(MAKE) VIEW_VARIANT=$(KIT_VARIANT) VIEW_DIR=$(KIT_VIEWS) sce_part_views
+	$(call view_gds,$(KIT_VARIANT),$(KIT_VIEWS))

@@ -59,7 +59,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/sce_top/post_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list "$(CTS_BUF_LIST)"
 
 # Merge the routed partition's layout into the top's GDS
-PARTITION_GDS ?= $(PARTITION_DIR)/../6_final.gds
+PARTITION_GDS ?= $(PARTITION_DIR)/sce_part.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/sce_top/scan_chains.tcl
 
