@@ -26,10 +26,11 @@ eco_folder = $(BUILD)/$(1)/$(ECO_VARIANT)
 # Settings of one level, on top of those of every level
 # The partition keeps 15 ps of hold in hand, since flat timing reads hold
 # inside a partition 4 to 8 ps worse than the partition alone (rel3: -3.5 ps
-# flat on scan inputs that the partition alone met by 4.7 ps), and the
-# clock repair's moved leaf drivers are timed on their old wires until
-# routing: with 10 ps, sign-off read +3.2 ps at FF from a register under a
-# moved driver (u_store.port_data[3] to a scan input, run ecoleaf).
+# flat on scan inputs that the partition alone met by 4.7 ps). The clock
+# repair's moved leaf drivers are timed on their old wires until routing,
+# which no margin mends: with 10 ps and with 15 ps sign-off read +3.2 ps at
+# FF from a register under a moved driver (u_store.port_data[3] to a scan
+# input, run ecoleaf), where the ECO read 15 ps or more.
 sce_part_ECO_HOLD_MARGIN ?= 15
 # It also keeps 15 ps of setup in hand: on rel3's partition the useful-skew
 # step read +8.7 ps before routing, with its new nets unextracted, and the
