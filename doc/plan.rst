@@ -904,6 +904,20 @@ the same repair on the frozen top, whose tree the raised capacitance slows.
 The reference banks come about 40 to 47 ps ahead of their drivers, short of
 the 60 ps planned.
 
+Inside the partition, the bank-2 holding registers and the store's port
+registers stand in the channels on both sides of SRAM banks 2 and 3, and the
+tree builder, which clusters registers by place, left three leaf buffers in
+the east channel driving registers in the west one across both SRAMs
+(117 ps of slew at SS on rel4). The partition's closure ECO therefore runs
+the same clock repair without a port-register window: a leaf driver more
+than 15 um from the middle of its registers, with pins over 65 ps at SS,
+moves there with the tree's dummy loads, so that the long wire lies ahead
+of it on the stronger net; then drivers are sized as at the top. It also
+repairs slew and capacitance. On rel4's partition this gave 57.2 ps of
+clock slew at TT at sign-off (runs, Partition clock and slew repair by ECO
+on rel4). The moved drivers' registers are timed on their old wires until
+routing, so their hold reads later than sign-off's.
+
 Sizes
 -----
 
