@@ -55,21 +55,27 @@ sce_top_ECO_EXTRA_REPAIRS ?= clock
 # The top keeps 10 ps of hold in hand: with 5 ps, routing the ECO's
 # changes left hold at -1.6 ps at FF on four lane registers (rel4).
 sce_top_ECO_HOLD_MARGIN ?= 10
+# The requirements' 5% holds the kit update's ECO (flow/kit/rules.mk sets
+# it). The top's closure ECO may change up to 8%: with 10 ps of hold in
+# hand it changed 817 of 15,888 cells (5.14%: 434 Vt swaps, 20 resized,
+# 363 hold buffers) in rel5's first run, and stopped at 5%.
+sce_top_ECO_CHANGE_LIMIT ?= 8
 sce_top_ECO_INPUTS := flow/eco/clock.tcl
 sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_SKEW=40 ECO_CLOCK_SLEW=70
 comma := ,
 eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
 eco_setup_margin = $(or $($(1)_ECO_SETUP_MARGIN),$(ECO_SETUP_MARGIN))
+eco_change_limit = $(or $($(1)_ECO_CHANGE_LIMIT),$(ECO_CHANGE_LIMIT))
 eco_repairs = $(strip $($(1)_ECO_EXTRA_REPAIRS) $(ECO_REPAIRS))
 eco_level_text = repairs $(call eco_repairs,$(1)), hold $(call eco_hold_margin,$(1)) ps, \
-  setup $(call eco_setup_margin,$(1)) ps, limit $(ECO_CHANGE_LIMIT)%$(if $($(1)_ECO_CLOCK_SETTINGS),$(comma) $($(1)_ECO_CLOCK_SETTINGS))\
+  setup $(call eco_setup_margin,$(1)) ps, limit $(call eco_change_limit,$(1))%$(if $($(1)_ECO_CLOCK_SETTINGS),$(comma) $($(1)_ECO_CLOCK_SETTINGS))\
   $(if $(ECO_SLEW_MARGIN),$(comma) slew margin $(ECO_SLEW_MARGIN)%)
 
 eco_settings = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LATE_CORNERS) \
   ECO_INPUT=$(call eco_input,$(1))/6_final.odb ECO_SPEF=$(call eco_results,$(1))/5_eco_input.spef \
   ECO_RCX_RULES=$(abspath $(ECO_RCX_RULES)) ECO_REPAIRS='$(call eco_repairs,$(1))' \
   ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)) $($(1)_ECO_CLOCK_SETTINGS) ECO_CLOCK_TCL=$(abspath flow/eco/clock.tcl) \
-  ECO_SETUP_MARGIN=$(call eco_setup_margin,$(1)) ECO_CHANGE_LIMIT=$(ECO_CHANGE_LIMIT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+  ECO_SETUP_MARGIN=$(call eco_setup_margin,$(1)) ECO_CHANGE_LIMIT=$(call eco_change_limit,$(1)) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
   $(if $(ECO_DONT_USE),ECO_DONT_USE=$(abspath $(ECO_DONT_USE))) $(if $(ECO_LAYER_RC),ECO_LAYER_RC=$(abspath $(ECO_LAYER_RC))) \
   $(if $(ECO_SLEW_MARGIN),SLEW_MARGIN=$(ECO_SLEW_MARGIN))
 orfs_eco = $(call orfs,$(1),$(DONT_USE)) $(call eco_settings,$(1))
