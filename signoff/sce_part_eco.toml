@@ -34,11 +34,13 @@ reason = "The kit update is taken as an ECO on the frozen partition: cells are s
 # rows: the ECO locks every other start cell, names each start cell that
 # moved in its change report, and make eco writes them here
 # except: begin, written by scripts/frozen_except.py from the ECO's change report
-except = ["_51144_", "_51169_", "_53678_", "place7881", "place8808",
-          "u_store.g_bank[2].holding[101]$_DFF_P_", "u_store.g_bank[2].holding[104]$_DFF_P_",
+except = ["_51144_", "_51169_", "_53678_", "clkbuf_4_4_0_u_store.g_bank[2].holding_clk", "place7881",
+          "place8409", "place8808", "u_phase.e_i[0]$_DFF_P_", "u_store.g_bank[2].holding[101]$_DFF_P_",
           "u_store.g_bank[2].holding[116]$_DFF_P_", "u_store.g_bank[2].holding[120]$_DFF_P_",
           "u_store.g_bank[2].holding[73]$_DFF_P_", "u_store.g_bank[2].holding[98]$_DFF_P_",
-          "u_store.g_bank[4].holding[53]$_DFF_P_", "u_vector.y_reg[7]$_DFF_P_"]
+          "u_store.g_bank[3].holding[126]$_DFF_P_", "u_store.g_bank[3].holding[96]$_DFF_P_",
+          "u_vector.x_reg[11]$_DFF_P_", "u_vector.y_reg[7]$_DFF_P_", "u_wiener.v_i[8]$_DFF_P_",
+          "u_wiener.v_q[7]$_DFF_P_"]
 # except: end
 
 # At most 5% of the start's standard cells changed
