@@ -314,25 +314,20 @@ invert once at each flip-flop of a chain. The scan shift simulation
 What is still open
 ------------------
 
-The figures of this section are rel3's. The release run rel4 (README,
-Status; runs, Release run (rel4)) passes gate simulation at every level and
-the top's clocks, and misses the items that signoff/pending lists for it:
-the partition's signal and clock slew, hold at the top and in the kit
-partition by 1 to 2 ps at FF, the kit top's setup by 6.8 ps, and sign-off's
-gds/cells reading at the top. The views of rel4 were not written.
-
-The block is not signed off. The kit update's partition gives SIGNOFF PASS
-(run rel3-kit); the frozen partition, the frozen top and the kit update's
-top do not. These misses stand, each with its last figure (signoff/pending
-holds the full list with the causes):
+The release run rel5 (README, Status; runs, Release run (rel5)) gives
+SIGNOFF PASS for the frozen partition. Its top's lvs, drc, levels, gate
+simulation and timing pass. The block is not signed off; these misses stand,
+each with its last figure (signoff/pending holds the full list with the
+causes):
 
 =================================  ===========================================================
 item                               state
 =================================  ===========================================================
-setup of the frozen partition      -4.6 ps at SS on one endpoint of the phase unit (run rel3);
-                                   the kit update's partition meets it (+8.5 ps).
-clocks of the top                  port-register skew 52.0 ps against 45.2 ps and clock slew
-                                   63.6 ps at TT against 60 on 10 pins (run rel3).
-gate simulation of the top         the final netlist fails from one of four random starts in
-                                   every functional run (run rel3); not diagnosed.
+clocks of the frozen top           clock slew 61.5 ps at TT against 60 on 6 pins under one tap
+                                   clock gate (run rel5).
+signal slew of the frozen top      0.347 ns at SS against 0.32 on one pin, place3898/Y on
+                                   cfg_snr_class[126] (run rel5).
+flat timing                        hold -1.2 ps at FF on 3 scan inputs inside each partition,
+                                   the worst of which the partition alone meets by 3.2 ps (run rel5).
+hold of the kit partition          -21.9 ps at FF on one scan input (run rel5-kit).
 =================================  ===========================================================

@@ -34,15 +34,10 @@ reason = "The kit update is taken as an ECO on the frozen top: cells are swapped
 # rows: the ECO locks every other start cell, names each start cell that
 # moved in its change report, and make eco writes them here
 # except: begin, written by scripts/frozen_except.py from the ECO's change report
-except = ["_08776_", "_08826_", "_08827_", "_09262_", "_09264_", "_09266_", "_09267_", "_09296_", "_09308_",
-          "_09312_", "output444", "place3890", "place3891", "place3896", "place3903", "place3906",
-          "place3913", "place3917", "place3920", "place4176", "place4195", "u_lanes.input_data[76]$_DFF_P_",
-          "u_lanes.input_tag[43]$_DFF_P_", "u_regfile.core_rdata[26]$_SDFFCE_PP0P_",
-          "u_taps.g_class[0].g_tap[11].u_gate.u_icg", "u_taps.g_class[0].g_tap[25].u_gate.u_icg",
-          "u_taps.g_class[0].g_tap[34].u_gate.u_icg", "u_taps.g_class[0].g_tap[65].u_gate.u_icg",
-          "u_taps.g_class[0].g_tap[7].u_gate.u_icg", "u_taps.g_class[1].g_tap[24].u_gate.u_icg",
-          "u_taps.g_class[1].g_tap[2].u_gate.u_icg", "u_taps.g_class[1].g_tap[37].u_gate.u_icg",
-          "u_taps.g_class[1].g_tap[55].u_gate.u_icg", "u_taps.g_class[1].g_tap[68].u_gate.u_icg"]
+except = ["_09252_", "_09267_", "_12569_", "place4195", "u_taps.g_class[0].g_tap[71].u_gate.u_icg",
+          "u_taps.g_class[1].g_tap[2].u_gate.u_icg", "u_taps.g_class[1].g_tap[35].u_gate.u_icg",
+          "u_taps.g_class[1].g_tap[40].u_gate.u_icg", "u_taps.g_class[1].g_tap[45].u_gate.u_icg",
+          "u_taps.g_class[1].g_tap[68].u_gate.u_icg"]
 # except: end
 
 # At most 5% of the start's standard cells changed
