@@ -57,17 +57,17 @@ sce_top_eco,bench_hop_latency_spread_cycles,0
 sce_top_eco,bench_tone_load_pct,94.68
 sce_top_eco,bench_traffic_end_ns,63494.2
 sce_top_eco,bench_traffic_start_ns,13244.5
-sce_top_eco,cell_area_um2,2771.76
+sce_top_eco,cell_area_um2,2774.52
 sce_top_eco,core_area_um2,138941
 sce_top_eco,die_area_um2,142379
-sce_top_eco,eco_changed_pct,2.97728
+sce_top_eco,eco_changed_pct,1.58144
 sce_top_eco,excepted_endpoints,378
 sce_top_eco,exceptions,16
-sce_top_eco,hold_slack_ns,0.001432
+sce_top_eco,hold_slack_ns,0.002931
 sce_top_eco,max_delays_ns,10.9042
 sce_top_eco,period_ns,0.9042
-sce_top_eco,power_mw,263.137
-sce_top_eco,setup_slack_ns,-0.006776
+sce_top_eco,power_mw,262.97
+sce_top_eco,setup_slack_ns,0.07033
 sce_top_eco,synth_cells,10413
 sce_top_eco,timed_endpoints,20031
-sce_top_eco,wire_length_um,265055
+sce_top_eco,wire_length_um,264401

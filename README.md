@@ -26,7 +26,7 @@ The frozen partition `sce_part` is **signed off** (SIGNOFF PASS). The block
 as a whole is **not signed off**: the top misses clock slew by 1.5 ps on 6
 pins and signal slew on one pin, flat timing misses hold by 1.2 ps inside
 the partitions, and the kit update's partition misses hold on one scan
-input. The figures below are those of the rel5 release run
+input; the kit update's top passes every check but levels. The figures below are those of the rel5 release run
 (runs/index.rst, Release run (rel5)): `make signoff` on a clone of
 1dc9606 in the rel4 build folder, stopped after two steps failed, and
 continued by hand with the same commands on d6fd486 and d8dbee4 (the kit
@@ -36,7 +36,7 @@ stands with its figure, cause and next step in `signoff/pending`.
 | level | frozen design (rel5) | kit update's ECO (rel5-kit) |
 |---|---|---|
 | `sce_part` | **SIGNOFF PASS** (27 checks) | SIGNOFF FAIL: slack (hold -21.9 ps at FF on one scan input) |
-| `sce_top` | SIGNOFF FAIL: clocks (slew 61.5 ps at TT on 6 pins, limit 60), electrical (0.347 ns on one pin, limit 0.32) | sign-off not yet ended (started 19:58) |
+| `sce_top` | SIGNOFF FAIL: clocks (slew 61.5 ps at TT on 6 pins, limit 60), electrical (0.347 ns on one pin, limit 0.32) | SIGNOFF OPEN: levels only (the kit partition fails); every other check passes |
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
@@ -47,11 +47,11 @@ stands with its figure, cause and next step in `signoff/pending`.
 | gate simulation, every level, every start | all pass | pass at every level run | rel5 sign-off (d8dbee4) | closed |
 | setup at SS, partition | no violation | +17.5 ps (frozen), +13.7 ps (kit) | rel5 sign-off (d8dbee4) | closed |
 | hold, partition | no violation | +3.2 ps at FF (frozen), -21.9 ps at FF (kit) | rel5 sign-off (d8dbee4) | **open** (kit) |
-| setup and hold, top | no violation | setup +46.4 ps, hold +3.6 ps at FF (frozen); setup +70.3 ps, hold +2.9 ps on the ECO's own extraction, sign-off not yet ended (kit) | rel5 sign-off (d8dbee4) | open (kit not judged) |
-| port-register skew | 45.2 ps | 36.3 ps top, 25.3 ps partition (frozen) | rel5 sign-off (d8dbee4) | closed |
-| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 61.5 ps on 6 pins (frozen) | rel5 sign-off (d8dbee4) | **open** (top) |
-| signal slew | 0.32 ns | partition within; top 0.347 ns on one pin (frozen) | rel5 sign-off (d8dbee4) | **open** (top) |
-| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS) | rel5 sign-off (d8dbee4) | closed |
+| setup and hold, top | no violation | setup +46.4 ps, hold +3.6 ps at FF (frozen); setup +70.3 ps, hold +2.9 ps at FF (kit) | rel5 sign-off (d8dbee4) | closed |
+| port-register skew | 45.2 ps | 36.3 ps top, 25.3 ps partition (frozen); 41.5 ps top, 25.8 ps partition (kit) | rel5 sign-off (d8dbee4) | closed |
+| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 61.5 ps on 6 pins (frozen), 59.5 ps (kit) | rel5 sign-off (d8dbee4) | **open** (top) |
+| signal slew | 0.32 ns | partition within; top 0.347 ns on one pin (frozen), within (kit) | rel5 sign-off (d8dbee4) | **open** (top) |
+| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS; kit top 1.23% / 1.42%) | rel5 sign-off (d8dbee4) | closed |
 | flat timing | no violation | setup +17.5 ps at SS; hold -1.2 ps at FF on 3 endpoints inside each partition | `scripts/flat_timing.sh --from signoff` on rel5 (d8dbee4) | **open** |
 | die area, both levels | locked goals | 27,756 and 142,379 um2 | rel5 sign-off (d8dbee4) | closed |
 | kit ECO change limit and banned cells | at most 5%, none | partition 133 (0.33%), top 257 (1.58%); 0 banned | rel5-kit, eco_changes.rpt and `scripts/banned_cells.py` (d8dbee4) | closed |
