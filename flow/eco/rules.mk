@@ -44,7 +44,8 @@ sce_part_ECO_SETUP_MARGIN ?= 15
 # as 113 ps at TT by sign-off, whose limit is 60).
 sce_part_ECO_EXTRA_REPAIRS ?= clock slew cap
 sce_part_ECO_INPUTS := flow/eco/clock.tcl
-sce_part_ECO_CLOCK_SETTINGS ?= ECO_CLOCK_SLEW=65 ECO_CLOCK_MOVE=15
+sce_part_ECO_CLOCK_SLEW := 65
+sce_part_ECO_CLOCK_SETTINGS ?= ECO_CLOCK_SLEW=$(sce_part_ECO_CLOCK_SLEW) ECO_CLOCK_MOVE=15
 # The top also sizes its clock drivers, for the port registers' window of
 # 45.2 ps around their mean and the clock slew limit of 60 ps at TT. Both
 # are read here at the slow corner, with the flow's derates: on rel3's top
