@@ -59,10 +59,15 @@ stands with its figure, cause and next step in `signoff/pending`.
 | cells, partition and top | 39,400 and 15,600 routed within 10% | 40,383 (+2.5%) and 16,251 (+4.2%) | `scripts/check_cells.py` on rel5 (d8dbee4) | closed |
 | SLVT share | at most 32% of cells | 16.6% partition, 8.2% top, 15.9% block | `scripts/check_cells.py` on rel5 (d8dbee4) | closed |
 | floorplan and scan targets | as planned | 8 met (partition), 7 met (top) | `scripts/check_targets.py` on rel5 (d8dbee4) | closed |
+| partition utilisation (routed) | 54% within 2 points | 54.0% | `scripts/check_targets.py` on rel5 (d8dbee4) | closed |
 | scan chains and shift | each chain shifts | all chains of both levels | `scripts/scan_shift.py` on rel5 (d8dbee4) | closed |
 | post-route ECO (closure), project cap | at most 8% of cells (the 5% of the requirements holds the kit ECO) | partition 1,090 (2.70%), top 817 (5.14%) | rel5, eco_changes.rpt of each level (d8dbee4) | closed |
 | coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel5 sign-off (d8dbee4); CI dry run of 0e0926c (20 passed, 0 failed) | closed |
 | four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of 0e0926c | closed |
+
+The frozen partition's figures come from its sign-off in the `make signoff`
+run on 1dc9606, whose partition inputs are those of d8dbee4; the rest ran at
+d8dbee4.
 
 The planned size is corrected to the frozen RTL at one Wiener window (the
 specification's Sizes section); the locked limits of 52,000 and 28,000 cells
