@@ -894,7 +894,7 @@ other repairs (``flow/eco/clock.tcl``), at the slow corner with the flow's
 derates: a larger drive for a late port-register group, or for the buffers
 ahead of it where its own driver gains nothing more; a smaller drive for an
 early group, within the slew limit; a larger drive wherever a clock pin sees
-more than 70 ps. A size stays only where its own pins gain, and the ECO's
+more than 70 ps (65 ps from rel6). A size stays only where its own pins gain, and the ECO's
 hold repair answers for what the earlier clocks cost. Its window is 40 ps
 from the port registers' mean, which on rel3's top stood for about 29 ps at
 sign-off, and 70 ps of slew at SS for about 56 ps at TT. On rel3's routed
@@ -916,7 +916,15 @@ of it on the stronger net; then drivers are sized as at the top. It also
 repairs slew and capacitance. On rel4's partition this gave 57.2 ps of
 clock slew at TT at sign-off (runs, Partition clock and slew repair by ECO
 on rel4). The moved drivers' registers are timed on their old wires until
-routing, so their hold reads later than sign-off's.
+routing, so their hold reads later than sign-off's. The partition's ECO
+therefore runs a second round on the first round's routed result: it is
+extracted again, and hold alone is repaired on those wires (Vt swaps, then
+buffers with incremental routing), with the first round's changes counted
+into the same change limit. The kit update's partition ECO runs it too.
+
+The top's closure ECO bounds clock slew at 65 ps at SS, where rel5's top at
+70 ps left six registers of one tap gate at 61.5 ps at TT, and it repairs
+signal slew and capacitance with 20% of slew in hand.
 
 Sizes
 -----

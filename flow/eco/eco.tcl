@@ -353,15 +353,53 @@ dict for {name record} $before {
   }
 }
 
-# Write the changes and hold them to the limit
-set changed [expr { [llength $added] + [llength $resized] + [llength $vt_swapped] + [llength $removed] }]
-set percent [expr { 100.0 * $changed / $standard_cells }]
+# Write the changes and hold them to the limit. A later round adds its
+# changes to the first round's report, against the first round's start: a
+# cell changed in both rounds counts twice.
+set round [expr { [env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1 }]
+set counts [dict create changed 0 cells $standard_cells vt 0 resized 0 added 0 removed 0]
+set earlier {}
+if { $round > 1 } {
+  set handle [open $::env(REPORTS_DIR)/eco_changes.rpt]
+  set lines [split [string trimright [read $handle] \n] \n]
+  close $handle
+  if { ![regexp {^(\d+) of (\d+) standard cells changed} [lindex $lines 0] - changed cells] } {
+    error "eco: round $round cannot read the first line of the earlier report: [lindex $lines 0]"
+  }
+  dict set counts changed $changed
+  dict set counts cells $cells
+  foreach line [lrange $lines 1 end] {
+    if { [regexp {^Vt swaps (\d+)$} $line - count] } {
+      dict set counts vt $count
+    } elseif { [regexp {^resized (\d+)$} $line - count] } {
+      dict set counts resized $count
+    } elseif { [regexp {^buffers added (\d+)$} $line - count] } {
+      dict set counts added $count
+    } elseif { [regexp {^removed (\d+)$} $line - count] } {
+      dict set counts removed $count
+    } elseif { [regexp {^(vt_swap|resize|add|remove|moved|round) } $line] } {
+      lappend earlier $line
+    } elseif { ![regexp {^routing violations } $line] } {
+      error "eco: round $round cannot read a line of the earlier report: $line"
+    }
+  }
+}
+set round_changed [expr { [llength $added] + [llength $resized] + [llength $vt_swapped] + [llength $removed] }]
+set changed [expr { $round_changed + [dict get $counts changed] }]
+set start_cells [dict get $counts cells]
+set percent [expr { 100.0 * $changed / $start_cells }]
 set report [open $::env(REPORTS_DIR)/eco_changes.rpt w]
-puts $report [format "%d of %d standard cells changed (%.2f%%, limit %s%%)" $changed $standard_cells $percent $change_limit]
-puts $report "Vt swaps [llength $vt_swapped]"
-puts $report "resized [llength $resized]"
-puts $report "buffers added [llength $added]"
-puts $report "removed [llength $removed]"
+puts $report [format "%d of %d standard cells changed (%.2f%%, limit %s%%)" $changed $start_cells $percent $change_limit]
+puts $report "Vt swaps [expr { [llength $vt_swapped] + [dict get $counts vt] }]"
+puts $report "resized [expr { [llength $resized] + [dict get $counts resized] }]"
+puts $report "buffers added [expr { [llength $added] + [dict get $counts added] }]"
+puts $report "removed [expr { [llength $removed] + [dict get $counts removed] }]"
+foreach line $earlier {
+  puts $report $line
+}
+if { $round > 1 } {
+  puts $report "round $round $round_changed changed"
+}
 foreach inst $vt_swapped {
   puts $report "vt_swap [$inst getName] [lindex [dict get $before [$inst getName]] 0] [[$inst getMaster] getName]"
 }
@@ -375,8 +413,9 @@ foreach name $removed {
   puts $report "remove $name [lindex [dict get $before $name] 0]"
 }
 close $report
-puts [format "eco: %d of %d standard cells changed (%.2f%%): %d Vt swaps, %d resized, %d added, %d removed" \
-  $changed $standard_cells $percent [llength $vt_swapped] [llength $resized] [llength $added] [llength $removed]]
+puts [format "eco: round %d: %d cells changed, %d Vt swaps, %d resized, %d added, %d removed" \
+  $round $round_changed [llength $vt_swapped] [llength $resized] [llength $added] [llength $removed]]
+puts [format "eco: %d of %d standard cells changed in all (%.2f%%)" $changed $start_cells $percent]
 if { $percent > $change_limit } {
   error "eco: $changed cells changed, over the limit of $change_limit%"
 }

@@ -18,6 +18,9 @@ ECO_DONT_USE ?=
 ECO_LAYER_RC ?=
 # Slew margin in % of design repair, when not the level's flow setting
 ECO_SLEW_MARGIN ?=
+# Rounds: the second extracts the first's routed result and repairs hold
+# again on its wires, with buffers and incremental routing
+ECO_ROUNDS ?= 1
 ECO_SCRIPTS := flow/eco/extract.tcl flow/eco/eco.tcl
 
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
@@ -46,13 +49,28 @@ sce_part_ECO_EXTRA_REPAIRS ?= clock slew cap
 sce_part_ECO_INPUTS := flow/eco/clock.tcl
 sce_part_ECO_CLOCK_SLEW := 65
 sce_part_ECO_CLOCK_SETTINGS ?= ECO_CLOCK_SLEW=$(sce_part_ECO_CLOCK_SLEW) ECO_CLOCK_MOVE=15
+# The partition repairs hold a second time on the extracted result of the
+# first round. The first round times the nets of a moved clock driver and of
+# its new buffers on wires that are not yet routed: rel5's partition read
+# +3.2 ps at FF where its ECO read 15 ps or more (flat timing -1.2 ps), and
+# its kit ECO read -21.9 ps at FF on a scan input after legalisation had
+# moved registers of the launching bank.
+sce_part_ECO_ROUNDS ?= 2
 # The top also sizes its clock drivers, for the port registers' window of
 # 45.2 ps around their mean and the clock slew limit of 60 ps at TT. Both
 # are read here at the slow corner, with the flow's derates: on rel3's top
 # the latest port register read 71.9 ps from the mean where sign-off read
 # 52.0, so 40 ps here stands for about 29 at sign-off, and 70 ps of slew at
 # the slow corner for about 56 at TT (79.6 ps read 63.6 at sign-off).
-sce_top_ECO_EXTRA_REPAIRS ?= clock
+#
+# It repairs slew and capacitance too, with 20% of slew in hand, as the kit
+# update does: rel5's top kept one flow buffer on cfg_snr_class[126] at
+# 0.347 ns at SS against 0.32, and the closure ECO did not look at slew.
+# Its clock bound is 65 ps at the slow corner: with 70 ps, six registers of
+# one tap gate read 61.5 ps at TT in rel5's sign-off, against a limit of 60;
+# the partition, at 65 ps, read 57.2 ps.
+sce_top_ECO_EXTRA_REPAIRS ?= clock slew cap
+sce_top_ECO_SLEW_MARGIN ?= 20
 # The top keeps 10 ps of hold in hand: with 5 ps, routing the ECO's
 # changes left hold at -1.6 ps at FF on four lane registers (rel4).
 sce_top_ECO_HOLD_MARGIN ?= 10
@@ -62,15 +80,17 @@ sce_top_ECO_HOLD_MARGIN ?= 10
 # 363 hold buffers) in rel5's first run, and stopped at 5%.
 sce_top_ECO_CHANGE_LIMIT ?= 8
 sce_top_ECO_INPUTS := flow/eco/clock.tcl
-sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_SKEW=40 ECO_CLOCK_SLEW=70
+sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_SKEW=40 ECO_CLOCK_SLEW=65
 comma := ,
 eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
 eco_setup_margin = $(or $($(1)_ECO_SETUP_MARGIN),$(ECO_SETUP_MARGIN))
 eco_change_limit = $(or $($(1)_ECO_CHANGE_LIMIT),$(ECO_CHANGE_LIMIT))
+eco_slew_margin = $(or $($(1)_ECO_SLEW_MARGIN),$(ECO_SLEW_MARGIN))
+eco_rounds = $(or $($(1)_ECO_ROUNDS),$(ECO_ROUNDS))
 eco_repairs = $(strip $($(1)_ECO_EXTRA_REPAIRS) $(ECO_REPAIRS))
 eco_level_text = repairs $(call eco_repairs,$(1)), hold $(call eco_hold_margin,$(1)) ps, \
   setup $(call eco_setup_margin,$(1)) ps, limit $(call eco_change_limit,$(1))%$(if $($(1)_ECO_CLOCK_SETTINGS),$(comma) $($(1)_ECO_CLOCK_SETTINGS))\
-  $(if $(ECO_SLEW_MARGIN),$(comma) slew margin $(ECO_SLEW_MARGIN)%)
+  $(if $(call eco_slew_margin,$(1)),$(comma) slew margin $(call eco_slew_margin,$(1))%), rounds $(call eco_rounds,$(1))
 
 eco_settings = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LATE_CORNERS) \
   ECO_INPUT=$(call eco_input,$(1))/6_final.odb ECO_SPEF=$(call eco_results,$(1))/5_eco_input.spef \
@@ -78,7 +98,7 @@ eco_settings = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LATE_CORNE
   ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)) $($(1)_ECO_CLOCK_SETTINGS) ECO_CLOCK_TCL=$(abspath flow/eco/clock.tcl) \
   ECO_SETUP_MARGIN=$(call eco_setup_margin,$(1)) ECO_CHANGE_LIMIT=$(call eco_change_limit,$(1)) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
   $(if $(ECO_DONT_USE),ECO_DONT_USE=$(abspath $(ECO_DONT_USE))) $(if $(ECO_LAYER_RC),ECO_LAYER_RC=$(abspath $(ECO_LAYER_RC))) \
-  $(if $(ECO_SLEW_MARGIN),SLEW_MARGIN=$(ECO_SLEW_MARGIN))
+  $(if $(call eco_slew_margin,$(1)),SLEW_MARGIN=$(call eco_slew_margin,$(1)))
 orfs_eco = $(call orfs,$(1),$(DONT_USE)) $(call eco_settings,$(1))
 
 # One target a level, e.g. make sce_top-eco
@@ -95,6 +115,15 @@ $(BUILD)/%/stamps/$(ECO_VARIANT): $(BUILD)/%/stamps/$(ECO_AFTER) FORCE
 	  --output $(call eco_folder,$*)/reports/timing_shift_ff.rpt \
 	  -- $(MAKE) LEVEL=$* level_eco
 
+# The second round, on the first's routed database and its extraction: hold
+# alone, its changes added to the first round's report and limit
+eco_round_2 = $(call orfs_eco,$(1)) ECO_INPUT=$(call eco_results,$(1))/6_1_fill.odb \
+	  ECO_SPEF=$(call eco_results,$(1))/5_eco_round_2.spef run RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl \
+	  RUN_LOG_NAME_STEM=eco_extract_2 && \
+	$(call orfs_eco,$(1)) ECO_INPUT=$(call eco_results,$(1))/6_1_fill.odb \
+	  ECO_SPEF=$(call eco_results,$(1))/5_eco_round_2.spef ECO_REPAIRS=hold ECO_ROUND=2 \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco_2
+
 # Extract the input, edit and route in a second session, then the flow's
 # final report and GDS on the variant, and the timing of both modes
 .PHONY: level_eco
@@ -102,6 +131,7 @@ level_eco:
 	mkdir -p $(call eco_folder,$(LEVEL))/reports
 	$(call orfs_eco,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=eco_extract
 	$(call orfs_eco,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(if $(filter 2,$(call eco_rounds,$(LEVEL))),$(call eco_round_2,$(LEVEL)))
 	cp $(call eco_input,$(LEVEL))/6_final.sdc $(call eco_results,$(LEVEL))/6_1_fill.sdc
 	cp $(call eco_input,$(LEVEL))/6_final.sdc $(call eco_results,$(LEVEL))/6_final.sdc
 	$(call orfs_eco,$(LEVEL)) RCX_RULES=$(abspath $(ECO_RCX_RULES)) do-6_report do-gds

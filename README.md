@@ -131,7 +131,7 @@ scan target check. It ends with a line `N passed, M failed`.
 | command | what it does |
 |---|---|
 | `make` | every level from synthesis to GDS and through its post-route ECO (`sce_part` and its views per corner, then `sce_top`), the counts and pictures: the frozen design |
-| `make sce_top-eco`, `make sce_part-eco` | the post-route ECO stage on a level's routed database, into a flow variant (`ECO_VARIANT`, default `eco`): clock repair (leaf-driver moves and sizing at the partition, port-register and slew sizing at the top), hold Vt swaps, slew and capacitance repair (the partition), setup sizing, useful skew and hold buffers, then incremental routing |
+| `make sce_top-eco`, `make sce_part-eco` | the post-route ECO stage on a level's routed database, into a flow variant (`ECO_VARIANT`, default `eco`): clock repair (leaf-driver moves and sizing at the partition, port-register and slew sizing at the top), hold Vt swaps, slew and capacitance repair, setup sizing, useful skew and hold buffers, then incremental routing; at the partition a second round repairs hold on the first round's extracted result |
 | `make kit` | the kit update's banned-cell list and raised extraction rules and layer RC, derived from the installed kit into `build/kit/` |
 | `make eco` | the kit update as an ECO on both frozen databases: the partition, its views, then the top, into the `kit` variant (`make kit-part`, then `make kit-top`); each writes the start cells that its ECO moved as the `[frozen]` exceptions of `signoff/LEVEL_eco.toml` (`scripts/frozen_except.py`, generated lines) |
 | `make views` | the hand-off set of the kit update's design into `build/handoff/` (after `make eco`) |
