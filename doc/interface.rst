@@ -12,30 +12,30 @@ Top ports
 All ports are synchronous to ``core_clk`` except the register port, which is
 synchronous to ``reg_clk``, and the two resets.
 
-==================  =====  =====  ==============================================
-port                dir    edge   description
-==================  =====  =====  ==============================================
-``core_clk``        in     north  core clock, 1105.92 MHz
-``core_rst_n``      in     north  core reset, active low, asynchronous
-``tone_valid[3:0]`` in     west   tone valid of lanes 0 to 3
-``tone_data[95:0]`` in     west   tones, 24 bits a lane (lane ``i`` at ``24i``)
-``tone_tag[47:0]``  in     west   tags, 12 bits a lane (lane ``i`` at ``12i``)
-``est_valid[3:0]``  out    east   estimate valid of lanes 0 to 3
-``est_data[111:0]`` out    east   estimates, 28 bits a lane (lane ``i`` at ``28i``)
-``est_tag[63:0]``   out    east   estimate tags, 16 bits a lane
-``reg_clk``         in     north  register clock, 61.44 MHz, asynchronous
-``reg_rst_n``       in     north  register-port reset, active low, asynchronous
-``reg_req``         in     north  transfer request
-``reg_we``          in     north  1 for a write
-``reg_addr[15:0]``  in     north  byte address; bits [1:0] are ignored
-``reg_wdata[31:0]`` in     north  write data
-``reg_ack``         out    north  transfer acknowledge
-``reg_rdata[31:0]`` out    north  read data, valid while ``reg_ack`` is high
-``scan_en``         in     north  scan shift enable
-``scan_mode``       in     north  scan test mode
-``scan_in[20:0]``   in     north  scan chain inputs
-``scan_out[20:0]``  out    north  scan chain outputs
-==================  =====  =====  ==============================================
+====================  =====  =====  ==============================================
+port                  dir    edge   description
+====================  =====  =====  ==============================================
+``core_clk``          in     north  core clock, 1105.92 MHz
+``core_rst_n``        in     north  core reset, active low, asynchronous
+``tone_valid[3:0]``   in     west   tone valid of lanes 0 to 3
+``tone_data[95:0]``   in     west   tones, 24 bits a lane (lane ``i`` at ``24i``)
+``tone_tag[47:0]``    in     west   tags, 12 bits a lane (lane ``i`` at ``12i``)
+``est_valid[3:0]``    out    east   estimate valid of lanes 0 to 3
+``est_data[111:0]``   out    east   estimates, 28 bits a lane (lane ``i`` at ``28i``)
+``est_tag[63:0]``     out    east   estimate tags, 16 bits a lane
+``reg_clk``           in     north  register clock, 61.44 MHz, asynchronous
+``reg_rst_n``         in     north  register-port reset, active low, asynchronous
+``reg_req``           in     north  transfer request
+``reg_we``            in     north  1 for a write
+``reg_addr[15:0]``    in     north  byte address; bits [1:0] are ignored
+``reg_wdata[31:0]``   in     north  write data
+``reg_ack``           out    north  transfer acknowledge
+``reg_rdata[31:0]``   out    north  read data, valid while ``reg_ack`` is high
+``scan_en``           in     north  scan shift enable
+``scan_mode``         in     north  scan test mode
+``scan_in[20:0]``     in     north  scan chain inputs
+``scan_out[20:0]``    out    north  scan chain outputs
+====================  =====  =====  ==============================================
 
 Scan chains 0 to 15 are those of the partitions (chain ``4i + c`` is chain
 ``c`` of ``u_part<i>``), chains 16 to 19 are the top's in ``core_clk`` and chain
@@ -148,16 +148,16 @@ address          name          access  contents
 
 ``i`` runs from 0 to ``48W + 23``. STATUS holds:
 
-=====  ================  =====  ===============================================
-bit    name              access meaning
-=====  ================  =====  ===============================================
-0      BANK_VALID        RO     the active bank is valid
-1      ACTIVE_BANK       RO     the bank read by the sequencer
-2      COMMIT_PENDING    RO     a commit waits for the next slot start
-4      LATE              W1C    a slot started with no commit pending
-5      WINDOW_DROPPED    W1C    a window write was discarded (commit pending)
-11:9   LANE_MISMATCH     W1C    lane 1, 2 or 3 differed from lane 0
-=====  ================  =====  ===============================================
+=====  ================  ======  ===============================================
+bit    name              access  meaning
+=====  ================  ======  ===============================================
+0      BANK_VALID        RO      the active bank is valid
+1      ACTIVE_BANK       RO      the bank read by the sequencer
+2      COMMIT_PENDING    RO      a commit waits for the next slot start
+4      LATE              W1C     a slot started with no commit pending
+5      WINDOW_DROPPED    W1C     a window write was discarded (commit pending)
+11:9   LANE_MISMATCH     W1C     lane 1, 2 or 3 differed from lane 0
+=====  ================  ======  ===============================================
 
 The reference window holds 204 words of 128 bits, 16 bytes each. A write to
 quarter ``q = addr[3:2]`` of word ``addr[11:4]`` places its data in bits

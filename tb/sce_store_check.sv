@@ -22,14 +22,13 @@ module sce_store_check (
   longint age;
 
   // fault injection
+  string  path;
   string  fault;
   string  fault_scope;
   int     fault_at;
   bit     fault_here;
   longint fault_cycle;
   logic [10:0] fault_word;
-  bit     again_read;
-  string  again;
 
   function automatic bit contains(input string text, input string part);
     if (part.len() == 0)
@@ -49,20 +48,69 @@ module sce_store_check (
     return -1;
   endfunction
 
-  // Raise the read or the write-back request for one cycle
-  task automatic pulse_request(input bit read);
-    if (read)
+  // Force the read or the write-back request to a level
+  task automatic force_request(input bit read, input bit level);
+    if (read && level)
       force sce_part_store.read_request = 1'b1;
-    else
-      force sce_part_store.write_request = 1'b1;
-    @(negedge clk);
-    if (read) begin
+    else if (read)
       force sce_part_store.read_request = 1'b0;
-      release sce_part_store.read_request;
-    end else begin
+    else if (level)
+      force sce_part_store.write_request = 1'b1;
+    else
       force sce_part_store.write_request = 1'b0;
+  endtask
+
+  // Set a forced request back to idle, then release it
+  // The idle value is forced before release, because Verilator keeps a
+  // released net at its forced value until its driver changes.
+  task automatic release_request(input bit read);
+    force_request(read, 1'b0);
+    if (read)
+      release sce_part_store.read_request;
+    else
       release sce_part_store.write_request;
+  endtask
+
+  // Turn the faulty word's request to the other level for one cycle
+  // A raised request comes offset cycles after the read or the write-back of
+  // the faulty word, which must then be idle. A held write-back must be due
+  // in that cycle, and late_write raises it in the next one.
+  task automatic inject(input bit read, input bit level, input int offset);
+    longint due;
+    logic   request;
+    logic [10:0] word;
+    string  action;
+
+    due = fault_cycle + offset;
+    if (!read) begin
+      wait (delay > 0);
+      due += delay;
     end
+    while (cycle < due)
+      @(negedge clk);
+
+    request = read ? read_request : write_request;
+    word = read ? read_word : write_word;
+    action = read ? "read" : "written";
+    if (level) begin
+      if (request || word != fault_word)
+        $error("fault %s not applied: the request is not idle on word %0d", fault, fault_word);
+      $display("sce_store_check: %s: fault %s, word %0d %s again at cycle %0d",
+               path, fault, fault_word, action, cycle);
+    end else begin
+      if (!request || word != fault_word)
+        $error("fault %s not applied: no write-back of word %0d due", fault, fault_word);
+      $display("sce_store_check: %s: fault %s, write-back of word %0d held at cycle %0d",
+               path, fault, fault_word, cycle);
+    end
+
+    force_request(read, level);
+    @(negedge clk);
+    if (fault == "late_write") begin
+      force_request(read, 1'b1);
+      @(negedge clk);
+    end
+    release_request(read);
   endtask
 
   // Follow every read-modify-write from its read to its write-back
@@ -127,62 +175,32 @@ module sce_store_check (
   // its read two cycles later, late_write moves its write-back one cycle
   // later, lost_write drops it and extra_write repeats it two cycles later.
   // no_write drops every write-back. Only the store whose path contains
-  // +store_fault_scope takes the fault. A forced request is set back to its
-  // idle value before release, because Verilator keeps a released net at its
-  // forced value until its driver changes.
+  // +store_fault_scope takes the fault.
   initial begin
+    path = $sformatf("%m");
     fault = "";
     fault_scope = "";
     fault_at = 40;
     void'($value$plusargs("store_fault=%s", fault));
     void'($value$plusargs("store_fault_scope=%s", fault_scope));
     void'($value$plusargs("store_fault_at=%d", fault_at));
-    fault_here = fault != "" && contains($sformatf("%m"), fault_scope);
+    fault_here = fault != "" && contains(path, fault_scope);
 
     if (fault_here && fault == "no_write") begin
-      $display("sce_store_check: %m: fault %s, every write-back dropped", fault);
-      force sce_part_store.write_request = 1'b0;
+      $display("sce_store_check: %s: fault %s, every write-back dropped", path, fault);
+      force_request(1'b0, 1'b0);
     end else if (fault_here) begin
       wait (reads == fault_at);
       fault_cycle = cycle - 1;
       fault_word = open_word[open_word.size() - 1];
 
       case (fault)
-        "second_read", "extra_write": begin
-          again_read = fault == "second_read";
-          if (again_read) begin
-            again = "read";
-            repeat (2)
-              @(negedge clk);
-          end else begin
-            again = "written";
-            wait (delay > 0);
-            while (cycle < fault_cycle + delay + 2)
-              @(negedge clk);
-          end
-          if (again_read ? read_request || read_word != fault_word : write_request || write_word != fault_word)
-            $error("fault %s not applied: the request is not idle on word %0d", fault, fault_word);
-          $display("sce_store_check: %m: fault %s, word %0d %s again at cycle %0d", fault, fault_word, again, cycle);
-          pulse_request(again_read);
-        end
-
-        "late_write", "lost_write": begin
-          wait (delay > 0);
-          while (cycle < fault_cycle + delay)
-            @(negedge clk);
-          if (!write_request || write_word != fault_word)
-            $error("fault %s not applied: no write-back of word %0d due", fault, fault_word);
-          $display("sce_store_check: %m: fault %s, write-back of word %0d held at cycle %0d", fault, fault_word, cycle);
-          force sce_part_store.write_request = 1'b0;
-          @(negedge clk);
-          if (fault == "late_write") begin
-            force sce_part_store.write_request = 1'b1;
-            @(negedge clk);
-          end
-          force sce_part_store.write_request = 1'b0;
-          release sce_part_store.write_request;
-        end
-
+        "second_read":
+          inject(1'b1, 1'b1, 2);
+        "extra_write":
+          inject(1'b0, 1'b1, 2);
+        "late_write", "lost_write":
+          inject(1'b0, 1'b0, 0);
         default:
           $error("unknown +store_fault=%s", fault);
       endcase
