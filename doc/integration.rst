@@ -49,14 +49,14 @@ records the mean insertion delay of the level's own registers, in
 ==========  ================  ===========================  =================================
 corner      Liberty           sign-off uses it for         partition's mean insertion delay
 ==========  ================  ===========================  =================================
-SS          ``_ss.lib``       setup and hold               273.0 ps (run rel3-kit)
-TT          ``_tt.lib``       clock slew and power         206.2 ps (run rel3-kit)
-FF          ``_ff.lib``       hold                         168.7 ps (run rel3-kit)
+SS          ``_ss.lib``       setup and hold               257.8 ps (run rel6-kit)
+TT          ``_tt.lib``       clock slew and power         195.8 ps (run rel6-kit)
+FF          ``_ff.lib``       hold                         160.9 ps (run rel6-kit)
 ==========  ================  ===========================  =================================
 
 The SS corner is 0.63 V and 100 C. The views are those of the kit update's
-ECO design; the frozen partition's views gave 268.2, 202.7 and 165.9 ps
-(run rel3). The top's own insertion delay after routing is given by the
+ECO design; the frozen partition's views gave 252.3, 191.6 and 157.4 ps
+(run rel6). The top's own insertion delay after routing is given by the
 sign-off run record in *Runs*. At the clock-tree stage of run rel3 the top's
 registers saw 493 to 540 ps at SS and 301 to 334 ps at FF.
 
@@ -277,8 +277,10 @@ sce_part    0.5%   1.816%, 0.774% with the grid as first built      route-3
 sce_part    0.5%   0.263%, 0.158% with the present grid             part-ir
 sce_part    0.5%   0.184%, 0.169% with the present grid             rel1
 sce_part    0.5%   0.157%, 0.170% with the present grid             rel3
+sce_part    0.5%   0.174%, 0.259% with the present grid             rel6
 sce_top     2.0%   6.82%, 5.68%, worst at the partitions' pins      rel1-eco
 sce_top     2.0%   1.23%, 1.43% with the present grid               rel3-kit
+sce_top     2.0%   1.22%, 1.42% with the present grid               rel6
 ==========  =====  ===============================================  ======================
 
 The present partition grid takes no halo around the SRAMs and has an M5
@@ -314,20 +316,20 @@ invert once at each flip-flop of a chain. The scan shift simulation
 What is still open
 ------------------
 
-The release run rel5 (README, Status; runs, Release run (rel5)) gives
-SIGNOFF PASS for the frozen partition. Its top's lvs, drc, levels, gate
-simulation and timing pass. The block is not signed off; these misses stand,
-each with its last figure (signoff/pending holds the full list with the
-causes):
+The release run rel6 (README, Status; runs, Release run (rel6)) gives
+SIGNOFF PASS for the partition, frozen and after the kit update, and flat
+timing across the hierarchy meets at SS and FF. The block is not signed off;
+these misses stand at the top, each with its last figure (signoff/pending
+holds the full list with the causes):
 
 =================================  ===========================================================
 item                               state
 =================================  ===========================================================
-clocks of the frozen top           clock slew 61.5 ps at TT against 60 on 6 pins under one tap
-                                   clock gate (run rel5).
-signal slew of the frozen top      0.347 ns at SS against 0.32 on one pin, place3898/Y on
-                                   cfg_snr_class[126] (run rel5).
-flat timing                        hold -1.2 ps at FF on 3 scan inputs inside each partition,
-                                   the worst of which the partition alone meets by 3.2 ps (run rel5).
-hold of the kit partition          -21.9 ps at FF on one scan input (run rel5-kit).
+clocks of the top                  port-register skew 48.1 ps at SS against 45.2 on 3 lane
+                                   registers, and clock slew 66.8 ps at TT against 60 on 19
+                                   clock pins under one tap clock gate (run rel6); 55.4 ps and
+                                   65.6 ps after the kit update (run rel6-kit).
+drc of the top                     one V1.S.2 marker (three after the kit update) in the west
+                                   strip of tap clock gates, where the post-route ECO's
+                                   router left violations (run rel6).
 =================================  ===========================================================

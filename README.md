@@ -11,10 +11,10 @@ SRAM macros.
 
 ![sce_top after routing](runs/sce_top_route.png)
 
-The picture is the routed top of run rel5 after its post-route ECO (d8dbee4,
+The picture is the routed top of run rel6 after its post-route ECO (22f0715,
 see [runs](runs/index.rst)): the four partitions in a 2 x 2 array
 with the row and column channels between them, the west strip with the two
-reference banks, and the east output stages. rel5's routed partition is in
+reference banks, and the east output stages. rel6's routed partition is in
 runs/sce_part_route.png and its placement density in
 runs/sce_part_density.png; the drop maps of both levels from rel3's sign-off
 (`scripts/ir_map.py`, VDD above and VSS below) are runs/sce_part_ir.png and
@@ -22,65 +22,78 @@ runs/sce_top_ir.png (the top from its second sign-off run).
 
 ## Status
 
-The frozen partition `sce_part` is **signed off** (SIGNOFF PASS). The block
-as a whole is **not signed off**: the top misses clock slew by 1.5 ps on 6
-pins and signal slew on one pin, flat timing misses hold by 1.2 ps inside
-the partitions, and the kit update's partition misses hold on one scan
-input; the kit update's top passes every check but levels. The figures below are those of the rel5 release run
-(runs/index.rst, Release run (rel5)): `make signoff` on a clone of
-1dc9606 in the rel4 build folder, stopped after two steps failed, and
-continued by hand with the same commands on d6fd486 and d8dbee4 (the kit
-ECO moves no clock driver; the top's closure ECO may change 8%). Every miss
-stands with its figure, cause and next step in `signoff/pending`.
+The partition `sce_part` is **signed off** in both designs: the frozen
+design and the kit update's ECO each give SIGNOFF PASS. The block as a whole
+is **not signed off**: the top fails clocks (port-register skew 48.1 ps
+against 45.2, clock slew 66.8 ps against 60 on 19 clock pins under one tap
+clock gate) and drc (one V1.S.2 marker left by its post-route ECO's
+routing), and the kit update's top fails the same two checks. The figures
+below are those of the rel6 release run (runs/index.rst, Release run
+(rel6)): one `make signoff` from a clean clone of 22f0715 with an empty
+build folder, which ran to its end without a stop. Every miss stands with
+its figure, cause and next step in `signoff/pending`.
 
-| level | frozen design (rel5) | kit update's ECO (rel5-kit) |
+| level | frozen design (rel6) | kit update's ECO (rel6-kit) |
 |---|---|---|
-| `sce_part` | **SIGNOFF PASS** (27 checks) | SIGNOFF FAIL: slack (hold -21.9 ps at FF on one scan input) |
-| `sce_top` | SIGNOFF FAIL: clocks (slew 61.5 ps at TT on 6 pins, limit 60), electrical (0.347 ns on one pin, limit 0.32) | SIGNOFF OPEN: levels only (the kit partition fails); every other check passes |
+| `sce_part` | **SIGNOFF PASS** (27 checks) | **SIGNOFF PASS** (28 checks) |
+| `sce_top` | SIGNOFF FAIL: clocks (port-register skew 48.1 ps at SS, limit 45.2; slew 66.8 ps at TT on 19 pins, limit 60), drc (one V1.S.2 marker) | SIGNOFF FAIL: clocks (skew 55.4 ps at SS; slew 65.6 ps at TT on 14 pins), drc (three V1.S.2 markers) |
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
-| functional bench (12 runs partition, 16 top) | all pass | all pass | rel5 sign-off (d8dbee4) | closed |
-| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel5 sign-off (d8dbee4) | closed |
-| latency spread over hops | 0 | 0 | bench figure, rel5 sign-off (d8dbee4) | closed |
-| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel5 sign-off (d8dbee4) | closed |
-| gate simulation, every level, every start | all pass | pass at every level run | rel5 sign-off (d8dbee4) | closed |
-| setup at SS, partition | no violation | +17.5 ps (frozen), +13.7 ps (kit) | rel5 sign-off (d8dbee4) | closed |
-| hold, partition | no violation | +3.2 ps at FF (frozen), -21.9 ps at FF (kit) | rel5 sign-off (d8dbee4) | **open** (kit) |
-| setup and hold, top | no violation | setup +46.4 ps, hold +3.6 ps at FF (frozen); setup +70.3 ps, hold +2.9 ps at FF (kit) | rel5 sign-off (d8dbee4) | closed |
-| port-register skew | 45.2 ps | 36.3 ps top, 25.3 ps partition (frozen); 41.5 ps top, 25.8 ps partition (kit) | rel5 sign-off (d8dbee4) | closed |
-| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 61.5 ps on 6 pins (frozen), 59.5 ps (kit) | rel5 sign-off (d8dbee4) | **open** (top) |
-| signal slew | 0.32 ns | partition within; top 0.347 ns on one pin (frozen), within (kit) | rel5 sign-off (d8dbee4) | **open** (top) |
-| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS; kit top 1.23% / 1.42%) | rel5 sign-off (d8dbee4) | closed |
-| flat timing | no violation | setup +17.5 ps at SS; hold -1.2 ps at FF on 3 endpoints inside each partition | `scripts/flat_timing.sh --from signoff` on rel5 (d8dbee4) | **open** |
-| die area, both levels | locked goals | 27,756 and 142,379 um2 | rel5 sign-off (d8dbee4) | closed |
-| kit ECO change limit and banned cells | at most 5%, none | partition 133 (0.33%), top 257 (1.58%); 0 banned | rel5-kit, eco_changes.rpt and `scripts/banned_cells.py` (d8dbee4) | closed |
-| cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,383 + 16,251 = 177,783 (+2.6%) | `scripts/check_cells.py` on rel5 (d8dbee4) | closed |
-| cells, partition and top | 39,400 and 15,600 routed within 10% | 40,383 (+2.5%) and 16,251 (+4.2%) | `scripts/check_cells.py` on rel5 (d8dbee4) | closed |
-| SLVT share | at most 32% of cells | 16.6% partition, 8.2% top, 15.9% block | `scripts/check_cells.py` on rel5 (d8dbee4) | closed |
-| floorplan and scan targets | as planned | 8 met (partition), 7 met (top) | `scripts/check_targets.py` on rel5 (d8dbee4) | closed |
-| partition utilisation (routed) | 54% within 2 points | 54.0% | `scripts/check_targets.py` on rel5 (d8dbee4) | closed |
-| scan chains and shift | each chain shifts | all chains of both levels | `scripts/scan_shift.py` on rel5 (d8dbee4) | closed |
-| post-route ECO (closure), project cap | at most 8% of cells (the 5% of the requirements holds the kit ECO) | partition 1,090 (2.70%), top 817 (5.14%) | rel5, eco_changes.rpt of each level (d8dbee4) | closed |
-| coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel5 sign-off (d8dbee4); CI dry run of 0e0926c (20 passed, 0 failed) | closed |
-| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of 0e0926c | closed |
+| functional bench (12 runs partition, 16 top) | all pass | all pass | rel6 sign-off (22f0715) | closed |
+| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel6 sign-off (22f0715) | closed |
+| latency spread over hops | 0 | 0 | bench figure, rel6 sign-off (22f0715) | closed |
+| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel6 sign-off (22f0715) | closed |
+| gate simulation, every level, every start | all pass | pass at every level | rel6 sign-off (22f0715) | closed |
+| setup at SS, partition | no violation | +17.5 ps (frozen), +13.5 ps (kit) | rel6 sign-off (22f0715) | closed |
+| hold, partition | no violation | +13.3 ps at FF (frozen), +8.2 ps at FF (kit) | rel6 sign-off (22f0715) | closed |
+| setup and hold, top | no violation | setup +80.0 ps, hold +2.8 ps at FF (frozen); setup +25.5 ps, hold +5.4 ps at FF (kit) | rel6 sign-off (22f0715) | closed |
+| port-register skew | 45.2 ps | partition 25.4 ps (frozen and kit); top 48.1 ps at SS (frozen), 55.4 ps (kit) | rel6 sign-off (22f0715) | **open** (top) |
+| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 66.8 ps on 19 pins (frozen), 65.6 ps on 14 pins (kit) | rel6 sign-off (22f0715) | **open** (top) |
+| signal slew | 0.32 ns | 0.223 and 0.230 ns partition, 0.230 and 0.232 ns top (frozen and kit) | rel6 sign-off (22f0715) | closed |
+| drc | no class of error beyond a stock block's | partition none; top one V1.S.2 marker (frozen), three (kit), in the deck's 292 of 1,458 windows | rel6 sign-off (22f0715) | **open** (top) |
+| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS; kit top 1.23% / 1.42%) | rel6 sign-off (22f0715) | closed |
+| flat timing | no violation | setup +17.5 ps at SS; hold +0.2 ps at FF (u_channel_out.data_out[172], a boundary path) | `scripts/flat_timing.sh --from signoff` on rel6 (22f0715) | closed |
+| die area, both levels | locked goals | 27,756 and 142,379 um2 | rel6 sign-off (22f0715) | closed |
+| kit ECO change limit and banned cells | at most 5%, none | partition 136 (0.34%), top 280 (1.71%); 0 banned | rel6-kit, eco_changes.rpt and `scripts/banned_cells.py` (22f0715) | closed |
+| cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,391 + 16,422 = 177,986 (+2.8%) | `scripts/check_cells.py` on rel6 (22f0715) | closed |
+| cells, partition and top | 39,400 and 15,600 routed within 10% | 40,391 (+2.5%) and 16,422 (+5.3%) | `scripts/check_cells.py` on rel6 (22f0715) | closed |
+| SLVT share | at most 32% of cells | 16.6% partition, 8.1% top, 15.9% block | `scripts/check_cells.py` on rel6 (22f0715) | closed |
+| floorplan and scan targets | as planned | 8 met (partition), 7 met (top) | `scripts/check_targets.py` on rel6 (22f0715) | closed |
+| partition utilisation (routed) | 54% within 2 points | 54.0% | `scripts/check_targets.py` on rel6 (22f0715) | closed |
+| scan chains and shift | each chain shifts | all 4 chains of the partition and 21 of the top | `scripts/scan_shift.py` on rel6 (22f0715) | closed |
+| post-route ECO (closure), project cap | at most 8% of cells (the 5% of the requirements holds the kit ECO) | partition 1,117 in two rounds (2.77%), top 1,215 (7.69%) | rel6, eco_changes.rpt of each level (22f0715) | closed |
+| coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel6 sign-off (22f0715); CI dry run of 4b2b8df (20 passed, 0 failed) | closed |
+| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of 4b2b8df | closed |
 
-The frozen partition's figures come from its sign-off in the `make signoff`
-run on 1dc9606, whose partition inputs are those of d8dbee4; the rest ran at
-d8dbee4.
+The flat timing's hold at FF meets with 0.2 ps on a path from the
+partitions into the top's output stage; that margin is thin, since hold at
+the top alone reads +2.8 ps.
 
 The planned size is corrected to the frozen RTL at one Wiener window (the
 specification's Sizes section); the locked limits of 52,000 and 28,000 cells
 are ceilings at twice each level's estimate.
 
+### Frozen databases
+
+The frozen databases are those of rel6: `build/sce_part/6_final.odb` and
+`build/sce_top/6_final.odb` (links to each level's closure ECO variant,
+`build/LEVEL/eco/`), built from 22f0715 by `make` (targets `sce_part` and
+`sce_top`). The kit update's ECO reads them (`make eco`) and writes the
+`kit` variant of each level. The partition's frozen database signs off with
+`signoff/sce_part.toml`; the top's does not yet (see above).
+
 ### Release 1.0
 
-Release 1.0 is not cut: no commit has a clean `make signoff` with SIGNOFF
-PASS at every level. What is closed and open is the table above and
-`signoff/pending`. `make views` ran on rel5's kit update design (build/handoff,
+Release 1.0 is not cut: the clean `make signoff` of 22f0715 (rel6) gives
+SIGNOFF PASS at the partition in both designs but not at the top. The top's
+clock misses have a next step at their cause, the top's clock tree stage
+(a buffer after each tap clock gate at its registers' middle, and the lanes'
+delay chains rebalanced), which has not been run. After the run, `make
+views` wrote the hand-off set of rel6's kit update design (build/handoff:
 GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
-each mode for both levels), and `make pin-tables` wrote pin tables identical
-to the committed ones. The earlier rel3 and rel4 figures are in
+each mode for both levels), and `make pin-tables` wrote pin tables
+identical to the committed ones. The earlier rel3 to rel5 figures are in
 runs/index.rst.
 
 ### RTL freeze
@@ -137,7 +150,7 @@ scan target check. It ends with a line `N passed, M failed`.
 | `make views` | the hand-off set of the kit update's design into `build/handoff/` (after `make eco`) |
 | `make pin-tables` | the committed pin tables doc/pins_sce_part.rst and doc/pins_sce_top.rst (after `make eco`) |
 | `make bumps` | the top's bump feed points, signoff/sce_top.bumps.toml, from the top's floorplan |
-| `make signoff` | `scripts/signoff_all.sh` with `SIGNOFF_BUILD=1`: the partition with its ECO and views, then the top's build beside the partition's kit ECO and both partition sign-offs, then the top's kit ECO beside the frozen top's sign-off, then the ECO top's sign-off (`signoff run` in full on the frozen and the ECO configuration of both levels), the reports and pictures of `make`, the target and cell checks, banned cells, flat timing and the scan shift simulation (`SIGNOFF_JOBS` sets each sign-off's threads, `SIGNOFF_RECORD=1` records the figures; the rel5 release started `make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`) |
+| `make signoff` | `scripts/signoff_all.sh` with `SIGNOFF_BUILD=1`: the partition with its ECO and views, then the top's build beside the partition's kit ECO and both partition sign-offs, then the top's kit ECO beside the frozen top's sign-off, then the ECO top's sign-off (`signoff run` in full on the frozen and the ECO configuration of both levels), the reports and pictures of `make`, the target and cell checks, banned cells, flat timing and the scan shift simulation (`SIGNOFF_JOBS` sets each sign-off's threads, `SIGNOFF_RECORD=1` records the figures; the rel6 release ran `make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`) |
 | `bash scripts/grid_study.sh DB GRID OUT` | the static drop of a top grid design at the floorplan, an estimate for designing the grid |
 | `python3 scripts/ir_map.py --dir build/signoff/LEVEL/ir ...` | a level's drop map from sign-off's voltage files |
 | `make ci` | the continuous-integration checks above |
@@ -149,7 +162,7 @@ scan target check. It ends with a line `N passed, M failed`.
 clean checkout builds into a plain `build/` folder. Stages are redone when
 the content of their inputs changes. The detailed route and the ECO stages
 also stamp their thread count (`ROUTE_CORES`), so a later `make` on the same
-build folder must give the count the build was made with (rel3 and rel4: 8), or those
+build folder must give the count the build was made with (rel3 to rel6: 8), or those
 stages and all after them run again.
 
 ## Tools
