@@ -59,6 +59,7 @@ FLOORPLAN_INPUTS = $(call COMMON_MK,$(1)) flow/common/floorplan.mk $($(1)_SDC) \
 PLACE_INPUTS = $(call COMMON_MK,$(1)) flow/common/place.mk flow/common/supplies.tcl $($(1)_SDC) \
   $(wildcard flow/$(1)/*.tcl)
 CTS_INPUTS = $(call COMMON_MK,$(1)) flow/common/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl \
+  flow/common/clock_arrival.tcl \
   $($(1)_SDC) $(wildcard flow/$(1)/*.tcl)
 ROUTE_INPUTS = $(call COMMON_MK,$(1)) flow/common/cts.mk $(wildcard flow/common/route.mk flow/$(1)/*route*.tcl)
 
@@ -134,7 +135,7 @@ $(BUILD)/%/stamps/cts: $(BUILD)/%/stamps/place FORCE
 
 # Clock figures of the tree at the slow and fast corners, on placement parasitics
 $(BUILD)/%/stamps/cts_report: $(BUILD)/%/stamps/cts FORCE
-	$(STAMP) $@ $(call files,$< flow/common/clock_report.tcl) --text "$(TOOLS)" \
+	$(STAMP) $@ $(call files,$< flow/common/clock_report.tcl flow/common/clock_arrival.tcl) --text "$(TOOLS)" \
 	  --output $(call reports,$*)/clock_cts_ff.rpt \
 	  -- $(MAKE) LEVEL=$* STAGE_DB=4_cts.odb STAGE_NAME=cts CORNER_LIST="WC BC" level_clock_report
 
@@ -170,7 +171,7 @@ $(BUILD)/%/stamps/final: $(BUILD)/%/stamps/fill FORCE
 
 # Timing of both modes at the slow and fast corners, and clock figures, on the extracted parasitics
 $(BUILD)/%/stamps/final_report: $(BUILD)/%/stamps/final FORCE
-	$(STAMP) $@ $(call files,$< flow/common/clock_report.tcl flow/common/timing_report.tcl \
+	$(STAMP) $@ $(call files,$< flow/common/clock_report.tcl flow/common/clock_arrival.tcl flow/common/timing_report.tcl \
 	  constraints/$*.func.sdc constraints/$*.shift.sdc) --text "$(TOOLS)" \
 	  --output $(call reports,$*)/timing_shift_ff.rpt \
 	  -- $(MAKE) LEVEL=$* STAGE_DB=6_final.odb STAGE_NAME=final CORNER_LIST="WC BC" level_final_report

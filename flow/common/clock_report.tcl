@@ -33,18 +33,7 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
-proc arrival { pin } {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-    if { $path == "NULL" } {
-      return ""
-    }
-    lappend times [sta::time_sta_ui [$path arrival]]
-  }
-  return [expr { ([lindex $times 0] + [lindex $times 1]) / 2 }]
-}
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
@@ -62,7 +51,7 @@ foreach clock [all_clocks] {
     if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
       continue
     }
-    set time [arrival $pin]
+    set time [clock_arrival $pin]
     if { $time != "" } {
       lappend times $time
     }
@@ -97,13 +86,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   set times {}
   foreach start [get_fanin -to $inputs -startpoints_only -flat -only_cells] {
     foreach pin [get_pins -quiet -of_objects $start -filter "is_register_clock"] {
-      set time [arrival $pin]
+      set time [clock_arrival $pin]
       if { $time != "" } {
         lappend times $time
       }
     }
   }
-  set sram [arrival $clock_pin]
+  set sram [clock_arrival $clock_pin]
   if { $sram == "" || [llength $times] == 0 } {
     puts $out "$name: clock or feeding registers not reached"
     continue

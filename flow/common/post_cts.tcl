@@ -6,28 +6,9 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -placement
 
-# Rising arrival at a pin at the slow corner, in ps, midway between early and
-# late so that the derates cancel
+# Rising arrival at a pin at the slow corner, in ps
+source [file join [file dirname [info script]] clock_arrival.tcl]
 set ::slow_corner [lindex $::env(CORNERS) 0]
-proc arrival { pin } {
-  sta::worst_slack_cmd max
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { [lindex [$path tag] 1] == $::slow_corner } {
-        lappend times [sta::time_sta_ui [$path arrival]]
-      }
-    }
-    $paths finish
-  }
-  if { [llength $times] == 0 } {
-    return ""
-  }
-  return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]
-}
 
 proc pin_location { pin } {
   set box [[sta::sta_to_db_pin $pin] getBBox]
@@ -76,7 +57,7 @@ foreach item $::sram_clock_pins {
   set arrivals {}
   foreach start [get_fanin -to $inputs -startpoints_only -flat -only_cells] {
     foreach pin [get_pins -quiet -of_objects $start -filter "is_register_clock"] {
-      set time [arrival $pin]
+      set time [clock_arrival $pin $::slow_corner]
       if { $time != "" } {
         lappend arrivals $time
       }
@@ -122,7 +103,7 @@ foreach item $::sram_clock_pins {
       continue
     }
     lassign $nearest pin distance
-    set time [arrival $pin]
+    set time [clock_arrival $pin $::slow_corner]
     if { $time != "" } {
       set wire [expr { $wire_linear * $distance + $wire_square * $distance * $distance }]
       lappend taps [list $pin [expr { $time + $wire }]]
@@ -173,7 +154,7 @@ for { set round 0 } { $round < 6 } { incr round } {
     if { [dict exists [dict get $branch tried] $pin] } {
       continue
     }
-    set reached [arrival [get_pins $name/$::env(SRAM_CLOCK_PIN)]]
+    set reached [clock_arrival [get_pins $name/$::env(SRAM_CLOCK_PIN)] $::slow_corner]
     set miss [expr { $reached - [dict get $branch target] }]
     dict set branch tried $pin [list $time $reached]
     if { [dict get $branch best] == "" || abs($miss) < abs([lindex [dict get $branch best] 0]) } {
@@ -199,7 +180,7 @@ dict for {name branch} $branches {
 }
 estimate_parasitics -placement
 dict for {name branch} $branches {
-  set reached [arrival [get_pins $name/$::env(SRAM_CLOCK_PIN)]]
+  set reached [clock_arrival [get_pins $name/$::env(SRAM_CLOCK_PIN)] $::slow_corner]
   utl::info FLW 1014 [format "%s clocked at %.1f ps, %.1f ps ahead of the %.1f ps of its registers" \
     $name $reached [expr { [dict get $branch registers] - $reached }] [dict get $branch registers]]
 }

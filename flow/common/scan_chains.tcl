@@ -106,10 +106,14 @@ if { [llength $wanted] > 0 } {
   utl::error FLW 982 "SCAN_CHAINS has no chains for the flip-flops of [join $wanted {, }]"
 }
 
-# Pair each synchroniser's first stage with its second, so that no chain ends on it
+# Pair each synchroniser's first stage with its second, so that no chain ends
+# on it. Synthesis names the second stage after the module's output (sync_out)
+# where the two are the same register, so that name stands for stage2 where
+# stage2 itself is missing.
 set second_stage {}
 foreach inst [$block getInsts] {
-  if { [regexp {^(.*sync)\.stage2\M} [$inst getName] -> prefix] } {
+  if { [regexp {^(.*sync)\.(stage2|sync_out)\M} [$inst getName] -> prefix stage]
+       && ($stage == "stage2" || ![dict exists $second_stage $prefix]) } {
     dict set second_stage $prefix $inst
   }
 }

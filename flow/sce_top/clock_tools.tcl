@@ -8,27 +8,10 @@ proc clock_corners { } {
   return default
 }
 
-# Mean of the early and late arrival of a rising core_clk at a pin, in ps
+# Rising core_clk arrival at a pin at a corner, in ps (clock_arrival)
+source [file join [file dirname [info script]] .. common clock_arrival.tcl]
 proc pin_arrival { pin corner } {
-  sta::worst_slack_cmd max
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while { [$paths has_next] } {
-      set path [$paths next]
-      if { [regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock]
-           && $path_corner == $corner && $clock == "core_clk" } {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if { [llength $times] == 0 } {
-    return ""
-  }
-  set middle [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]
-  return [expr { $middle * 1e12 }]
+  return [clock_arrival $pin $corner core_clk]
 }
 
 proc instances_of_master { master_name } {

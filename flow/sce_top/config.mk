@@ -61,7 +61,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 # Merge the routed partition's layout into the top's GDS
 PARTITION_GDS ?= $(PARTITION_DIR)/sce_part.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)
-export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/sce_top/scan_chains.tcl
 
 # Global route counts M7 over the partitions, detailed route stays on M2 to M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/sce_top/pre_global_route.tcl
