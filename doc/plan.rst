@@ -895,9 +895,10 @@ derates: a larger drive for a late port-register group, or for the buffers
 ahead of it where its own driver gains nothing more; a smaller drive for an
 early group, within the slew limit; a larger drive wherever a clock pin sees
 more than 70 ps (65 ps from rel6). A size stays only where its own pins gain, and the ECO's
-hold repair answers for what the earlier clocks cost. Its window is 40 ps
-from the port registers' mean, which on rel3's top stood for about 29 ps at
-sign-off, and 70 ps of slew at SS for about 56 ps at TT. On rel3's routed
+hold repair answers for what the earlier clocks cost. Its window was 40 ps
+from the port registers' mean up to rel6, which on rel3's top stood for
+about 29 ps at sign-off (from rel7 it is read as sign-off reads it, below),
+and 70 ps of slew at SS for about 56 ps at TT. On rel3's routed
 top it gave 35.7 ps of port-register skew and 59.8 ps of clock slew at
 sign-off (runs, Top clock repair by ECO on rel3). The kit update's ECO runs
 the same repair on the frozen top, whose tree the raised capacitance slows.
@@ -925,6 +926,32 @@ into the same change limit. The kit update's partition ECO runs it too.
 The top's closure ECO bounds clock slew at 65 ps at SS, where rel5's top at
 70 ps left six registers of one tap gate at 61.5 ps at TT, and it repairs
 signal slew and capacitance with 20% of slew in hand.
+
+Routed, rel6's top did not keep the balance of its tree stage (runs,
+Clock arrivals of rel6's top after routing). Extracted, a trunk stage
+along the north margin, with few neighbours, carried 7.1 fF of wire over
+78 um (0.9 fF of it coupling), and one in the row channel 13.0 to 13.7 fF,
+9.4 to 10.0 fF of it coupling onto signal wires beside it, where the tree
+stage had estimated the platform's 0.17 fF a um for both. The west and east
+groups' registers came 55 and 48 ps earlier than the tree stage had put
+them, the row channel's groups 1 to 12 ps later, and the lanes' port
+registers in the channel's west half 60 ps after the registers' mean. From
+rel7 the top's tree stage therefore
+
+- estimates clock wires at 20 ohm and 0.10 fF a um while it balances, the
+  extracted figures of a trunk stage with few neighbours;
+- routes every clock net whose pins span 45 um or more, the trunks and the
+  upper levels of the groups' trees, at twice the spacing on M4 to M7, so
+  that every trunk has few neighbours;
+- drives the registers of each clock gate whose pins it estimates above
+  58 ps of slew at SS from a BUFx12f at their middle, and hangs that gate
+  early by its delay like a gate with a tree. On rel6's placement this
+  buffers 39 of the 144 tap gates, g_class[1].g_tap[17] among them.
+
+The closure ECO reads port-register skew as sign-off does, from the mean of
+all core_clk registers and midway between the early and the late arrival:
+on rel6's closure result this reading gave sign-off's own figures, 48.1 ps
+from a mean of 457.5 ps at SS.
 
 Sizes
 -----

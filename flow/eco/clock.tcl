@@ -5,17 +5,22 @@
 
 # Clock repair: size, in place, the drivers of the clock nets whose pins see
 # too much slew (up) and of the nets whose port registers arrive outside the
-# window around the port registers' mean arrival (up when late, down when
-# early, within the slew limit). Port registers are
+# window around the mean arrival of all registers of their clock
+# ECO_PORT_CLOCK, which sign-off's port-register skew is read against (up
+# when late, down when early, within the slew limit). Port registers are
 # those that a port matching ECO_PORT_REGEX reaches through buffers alone.
-# Both are read at the slow corner, against ECO_CLOCK_SLEW and ECO_PORT_SKEW
-# in ps; the wires stay as extracted, so only the drivers' pins move.
-# A level without ECO_PORT_REGEX (the partition) has no port-register
-# window, and only the slew part runs. ECO_CLOCK_MOVE, in um, enables the
-# move of leaf drivers described below.
+# Both are read at the slow corner, arrivals midway between early and late
+# as the flow's tree stage reads them, against ECO_CLOCK_SLEW and
+# ECO_PORT_SKEW in ps; the wires stay as extracted, so only the drivers'
+# pins move. A level without ECO_PORT_REGEX (the partition) has no
+# port-register window, and only the slew part runs. ECO_CLOCK_MOVE, in um,
+# enables the move of leaf drivers described below.
+source [file join [file dirname [info script]] .. common clock_arrival.tcl]
 set clock_slew_limit $::env(ECO_CLOCK_SLEW)
 set port_regex [expr { [env_var_exists_and_non_empty ECO_PORT_REGEX] ? $::env(ECO_PORT_REGEX) : "" }]
 set port_skew_limit [expr { $port_regex ne "" ? $::env(ECO_PORT_SKEW) : 0 }]
+set port_clock [expr { $port_regex ne "" ? $::env(ECO_PORT_CLOCK) : "" }]
+set slow_corner [lindex $::env(CORNERS) 0]
 set clock_move [expr { [env_var_exists_and_non_empty ECO_CLOCK_MOVE] ? $::env(ECO_CLOCK_MOVE) : 0 }]
 set dbu [$block getDbUnitsPerMicron]
 # Cells that this repair moves and their targets, which the ECO places once
@@ -23,32 +28,7 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_moved {}
 set clock_targets [dict create]
 
-proc passes_buffer { inst } {
-  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
-}
-# Registers that a net reaches through buffers, forwards or backwards
-proc port_registers { net forward depth } {
-  set found {}
-  if { $net eq "NULL" || $depth > 16 } {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { ($forward && ![$iterm isInputSignal]) || (!$forward && ![$iterm isOutputSignal]) } {
-      continue
-    }
-    if { [passes_buffer $inst] } {
-      foreach other [$inst getITerms] {
-        if { ($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal]) } {
-          lappend found {*}[port_registers [$other getNet] $forward [expr { $depth + 1 }]]
-        }
-      }
-    } elseif { [$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK" } {
-      lappend found $inst
-    }
-  }
-  return $found
-}
+source [file join [file dirname [info script]] .. common port_registers.tcl]
 set port_regs {}
 if { $port_regex ne "" } {
   foreach bterm [$block getBTerms] {
@@ -175,7 +155,16 @@ proc compare_size { a b } {
 }
 proc clock_pin_arrival { inst } {
   set pin [get_pins -quiet [get_full_name [sta::find_instance [string map {\\ {}} [$inst getName]]]]/CLK]
-  return [get_property $pin arrival_max_rise]
+  return [clock_arrival $pin $::slow_corner $::port_clock]
+}
+# Clock pins of the port registers' clock, macros and partitions left out
+set clock_registers {}
+if { $port_regex ne "" } {
+  foreach pin [all_registers -clock_pins -clock [get_clocks $port_clock]] {
+    if { ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+      lappend clock_registers $pin
+    }
+  }
 }
 
 # At a driver's sinks, in ps: the latest clock arrival (late), the
@@ -209,7 +198,17 @@ for { set round 1 } { $round <= 8 } { incr round } {
   foreach inst $port_regs {
     lappend arrivals [clock_pin_arrival $inst]
   }
-  set mean [expr { [llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0 }]
+  set register_arrivals {}
+  foreach pin $clock_registers {
+    set arrival [clock_arrival $pin $slow_corner $port_clock]
+    if { $arrival ne "" } {
+      lappend register_arrivals $arrival
+    }
+  }
+  if { [llength $port_regs] && ("" in $arrivals || [llength $register_arrivals] == 0) } {
+    error "eco: clock: no $port_clock arrival at a port register or at the registers"
+  }
+  set mean [expr { [llength $register_arrivals] ? [tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] : 0.0 }]
   set drivers [dict create]
   set late 0
   set worst_skew 0.0
@@ -237,8 +236,8 @@ for { set round 1 } { $round <= 8 } { incr round } {
       }
     }
   }
-  puts [format "eco: clock: round %d, %d port registers, %.1f ps from their mean (%d over %.1f), clock slew %.1f ps (%d pins over %.1f)" \
-    $round [llength $port_regs] $worst_skew $late $port_skew_limit $worst_slew $slow_pins $clock_slew_limit]
+  puts [format "eco: clock: round %d, %d port registers, %.1f ps from the mean of %d registers (%d over %.1f), clock slew %.1f ps (%d pins over %.1f)" \
+    $round [llength $port_regs] $worst_skew [llength $register_arrivals] $late $port_skew_limit $worst_slew $slow_pins $clock_slew_limit]
   # Size each driver by one drive, and keep it only where its sinks gain.
   # A late group whose own driver gains nothing more tries the buffers
   # ahead of it, nearest first, since a larger last buffer loads the one

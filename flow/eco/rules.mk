@@ -46,7 +46,7 @@ sce_part_ECO_SETUP_MARGIN ?= 15
 # (rel4: 117 ps at the slow corner on one leaf that crossed two SRAMs, read
 # as 113 ps at TT by sign-off, whose limit is 60).
 sce_part_ECO_EXTRA_REPAIRS ?= clock slew cap
-sce_part_ECO_INPUTS := flow/eco/clock.tcl
+sce_part_ECO_INPUTS := flow/eco/clock.tcl flow/common/clock_arrival.tcl flow/common/port_registers.tcl
 sce_part_ECO_CLOCK_SLEW := 65
 sce_part_ECO_CLOCK_SETTINGS ?= ECO_CLOCK_SLEW=$(sce_part_ECO_CLOCK_SLEW) ECO_CLOCK_MOVE=15
 # The partition repairs hold a second time on the extracted result of the
@@ -56,12 +56,14 @@ sce_part_ECO_CLOCK_SETTINGS ?= ECO_CLOCK_SLEW=$(sce_part_ECO_CLOCK_SLEW) ECO_CLO
 # its kit ECO read -21.9 ps at FF on a scan input after legalisation had
 # moved registers of the launching bank.
 sce_part_ECO_ROUNDS ?= 2
-# The top also sizes its clock drivers, for the port registers' window of
-# 45.2 ps around their mean and the clock slew limit of 60 ps at TT. Both
-# are read here at the slow corner, with the flow's derates: on rel3's top
-# the latest port register read 71.9 ps from the mean where sign-off read
-# 52.0, so 40 ps here stands for about 29 at sign-off, and 70 ps of slew at
-# the slow corner for about 56 at TT (79.6 ps read 63.6 at sign-off).
+# The top also sizes its clock drivers, for sign-off's port-register skew
+# (45.2 ps from the mean arrival of all core_clk registers) and the clock
+# slew limit of 60 ps at TT. Both are read here at the slow corner. Port
+# skew is read as sign-off reads it: on rel6's closure result this reading
+# gave 48.1 ps from a mean of 457.5 ps, sign-off's own figures, so 40 ps
+# keeps 5 ps for the routing of the ECO's changes. Slew is read with the
+# flow's derates: 70 ps at the slow corner stood for about 56 at TT on
+# rel3's top (79.6 ps read 63.6 at sign-off).
 #
 # It repairs slew and capacitance too, with 20% of slew in hand, as the kit
 # update does: rel5's top kept one flow buffer on cfg_snr_class[126] at
@@ -79,8 +81,8 @@ sce_top_ECO_HOLD_MARGIN ?= 10
 # hand it changed 817 of 15,888 cells (5.14%: 434 Vt swaps, 20 resized,
 # 363 hold buffers) in rel5's first run, and stopped at 5%.
 sce_top_ECO_CHANGE_LIMIT ?= 8
-sce_top_ECO_INPUTS := flow/eco/clock.tcl
-sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_SKEW=40 ECO_CLOCK_SLEW=65
+sce_top_ECO_INPUTS := flow/eco/clock.tcl flow/common/clock_arrival.tcl flow/common/port_registers.tcl
+sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_CLOCK=core_clk ECO_PORT_SKEW=40 ECO_CLOCK_SLEW=65
 comma := ,
 eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
 eco_setup_margin = $(or $($(1)_ECO_SETUP_MARGIN),$(ECO_SETUP_MARGIN))

@@ -34,6 +34,62 @@ if { [llength $clones] > 0 } {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Drive the registers of a clock gate whose clock pins see more than
+# gate_slew_limit ps at the slow corner from a strong buffer at their middle.
+# An ICGx4 drives its registers straight, and on rel6's placement the gate of
+# u_taps.g_class[1].g_tap[17], 16 registers over 36 um, estimated 73 ps here
+# and read 78 ps at SS on the routed wires, 67 ps at TT at sign-off against
+# 60. Most of that slew is the gate's own drive. The buffered gate drives one
+# pin, so the balance below treats it as a gate with a tree of its own and
+# hangs it early by its delay. Judged on the platform's clock wire estimate,
+# before the trunk estimate below replaces it.
+set ::gate_slew_limit 58.0
+set ::gate_buffer BUFx12f_ASAP7_75t_L
+set buffered_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set load_pins {}
+  set worst 0.0
+  foreach iterm [$gated_net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { ![[[$iterm getInst] getMaster] isSequential] } {
+      set load_pins {}
+      break
+    }
+    set load_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set worst [expr { max($worst, [get_property [get_pins $load_pin] slew_max]) }]
+    lappend load_pins $load_pin
+  }
+  if { [llength $load_pins] == 0 || $worst <= $::gate_slew_limit } {
+    continue
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$gated_net getTermBBox]
+  insert_buffer -buffer_cell $::gate_buffer -net [$gated_net getName] -load_pins $load_pins \
+    -location [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]] \
+    -buffer_name clock_gate_buffer -net_name clock_gate_buffer_net
+  lappend buffered_gates [format "%s (%.1f ps)" [$inst getName] $worst]
+}
+estimate_parasitics -placement
+utl::info FLW 1124 "Buffered [llength $buffered_gates] clock gates over $::gate_slew_limit ps: $buffered_gates"
+
+# Estimate clock wires as the trunks route with the spacing given them below.
+# The platform's M5 figure (19 ohm and 0.17 fF a um) matched the trunks in the
+# row channel, where neighbours on both sides coupled 9 to 10 fF onto each
+# 78 um stage, but on rel6's routed top the trunks along the north margin,
+# with few neighbours, extracted at 20 ohm and 0.09 fF a um. The west and east
+# groups' registers then came 48 to 55 ps earlier than balanced here, the row
+# channel's groups 1 to 12 ps later, and the port registers of the lanes in the
+# channel's west half 60 ps after the registers' mean. With double spacing the
+# trunks see about the north margin's wire everywhere.
+set_wire_rc -clock -resistance 0.020 -capacitance 0.10
+estimate_parasitics -placement
+
 # Put a chain of buffers in front of a load pin, next to it, and return the
 # pin at the chain's head. insert_buffer appends a number to the names given.
 proc delay_chain { load_pins count name { estimate 1 } } {
@@ -307,7 +363,9 @@ foreach net [[ord::get_db_block] getNets] {
     set load [$iterm getInst]
     set load_pin "[$load getName]/[[$iterm getMTerm] getName]"
     if { [string match ICG* [[$load getMaster] getName]] } {
-      set gated_loads [[[$load findITerm GCLK] getNet] getITerms]
+      set gated_loads [lmap gated_iterm [[[$load findITerm GCLK] getNet] getITerms] {
+        expr { [$gated_iterm isInputSignal] ? $gated_iterm : [continue] }
+      }]
       set first_load [[lindex $gated_loads 0] getInst]
       if { [llength $gated_loads] > 26 || ![[$first_load getMaster] isSequential] } {
         lappend big_gates $load
@@ -560,6 +618,26 @@ foreach entry $targets {
     $name [pin_arrival [get_pins $name/clk] $::balance_corner] \
     [expr { [pin_arrival [get_pins $name/clk] $::balance_corner] - $target }]]
 }
+
+# Route every long clock net, the trunks and the upper levels of the groups'
+# trees, at twice the spacing on M4 to M7, so that neighbours couple little
+# onto it and its delay is what the estimate above gave. Leaf nets, shorter
+# than the tree builder's cluster diameter, keep the default rule.
+set ::trunk_min_length 45.0
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M1:M9 *1}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL" } {
+    continue
+  }
+  set box [$net getTermBBox]
+  if { ([$box dx] + [$box dy]) / double($dbu) >= $::trunk_min_length } {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+}
+utl::info FLW 1125 "Gave $trunk_nets clock nets of $::trunk_min_length um and more the double-spacing rule"
 
 # Time the ports against the built tree and repair
 global_connect
