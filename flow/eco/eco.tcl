@@ -550,9 +550,22 @@ if { [dict size $touched] == 0 } {
   for { set attempt 1 } { 1 } { incr attempt } {
     puts "eco: detailed route, attempt $attempt"
     set failed [catch { tee -file $route_log -append "detailed_route $route_args" } message]
-    if { $failed } {
-      set nets [named_nets $route_log *DRT-1231*]
-      set cause "DRT-1231"
+    if { $failed && [named_nets $route_log *DRT-1231*] ne "" } {
+      # The router lost the access point of a pin that the round did not
+      # touch. Removing the named net's wires only moved the stop to the next
+      # flip-flop of the row, three attempts running (trial rel6-top3), so
+      # every signal wire goes, and all nets are routed again from their
+      # guides as in the flow's routing, which computes every pin's access.
+      set nets [dict create]
+      foreach net [$block getNets] {
+        if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+          dict set nets [$net getName] $net
+        }
+      }
+      set cause "DRT-1231 (every signal net)"
+    } elseif { $failed } {
+      set nets [dict create]
+      set cause "router failure"
     } else {
       set nets [named_nets $::env(REPORTS_DIR)/eco_route_drc.rpt *srcs:*]
       set cause "violations"
