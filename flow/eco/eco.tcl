@@ -420,17 +420,9 @@ if { $percent > $change_limit } {
   error "eco: $changed cells changed, over the limit of $change_limit%"
 }
 
-# Legalise the new and resized cells around the others, which stay locked.
-# With ECO_NEW_CELL_PADDING, each new cell keeps that many sites free on both
-# sides, so that it leaves the pins of the locked cells beside it their
-# access points (the top: see flow/eco/rules.mk).
+# Legalise the new and resized cells around the others, which stay locked
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set new_cell_padding [expr { [env_var_exists_and_non_empty ECO_NEW_CELL_PADDING] ? $::env(ECO_NEW_CELL_PADDING) : 0 }]
-if { [llength $added] > 0 && $new_cell_padding > 0 } {
-  set_placement_padding -instances [get_cells [lmap inst $added { string map {\\ {}} [$inst getName] }]] \
-    -left $new_cell_padding -right $new_cell_padding
-}
 set locked {}
 foreach inst [$block getInsts] {
   if { $inst in $added || $inst in $resized || $inst in $clock_moved } {

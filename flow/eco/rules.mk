@@ -82,12 +82,6 @@ sce_top_ECO_HOLD_MARGIN ?= 10
 # 363 hold buffers) in rel5's first run, and stopped at 5%.
 sce_top_ECO_CHANGE_LIMIT ?= 8
 sce_top_ECO_INPUTS := flow/eco/clock.tcl flow/common/clock_arrival.tcl flow/common/port_registers.tcl
-# Each new cell of the top's ECO keeps a site free on both sides. Placed
-# against locked cells, with no site between, the 43 hold buffers of the
-# top's ECO on rel6-top3 were followed by three routing attempts that each
-# stopped with DRT-1231 (no access point) on the D pin of an unchanged
-# flip-flop of the east output stage, u_east.data_out[77], [81] and [83].
-sce_top_ECO_NEW_CELL_PADDING ?= 1
 sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_CLOCK=core_clk ECO_PORT_SKEW=40 ECO_CLOCK_SLEW=65
 comma := ,
 eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
@@ -95,12 +89,10 @@ eco_setup_margin = $(or $($(1)_ECO_SETUP_MARGIN),$(ECO_SETUP_MARGIN))
 eco_change_limit = $(or $($(1)_ECO_CHANGE_LIMIT),$(ECO_CHANGE_LIMIT))
 eco_slew_margin = $(or $($(1)_ECO_SLEW_MARGIN),$(ECO_SLEW_MARGIN))
 eco_rounds = $(or $($(1)_ECO_ROUNDS),$(ECO_ROUNDS))
-eco_new_cell_padding = $(or $($(1)_ECO_NEW_CELL_PADDING),0)
 eco_repairs = $(strip $($(1)_ECO_EXTRA_REPAIRS) $(ECO_REPAIRS))
 eco_level_text = repairs $(call eco_repairs,$(1)), hold $(call eco_hold_margin,$(1)) ps, \
   setup $(call eco_setup_margin,$(1)) ps, limit $(call eco_change_limit,$(1))%$(if $($(1)_ECO_CLOCK_SETTINGS),$(comma) $($(1)_ECO_CLOCK_SETTINGS))\
-  $(if $(call eco_slew_margin,$(1)),$(comma) slew margin $(call eco_slew_margin,$(1))%), rounds $(call eco_rounds,$(1))\
-  $(if $(filter-out 0,$(call eco_new_cell_padding,$(1))),$(comma) new cells padded $(call eco_new_cell_padding,$(1)) sites)
+  $(if $(call eco_slew_margin,$(1)),$(comma) slew margin $(call eco_slew_margin,$(1))%), rounds $(call eco_rounds,$(1))
 
 eco_settings = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LATE_CORNERS) \
   ECO_INPUT=$(call eco_input,$(1))/6_final.odb ECO_SPEF=$(call eco_results,$(1))/5_eco_input.spef \
@@ -108,8 +100,7 @@ eco_settings = FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) $(LATE_CORNE
   ECO_HOLD_MARGIN=$(call eco_hold_margin,$(1)) $($(1)_ECO_CLOCK_SETTINGS) ECO_CLOCK_TCL=$(abspath flow/eco/clock.tcl) \
   ECO_SETUP_MARGIN=$(call eco_setup_margin,$(1)) ECO_CHANGE_LIMIT=$(call eco_change_limit,$(1)) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
   $(if $(ECO_DONT_USE),ECO_DONT_USE=$(abspath $(ECO_DONT_USE))) $(if $(ECO_LAYER_RC),ECO_LAYER_RC=$(abspath $(ECO_LAYER_RC))) \
-  $(if $(call eco_slew_margin,$(1)),SLEW_MARGIN=$(call eco_slew_margin,$(1))) \
-  ECO_NEW_CELL_PADDING=$(call eco_new_cell_padding,$(1))
+  $(if $(call eco_slew_margin,$(1)),SLEW_MARGIN=$(call eco_slew_margin,$(1)))
 orfs_eco = $(call orfs,$(1),$(DONT_USE)) $(call eco_settings,$(1))
 
 # One target a level, e.g. make sce_top-eco
