@@ -953,6 +953,14 @@ all core_clk registers and midway between the early and the late arrival:
 on rel6's closure result this reading gave sign-off's own figures, 48.1 ps
 from a mean of 457.5 ps at SS.
 
+The ECO routes only the nets that it cut, around the others' wires. On the
+top of trial rel6-top3 the router then stopped with DRT-1231, a pin without
+access point, on the D pin of an east output flip-flop that the ECO had not
+touched, and removing that net's wires moved the stop to the next flip-flop
+of the row three times. From 9e5206e the ECO answers DRT-1231 by removing
+every signal wire and routing all nets again from their guides, as the
+flow's routing does.
+
 Sizes
 -----
 

@@ -70,6 +70,22 @@ The flat timing's hold at FF meets with 0.2 ps on a path from the
 partitions into the top's output stage; that margin is thin, since hold at
 the top alone reads +2.8 ps.
 
+**After rel6.** The table above is rel6's. Commits 7794689 to the present
+change the flow, so they are not in its figures: the clock arrival procedure
+written once and the top's scan renaming wrapper removed (both shown to give
+the same tree-stage results on rel6's databases); the top's tree stage
+estimating the trunks as they route, routing long clock nets at double
+spacing and buffering the tap gates of high slew (451833a); the closure
+ECO reading port skew as sign-off does; and the ECO's router routing every
+net again when it loses a pin's access point (9e5206e). On rel6's partition
+and placement, trial rel6-top3 gave a routed top whose clocks pass sign-off
+before any ECO (port-register skew 37.4 ps at SS against 45.2, clock slew
+52.4 ps at TT against 60; runs, Trial: the top's tree on the trunks' routed
+wires). Its closure ECO changed 2.26% of the cells (rel6: 7.69%), but its
+routing stopped on DRT-1231 until 9e5206e; see the closing lines of that
+record for the run with it. None of this is a clean `make signoff`; the next
+one (rel7) runs these files.
+
 The planned size is corrected to the frozen RTL at one Wiener window (the
 specification's Sizes section); the locked limits of 52,000 and 28,000 cells
 are ceilings at twice each level's estimate.
@@ -87,9 +103,9 @@ The frozen databases are those of rel6: `build/sce_part/6_final.odb` and
 
 Release 1.0 is not cut: the clean `make signoff` of 22f0715 (rel6) gives
 SIGNOFF PASS at the partition in both designs but not at the top. The top's
-clock misses have a next step at their cause, the top's clock tree stage
-(a buffer after each tap clock gate at its registers' middle, and the lanes'
-delay chains rebalanced), which has not been run. After the run, `make
+clock misses are worked at their cause, the top's tree stage, from 451833a;
+trial rel6-top3 shows the routed top passing sign-off's clocks check before
+its ECO, and a clean run of the present files has not been made. After the run, `make
 views` wrote the hand-off set of rel6's kit update design (build/handoff:
 GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
 each mode for both levels), and `make pin-tables` wrote pin tables
@@ -153,6 +169,7 @@ scan target check. It ends with a line `N passed, M failed`.
 | `make signoff` | `scripts/signoff_all.sh` with `SIGNOFF_BUILD=1`: the partition with its ECO and views, then the top's build beside the partition's kit ECO and both partition sign-offs, then the top's kit ECO beside the frozen top's sign-off, then the ECO top's sign-off (`signoff run` in full on the frozen and the ECO configuration of both levels), the reports and pictures of `make`, the target and cell checks, banned cells, flat timing and the scan shift simulation (`SIGNOFF_JOBS` sets each sign-off's threads, `SIGNOFF_RECORD=1` records the figures; the rel6 release ran `make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`) |
 | `bash scripts/grid_study.sh DB GRID OUT` | the static drop of a top grid design at the floorplan, an estimate for designing the grid |
 | `python3 scripts/ir_map.py --dir build/signoff/LEVEL/ir ...` | a level's drop map from sign-off's voltage files |
+| `scripts/clock_study.tcl` (ORFS `run` of the top, see its header) | every core_clk register's clock arrival at SS on one stage's database, by clock group, with the port registers' distance from the mean |
 | `make ci` | the continuous-integration checks above |
 | `python3 model/gen_cases.py` | regenerate the bench cases in `tests/cases/` |
 | `python3 model/test_model.py` | the model's self-test |
