@@ -957,9 +957,15 @@ The ECO routes only the nets that it cut, around the others' wires. On the
 top of trial rel6-top3 the router then stopped with DRT-1231, a pin without
 access point, on the D pin of an east output flip-flop that the ECO had not
 touched, and removing that net's wires moved the stop to the next flip-flop
-of the row three times. From 9e5206e the ECO answers DRT-1231 by removing
-every signal wire and routing all nets again from their guides, as the
-flow's routing does.
+of the row three times. Routing every net again from its guides, as the
+flow's routing does, passed the stop (release run rel7), but it moved the
+wires under the ECO's hold repair: sign-off read hold at -4.5 ps at FF. The
+ECO now answers DRT-1231 first by removing the wires of every net with a pin
+on a cell within 20 um of each named pin (``ECO_ACCESS_DISTANCE``), which
+routes those nets from their guides and keeps the rest of the wiring; on
+rel7's top that was 915 nets, routed with no violation left, and sign-off
+read hold at -0.8 ps (trial rel7-route). Only a second stop, before the last
+attempt, removes every signal wire.
 
 Sizes
 -----

@@ -482,39 +482,99 @@ puts "eco: [llength $moved] start cells moved"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 source_step_tcl POST GLOBAL_ROUTE
 
-# Signal nets named on the lines of a router file that match a pattern, from
-# pin names (inst/pin) or net names (net:name). Split on spaces alone, since
-# the names keep the database's escaped brackets.
-proc named_nets { file pattern } {
-  set block [ord::get_db_block]
-  set nets [dict create]
+# Words of the lines of a router file that match a pattern, split on
+# spaces alone, since the names keep the database's escaped brackets
+proc named_words { file pattern } {
+  set words {}
   if { ![file exists $file] } {
-    return $nets
+    return $words
   }
   set handle [open $file]
   foreach line [split [read $handle] \n] {
-    if { ![string match $pattern $line] } {
+    if { [string match $pattern $line] } {
+      lappend words {*}[split [regsub -all {[(),]} $line " "] " "]
+    }
+  }
+  close $handle
+  return $words
+}
+
+# The cell of a word that names a pin (inst/pin), or NULL
+proc word_inst { word } {
+  set slash [string last / $word]
+  if { $slash <= 0 } {
+    return NULL
+  }
+  return [[ord::get_db_block] findInst [string range $word 0 [expr { $slash - 1 }]]]
+}
+
+# Signal nets named on the lines of a router file that match a pattern, from
+# pin names (inst/pin) or net names (net:name)
+proc named_nets { file pattern } {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach word [named_words $file $pattern] {
+    regsub {^net:} $word "" word
+    set net [$block findNet $word]
+    set inst [word_inst $word]
+    if { $net eq "NULL" && $inst ne "NULL" } {
+      set iterm [$inst findITerm [string range $word [expr { [string last / $word] + 1 }] end]]
+      if { $iterm ne "NULL" } {
+        set net [$iterm getNet]
+      }
+    }
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# Cells named by pin (inst/pin) on the lines of a router file that match a
+# pattern
+proc named_insts { file pattern } {
+  set insts [dict create]
+  foreach word [named_words $file $pattern] {
+    set inst [word_inst $word]
+    if { $inst ne "NULL" } {
+      dict set insts [$inst getName] $inst
+    }
+  }
+  return $insts
+}
+
+# Signal nets with a pin on a cell whose middle lies within a distance (um)
+# of the middle of one of the given cells
+proc nets_near { insts distance } {
+  set block [ord::get_db_block]
+  set reach [expr { round($distance * [$block getDbUnitsPerMicron]) }]
+  set centres {}
+  dict for {name inst} $insts {
+    set box [$inst getBBox]
+    lappend centres [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set near 0
+    foreach centre $centres {
+      if { abs($x - [lindex $centre 0]) <= $reach && abs($y - [lindex $centre 1]) <= $reach } {
+        set near 1
+        break
+      }
+    }
+    if { !$near } {
       continue
     }
-    foreach word [split [regsub -all {[(),]} $line " "] " "] {
-      regsub {^net:} $word "" word
-      set net [$block findNet $word]
-      set slash [string last / $word]
-      if { $net eq "NULL" && $slash > 0 } {
-        set inst [$block findInst [string range $word 0 [expr { $slash - 1 }]]]
-        if { $inst ne "NULL" } {
-          set iterm [$inst findITerm [string range $word [expr { $slash + 1 }] end]]
-          if { $iterm ne "NULL" } {
-            set net [$iterm getNet]
-          }
-        }
-      }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
       if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
         dict set nets [$net getName] $net
       }
     }
   }
-  close $handle
   return $nets
 }
 
@@ -537,17 +597,30 @@ if { [dict size $touched] == 0 } {
   puts "eco: no net was cut, so the routing stands"
 } else {
   set route_attempts [expr { [env_var_exists_and_non_empty ECO_ROUTE_ATTEMPTS] ? $::env(ECO_ROUTE_ATTEMPTS) : 3 }]
+  set access_distance [expr { [env_var_exists_and_non_empty ECO_ACCESS_DISTANCE] ? $::env(ECO_ACCESS_DISTANCE) : 20 }]
   set route_log $::env(LOG_DIR)/eco_detailed_route.log
   file delete -force $route_log $::env(REPORTS_DIR)/eco_route_drc.rpt
   for { set attempt 1 } { 1 } { incr attempt } {
     puts "eco: detailed route, attempt $attempt"
     set failed [catch { tee -file $route_log -append "detailed_route $route_args" } message]
-    if { $failed && [named_nets $route_log *DRT-1231*] ne "" } {
+    if { $failed && [named_nets $route_log *DRT-1231*] ne "" && $attempt < $route_attempts - 1 } {
       # The router lost the access point of a pin that the round did not
       # touch. Removing the named net's wires only moved the stop to the next
-      # flip-flop of the row, three attempts running (trial rel6-top3), so
-      # every signal wire goes, and all nets are routed again from their
-      # guides as in the flow's routing, which computes every pin's access.
+      # flip-flop of the same column, three attempts running (trial
+      # rel6-top3: u_east.data_out[77], [81] and [83], within 20 um), and a
+      # net without wires was routed past it. So the wires of every net with
+      # a pin on a cell near each named pin go, and those nets are routed
+      # from their guides, while the rest keeps its wires and its extracted
+      # timing.
+      set insts [named_insts $route_log *DRT-1231*]
+      set nets [nets_near $insts $access_distance]
+      set cause "DRT-1231 (nets of the cells within $access_distance um of [dict size $insts] named)"
+    } elseif { $failed && [named_nets $route_log *DRT-1231*] ne "" } {
+      # The last resort before the last attempt: every signal wire goes, and
+      # all nets are routed again from their guides as in the flow's
+      # routing, which computes every pin's access. This passed DRT-1231 on
+      # trial rel6-top3, but moved the wires under the ECO's hold repair
+      # (-4.5 ps after it).
       set nets [dict create]
       foreach net [$block getNets] {
         if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
