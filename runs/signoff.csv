@@ -39,35 +39,35 @@ sce_top,bench_hop_latency_spread_cycles,0
 sce_top,bench_tone_load_pct,94.68
 sce_top,bench_traffic_end_ns,63494.2
 sce_top,bench_traffic_start_ns,13244.5
-sce_top,cell_area_um2,2779.24
+sce_top,cell_area_um2,2782.87
 sce_top,core_area_um2,138941
 sce_top,die_area_um2,142379
 sce_top,excepted_endpoints,378
 sce_top,exceptions,16
-sce_top,hold_slack_ns,0.002801
+sce_top,hold_slack_ns,-0.004465
 sce_top,max_delays_ns,10.9042
 sce_top,period_ns,0.9042
-sce_top,power_mw,262.302
-sce_top,setup_slack_ns,0.079959
+sce_top,power_mw,262.331
+sce_top,setup_slack_ns,0.093182
 sce_top,synth_cells,10413
 sce_top,timed_endpoints,20031
-sce_top,wire_length_um,265029
+sce_top,wire_length_um,265474
 sce_top_eco,bench_hop_latency_cycles,114
 sce_top_eco,bench_hop_latency_spread_cycles,0
 sce_top_eco,bench_tone_load_pct,94.68
 sce_top_eco,bench_traffic_end_ns,63494.2
 sce_top_eco,bench_traffic_start_ns,13244.5
-sce_top_eco,cell_area_um2,2791.87
+sce_top_eco,cell_area_um2,2786.81
 sce_top_eco,core_area_um2,138941
 sce_top_eco,die_area_um2,142379
-sce_top_eco,eco_changed_pct,1.70503
+sce_top_eco,eco_changed_pct,0.711679
 sce_top_eco,excepted_endpoints,378
 sce_top_eco,exceptions,16
-sce_top_eco,hold_slack_ns,0.005443
+sce_top_eco,hold_slack_ns,-0.000298
 sce_top_eco,max_delays_ns,10.9042
 sce_top_eco,period_ns,0.9042
-sce_top_eco,power_mw,262.981
-sce_top_eco,setup_slack_ns,0.025506
+sce_top_eco,power_mw,262.987
+sce_top_eco,setup_slack_ns,0.036758
 sce_top_eco,synth_cells,10413
 sce_top_eco,timed_endpoints,20031
-sce_top_eco,wire_length_um,265212
+sce_top_eco,wire_length_um,265567

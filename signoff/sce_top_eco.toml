@@ -34,16 +34,9 @@ reason = "The kit update is taken as an ECO on the frozen top: cells are swapped
 # rows: the ECO locks every other start cell, names each start cell that
 # moved in its change report, and make eco writes them here
 # except: begin, written by scripts/frozen_except.py from the ECO's change report
-except = ["_09255_", "place3903", "place4171", "place4352", "u_taps.g_class[0].g_tap[14].u_gate.u_icg",
-          "u_taps.g_class[0].g_tap[34].u_gate.u_icg", "u_taps.g_class[0].g_tap[49].u_gate.u_icg",
-          "u_taps.g_class[0].g_tap[51].u_gate.u_icg", "u_taps.g_class[0].g_tap[59].u_gate.u_icg",
-          "u_taps.g_class[0].g_tap[60].u_gate.u_icg", "u_taps.g_class[0].g_tap[65].u_gate.u_icg",
-          "u_taps.g_class[0].g_tap[70].u_gate.u_icg", "u_taps.g_class[0].g_tap[71].u_gate.u_icg",
-          "u_taps.g_class[0].g_tap[7].u_gate.u_icg", "u_taps.g_class[1].g_tap[11].u_gate.u_icg",
-          "u_taps.g_class[1].g_tap[37].u_gate.u_icg", "u_taps.g_class[1].g_tap[43].u_gate.u_icg",
-          "u_taps.g_class[1].g_tap[49].u_gate.u_icg", "u_taps.g_class[1].g_tap[56].u_gate.u_icg",
-          "u_taps.g_class[1].g_tap[67].u_gate.u_icg", "u_taps.g_class[1].g_tap[69].u_gate.u_icg",
-          "u_taps.g_class[1].g_tap[9].u_gate.u_icg"]
+except = ["_09265_", "place3903", "place4352", "u_channel_in_data_out_89_DFF_P__clock_delay5415",
+          "u_taps.g_class[1].g_tap[60].u_gate.u_icg", "u_taps.g_class[1].g_tap[65].u_gate.u_icg",
+          "u_taps.g_class[1].g_tap[67].u_gate.u_icg"]
 # except: end
 
 # At most 5% of the start's standard cells changed

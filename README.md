@@ -11,80 +11,82 @@ SRAM macros.
 
 ![sce_top after routing](runs/sce_top_route.png)
 
-The picture is the routed top of run rel6 after its post-route ECO (22f0715,
+The picture is the routed top of run rel7 after its post-route ECO (a4e6721,
 see [runs](runs/index.rst)): the four partitions in a 2 x 2 array
 with the row and column channels between them, the west strip with the two
-reference banks, and the east output stages. rel6's routed partition is in
-runs/sce_part_route.png and its placement density in
-runs/sce_part_density.png; the drop maps of both levels from rel3's sign-off
-(`scripts/ir_map.py`, VDD above and VSS below) are runs/sce_part_ir.png and
-runs/sce_top_ir.png (the top from its second sign-off run).
+reference banks, and the east output stages. The routed partition (rel6,
+the same as rel7's) is in runs/sce_part_route.png and its placement density
+in runs/sce_part_density.png; the drop maps of both levels from rel3's
+sign-off (`scripts/ir_map.py`, VDD above and VSS below) are
+runs/sce_part_ir.png and runs/sce_top_ir.png (the top from its second
+sign-off run).
 
 ## Status
 
 The partition `sce_part` is **signed off** in both designs: the frozen
 design and the kit update's ECO each give SIGNOFF PASS. The block as a whole
-is **not signed off**: the top fails clocks (port-register skew 48.1 ps
-against 45.2, clock slew 66.8 ps against 60 on 19 clock pins under one tap
-clock gate) and drc (one V1.S.2 marker left by its post-route ECO's
-routing), and the kit update's top fails the same two checks. The figures
-below are those of the rel6 release run (runs/index.rst, Release run
-(rel6)): one `make signoff` from a clean clone of 22f0715 with an empty
-build folder, which ran to its end without a stop. Every miss stands with
-its figure, cause and next step in `signoff/pending`.
+is **not signed off**: the top fails one check, slack, on hold at FF
+(-4.5 ps on 17 input-port endpoints in the frozen top, -0.3 ps on 2 in the
+kit update's), and passes the other 27 and 28, clocks and drc among them.
+The figures below are those of the rel7 release run (runs/index.rst,
+Release run (rel7)): one `make signoff` from a clean clone of a4e6721 with
+an empty build folder, which ran to its end without a stop in 5 h 14 min.
+Every miss stands with its figure, cause and next step in `signoff/pending`.
 
-| level | frozen design (rel6) | kit update's ECO (rel6-kit) |
+| level | frozen design (rel7) | kit update's ECO (rel7-kit) |
 |---|---|---|
 | `sce_part` | **SIGNOFF PASS** (27 checks) | **SIGNOFF PASS** (28 checks) |
-| `sce_top` | SIGNOFF FAIL: clocks (port-register skew 48.1 ps at SS, limit 45.2; slew 66.8 ps at TT on 19 pins, limit 60), drc (one V1.S.2 marker) | SIGNOFF FAIL: clocks (skew 55.4 ps at SS; slew 65.6 ps at TT on 14 pins), drc (three V1.S.2 markers) |
+| `sce_top` | SIGNOFF FAIL: slack (hold -4.5 ps at FF on 17 of 9,799 endpoints); 27 checks pass | SIGNOFF FAIL: slack (hold -0.3 ps at FF on 2 endpoints); 28 checks pass |
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
-| functional bench (12 runs partition, 16 top) | all pass | all pass | rel6 sign-off (22f0715) | closed |
-| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel6 sign-off (22f0715) | closed |
-| latency spread over hops | 0 | 0 | bench figure, rel6 sign-off (22f0715) | closed |
-| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel6 sign-off (22f0715) | closed |
-| gate simulation, every level, every start | all pass | pass at every level | rel6 sign-off (22f0715) | closed |
-| setup at SS, partition | no violation | +17.5 ps (frozen), +13.5 ps (kit) | rel6 sign-off (22f0715) | closed |
-| hold, partition | no violation | +13.3 ps at FF (frozen), +8.2 ps at FF (kit) | rel6 sign-off (22f0715) | closed |
-| setup and hold, top | no violation | setup +80.0 ps, hold +2.8 ps at FF (frozen); setup +25.5 ps, hold +5.4 ps at FF (kit) | rel6 sign-off (22f0715) | closed |
-| port-register skew | 45.2 ps | partition 25.4 ps (frozen and kit); top 48.1 ps at SS (frozen), 55.4 ps (kit) | rel6 sign-off (22f0715) | **open** (top) |
-| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 66.8 ps on 19 pins (frozen), 65.6 ps on 14 pins (kit) | rel6 sign-off (22f0715) | **open** (top) |
-| signal slew | 0.32 ns | 0.223 and 0.230 ns partition, 0.230 and 0.232 ns top (frozen and kit) | rel6 sign-off (22f0715) | closed |
-| drc | no class of error beyond a stock block's | partition none; top one V1.S.2 marker (frozen), three (kit), in the deck's 292 of 1,458 windows | rel6 sign-off (22f0715) | **open** (top) |
-| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS; kit top 1.23% / 1.42%) | rel6 sign-off (22f0715) | closed |
-| flat timing | no violation | setup +17.5 ps at SS; hold +0.2 ps at FF (u_channel_out.data_out[172], a boundary path) | `scripts/flat_timing.sh --from signoff` on rel6 (22f0715) | closed |
-| die area, both levels | locked goals | 27,756 and 142,379 um2 | rel6 sign-off (22f0715) | closed |
-| kit ECO change limit and banned cells | at most 5%, none | partition 136 (0.34%), top 280 (1.71%); 0 banned | rel6-kit, eco_changes.rpt and `scripts/banned_cells.py` (22f0715) | closed |
-| cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,391 + 16,422 = 177,986 (+2.8%) | `scripts/check_cells.py` on rel6 (22f0715) | closed |
-| cells, partition and top | 39,400 and 15,600 routed within 10% | 40,391 (+2.5%) and 16,422 (+5.3%) | `scripts/check_cells.py` on rel6 (22f0715) | closed |
-| SLVT share | at most 32% of cells | 16.6% partition, 8.1% top, 15.9% block | `scripts/check_cells.py` on rel6 (22f0715) | closed |
-| floorplan and scan targets | as planned | 8 met (partition), 7 met (top) | `scripts/check_targets.py` on rel6 (22f0715) | closed |
-| partition utilisation (routed) | 54% within 2 points | 54.0% | `scripts/check_targets.py` on rel6 (22f0715) | closed |
-| scan chains and shift | each chain shifts | all 4 chains of the partition and 21 of the top | `scripts/scan_shift.py` on rel6 (22f0715) | closed |
-| post-route ECO (closure), project cap | at most 8% of cells (the 5% of the requirements holds the kit ECO) | partition 1,117 in two rounds (2.77%), top 1,215 (7.69%) | rel6, eco_changes.rpt of each level (22f0715) | closed |
-| coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel6 sign-off (22f0715); CI dry run of 4b2b8df (20 passed, 0 failed) | closed |
-| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of 4b2b8df | closed |
+| functional bench (12 runs partition, 16 top) | all pass | all pass | rel7 sign-off (a4e6721) | closed |
+| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel7 sign-off (a4e6721) | closed |
+| latency spread over hops | 0 | 0 | bench figure, rel7 sign-off (a4e6721) | closed |
+| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel7 sign-off (a4e6721) | closed |
+| gate simulation, every level, every start | all pass | pass at every level | rel7 sign-off (a4e6721) | closed |
+| setup at SS, partition | no violation | +17.5 ps (frozen), +13.5 ps (kit) | rel7 sign-off (a4e6721) | closed |
+| hold, partition | no violation | +13.3 ps at FF (frozen), +8.2 ps at FF (kit) | rel7 sign-off (a4e6721) | closed |
+| setup, top | no violation | +93.2 ps (frozen), +36.8 ps (kit) at SS | rel7 sign-off (a4e6721) | closed |
+| hold, top | no violation | -4.5 ps at FF on 17 endpoints (frozen), -0.3 ps on 2 (kit) | rel7 sign-off (a4e6721) | **open** |
+| port-register skew | 45.2 ps | partition 25.4 ps (frozen and kit); top 38.3 ps (frozen), 36.8 ps (kit) at SS | rel7 sign-off (a4e6721) | closed |
+| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 50.5 ps (frozen), 53.8 ps (kit) | rel7 sign-off (a4e6721) | closed |
+| signal slew | 0.32 ns | 0.223 and 0.230 ns partition, 0.223 and 0.226 ns top (frozen and kit) | rel7 sign-off (a4e6721) | closed |
+| drc | no class of error beyond a stock block's | no marker at either level, in the deck's 292 of 1,458 windows at the top | rel7 sign-off (a4e6721) | closed |
+| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS; kit top 1.23% / 1.42%) | rel7 sign-off (a4e6721) | closed |
+| flat timing | no violation | setup +17.5 ps at SS; hold -4.5 ps at FF on the top's 17 endpoints, none inside a partition | `scripts/flat_timing.sh --from signoff` on rel7 (a4e6721) | **open** |
+| die area, both levels | locked goals | 27,756 and 142,379 um2 | rel7 sign-off (a4e6721) | closed |
+| kit ECO change limit and banned cells | at most 5%, none | partition 136 (0.34%), top 117 (0.71%); 0 banned | rel7-kit, eco_changes.rpt and `scripts/banned_cells.py` (a4e6721) | closed |
+| cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,391 + 16,440 = 178,004 (+2.8%) | `scripts/check_cells.py` on rel7 (a4e6721) | closed |
+| cells, partition and top | 39,400 and 15,600 routed within 10% | 40,391 (+2.5%) and 16,440 (+5.4%) | `scripts/check_cells.py` on rel7 (a4e6721) | closed |
+| SLVT share | at most 32% of cells | 16.6% partition, 8.2% top, 15.9% block | `scripts/check_cells.py` on rel7 (a4e6721) | closed |
+| floorplan and scan targets | as planned | 8 met (partition), 7 met (top) | `scripts/check_targets.py` on rel7 (a4e6721) | closed |
+| partition utilisation (routed) | 54% within 2 points | 54.0% | `scripts/check_targets.py` on rel7 (a4e6721) | closed |
+| scan chains and shift | each chain shifts | all 4 chains of the partition and 21 of the top | `scripts/scan_shift.py` on rel7 (a4e6721) | closed |
+| post-route ECO (closure), project cap | at most 8% of cells (the 5% of the requirements holds the kit ECO) | partition 1,117 in two rounds (2.77%), top 371 (2.26%) | rel7, eco_changes.rpt of each level (a4e6721) | closed |
+| coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel7 sign-off (a4e6721); CI dry run of 630c995 (20 passed, 0 failed) | closed |
+| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of 630c995 | closed |
 
-The flat timing's hold at FF meets with 0.2 ps on a path from the
-partitions into the top's output stage; that margin is thin, since hold at
-the top alone reads +2.8 ps.
+**Hold at the top.** Every failing endpoint is an input-port path into the
+lanes (`tone_data` to `u_lanes.input_data`). The closure ECO met hold with
+its 10 ps margin before routing; its router then stopped with DRT-1231 (a
+pin without access point) on an untouched east output flip-flop, and the
+ECO routed every net again, which moved the wires under that repair. The
+commit after rel7 answers DRT-1231 by routing again only the nets of the
+cells within 20 um of the named pin: on rel7's routed top (trial
+rel7-route) that routed 915 nets with no violation left, and sign-off's
+slack check read -0.8 ps at FF on 5 input-port endpoints. A second hold
+round on the extracted result, as the partition's ECO runs, is the next
+step; no clean run holds either change yet.
 
-**After rel6.** The table above is rel6's. Commits 7794689 to the present
-change the flow, so they are not in its figures: the clock arrival procedure
-written once and the top's scan renaming wrapper removed (both shown to give
-the same tree-stage results on rel6's databases); the top's tree stage
-estimating the trunks as they route, routing long clock nets at double
-spacing and buffering the tap gates of high slew (451833a); the closure
-ECO reading port skew as sign-off does; and the ECO's router routing every
-net again when it loses a pin's access point (9e5206e). On rel6's partition
-and placement, trial rel6-top3 gave a routed top whose clocks pass sign-off
-before any ECO (port-register skew 37.4 ps at SS against 45.2, clock slew
-52.4 ps at TT against 60; runs, Trial: the top's tree on the trunks' routed
-wires). Its closure ECO changed 2.26% of the cells (rel6: 7.69%), but its
-routing stopped on DRT-1231 until 9e5206e; see the closing lines of that
-record for the run with it. None of this is a clean `make signoff`; the next
-one (rel7) runs these files.
+**Weaknesses.** The reference banks' SRAM clock pins are driven by BUFx2
+cells at the end of their delay chains (120 ps of slew at SS on the routed
+top before its ECO, which sizes them to BUFx4 and BUFx4f); sign-off's clock
+slew check leaves macro pins out. The ECO's router left 144 violations in
+the frozen top after routing every net again, which the deck, on its 292
+windows, did not see as markers; the violations outside those windows are
+not judged. The top's hold at the tree stage is thin on the input ports,
+which is where both sign-off misses lie.
 
 The planned size is corrected to the frozen RTL at one Wiener window (the
 specification's Sizes section); the locked limits of 52,000 and 28,000 cells
@@ -92,21 +94,20 @@ are ceilings at twice each level's estimate.
 
 ### Frozen databases
 
-The frozen databases are those of rel6: `build/sce_part/6_final.odb` and
+The frozen databases are those of rel7: `build/sce_part/6_final.odb` and
 `build/sce_top/6_final.odb` (links to each level's closure ECO variant,
-`build/LEVEL/eco/`), built from 22f0715 by `make` (targets `sce_part` and
-`sce_top`). The kit update's ECO reads them (`make eco`) and writes the
+`build/LEVEL/eco/`), built from a4e6721 by `make` (targets `sce_part` and
+`sce_top`). The commit after rel7 changes the ECO's routing, so the top's
+frozen database from the present files will differ from rel7's. The kit update's ECO reads them (`make eco`) and writes the
 `kit` variant of each level. The partition's frozen database signs off with
 `signoff/sce_part.toml`; the top's does not yet (see above).
 
 ### Release 1.0
 
-Release 1.0 is not cut: the clean `make signoff` of 22f0715 (rel6) gives
-SIGNOFF PASS at the partition in both designs but not at the top. The top's
-clock misses are worked at their cause, the top's tree stage, from 451833a;
-trial rel6-top3 shows the routed top passing sign-off's clocks check before
-its ECO, and a clean run of the present files has not been made. After the run, `make
-views` wrote the hand-off set of rel6's kit update design (build/handoff:
+Release 1.0 is not cut: the clean `make signoff` of a4e6721 (rel7) gives
+SIGNOFF PASS at the partition in both designs but not at the top, which
+misses hold at FF by 4.5 ps (0.3 ps in the kit update's). `make views` was
+not run on rel7. After rel6's run, `make views` wrote the hand-off set of rel6's kit update design (build/handoff:
 GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
 each mode for both levels), and `make pin-tables` wrote pin tables
 identical to the committed ones. The earlier rel3 to rel5 figures are in
@@ -166,7 +167,7 @@ scan target check. It ends with a line `N passed, M failed`.
 | `make views` | the hand-off set of the kit update's design into `build/handoff/` (after `make eco`) |
 | `make pin-tables` | the committed pin tables doc/pins_sce_part.rst and doc/pins_sce_top.rst (after `make eco`) |
 | `make bumps` | the top's bump feed points, signoff/sce_top.bumps.toml, from the top's floorplan |
-| `make signoff` | `scripts/signoff_all.sh` with `SIGNOFF_BUILD=1`: the partition with its ECO and views, then the top's build beside the partition's kit ECO and both partition sign-offs, then the top's kit ECO beside the frozen top's sign-off, then the ECO top's sign-off (`signoff run` in full on the frozen and the ECO configuration of both levels), the reports and pictures of `make`, the target and cell checks, banned cells, flat timing and the scan shift simulation (`SIGNOFF_JOBS` sets each sign-off's threads, `SIGNOFF_RECORD=1` records the figures; the rel6 release ran `make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`) |
+| `make signoff` | `scripts/signoff_all.sh` with `SIGNOFF_BUILD=1`: the partition with its ECO and views, then the top's build beside the partition's kit ECO and both partition sign-offs, then the top's kit ECO beside the frozen top's sign-off, then the ECO top's sign-off (`signoff run` in full on the frozen and the ECO configuration of both levels), the reports and pictures of `make`, the target and cell checks, banned cells, flat timing and the scan shift simulation (`SIGNOFF_JOBS` sets each sign-off's threads, `SIGNOFF_RECORD=1` records the figures; the rel6 and rel7 releases ran `make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`) |
 | `bash scripts/grid_study.sh DB GRID OUT` | the static drop of a top grid design at the floorplan, an estimate for designing the grid |
 | `python3 scripts/ir_map.py --dir build/signoff/LEVEL/ir ...` | a level's drop map from sign-off's voltage files |
 | `scripts/clock_study.tcl` (ORFS `run` of the top, see its header) | every core_clk register's clock arrival at SS on one stage's database, by clock group, with the port registers' distance from the mean |
@@ -179,7 +180,7 @@ scan target check. It ends with a line `N passed, M failed`.
 clean checkout builds into a plain `build/` folder. Stages are redone when
 the content of their inputs changes. The detailed route and the ECO stages
 also stamp their thread count (`ROUTE_CORES`), so a later `make` on the same
-build folder must give the count the build was made with (rel3 to rel6: 8), or those
+build folder must give the count the build was made with (rel3 to rel7: 8), or those
 stages and all after them run again.
 
 ## Tools
