@@ -441,12 +441,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# Whether a net (or NULL) is a signal net, which routing may cut
+proc is_signal_net { net } {
+  return [expr { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} }]
+}
+
 # Remove the wires of every net on a moved, new or resized cell
 set touched {}
 foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+    if { [is_signal_net $net] } {
       dict set touched [$net getName] $net
     }
   }
@@ -458,7 +463,7 @@ foreach inst [$block getInsts] {
     lappend moved $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+      if { [is_signal_net $net] } {
         dict set touched [$net getName] $net
       }
     }
@@ -523,7 +528,7 @@ proc named_nets { file pattern } {
         set net [$iterm getNet]
       }
     }
-    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+    if { [is_signal_net $net] } {
       dict set nets [$net getName] $net
     }
   }
@@ -570,7 +575,7 @@ proc nets_near { insts distance } {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+      if { [is_signal_net $net] } {
         dict set nets [$net getName] $net
       }
     }
@@ -603,7 +608,8 @@ if { [dict size $touched] == 0 } {
   for { set attempt 1 } { 1 } { incr attempt } {
     puts "eco: detailed route, attempt $attempt"
     set failed [catch { tee -file $route_log -append "detailed_route $route_args" } message]
-    if { $failed && [named_nets $route_log *DRT-1231*] ne "" && $attempt < $route_attempts - 1 } {
+    set lost_access [expr { $failed && [dict size [named_nets $route_log *DRT-1231*]] > 0 }]
+    if { $lost_access && $attempt < $route_attempts - 1 } {
       # The router lost the access point of a pin that the round did not
       # touch. Removing the named net's wires only moved the stop to the next
       # flip-flop of the same column, three attempts running (trial
@@ -615,7 +621,7 @@ if { [dict size $touched] == 0 } {
       set insts [named_insts $route_log *DRT-1231*]
       set nets [nets_near $insts $access_distance]
       set cause "DRT-1231 (nets of the cells within $access_distance um of [dict size $insts] named)"
-    } elseif { $failed && [named_nets $route_log *DRT-1231*] ne "" } {
+    } elseif { $lost_access } {
       # The last resort before the last attempt: every signal wire goes, and
       # all nets are routed again from their guides as in the flow's
       # routing, which computes every pin's access. This passed DRT-1231 on
@@ -623,7 +629,7 @@ if { [dict size $touched] == 0 } {
       # (-4.5 ps after it).
       set nets [dict create]
       foreach net [$block getNets] {
-        if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+        if { [is_signal_net $net] && [$net getWire] ne "NULL" } {
           dict set nets [$net getName] $net
         }
       }
