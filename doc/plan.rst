@@ -922,6 +922,10 @@ therefore runs a second round on the first round's routed result: it is
 extracted again, and hold alone is repaired on those wires (Vt swaps, then
 buffers with incremental routing), with the first round's changes counted
 into the same change limit. The kit update's partition ECO runs it too.
+From the commit after rel7 the top's closure ECO and the kit update's top
+ECO run the same second round: rel7's top missed hold at FF by 4.5 ps (kit
+update 0.3 ps) on paths from the tone_data input ports, whose hold buffers
+the first round had timed without wires (runs, Release run rel7).
 
 The top's closure ECO bounds clock slew at 65 ps at SS, where rel5's top at
 70 ps left six registers of one tap gate at 61.5 ps at TT, and it repairs

@@ -76,6 +76,14 @@ sce_top_ECO_SLEW_MARGIN ?= 20
 # The top keeps 10 ps of hold in hand: with 5 ps, routing the ECO's
 # changes left hold at -1.6 ps at FF on four lane registers (rel4).
 sce_top_ECO_HOLD_MARGIN ?= 10
+# The top repairs hold a second time on the extracted result of the first
+# round, as the partition does. Its misses are paths from the input ports
+# whose new hold buffers the first round timed without wires: rel7's top
+# read -4.5 ps at FF at sign-off on 17 endpoints, the five worst from
+# tone_data ports, and its kit ECO, which routed in one attempt, -0.3 ps on
+# two; with the first round's routing of ecb8df3, trial rel7-route still
+# read -0.8 ps on five tone_data endpoints.
+sce_top_ECO_ROUNDS ?= 2
 # The requirements' 5% holds the kit update's ECO (flow/kit/rules.mk sets
 # it). The top's closure ECO may change up to 8%: with 10 ps of hold in
 # hand it changed 817 of 15,888 cells (5.14%: 434 Vt swaps, 20 resized,
