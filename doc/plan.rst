@@ -925,7 +925,13 @@ into the same change limit. The kit update's partition ECO runs it too.
 From the commit after rel7 the top's closure ECO and the kit update's top
 ECO run the same second round: rel7's top missed hold at FF by 4.5 ps (kit
 update 0.3 ps) on paths from the tone_data input ports, whose hold buffers
-the first round had timed without wires (runs, Release run rel7).
+the first round had timed without wires (runs, Release run rel7). From the
+same commit every ECO reads the extracted parasitics before the
+constraints, so that the register nearest the mean clock arrival, against
+which the constraints budget the ports, is chosen on extracted wires as in
+sign-off; read without wires, that register came 11.5 ps late at FF on
+rel7's top, and the ECO read the input ports' hold that much too well
+(runs, Trial rel7-r2).
 
 The top's closure ECO bounds clock slew at 65 ps at SS, where rel5's top at
 70 ps left six registers of one tap gate at 61.5 ps at TT, and it repairs

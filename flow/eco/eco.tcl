@@ -32,13 +32,20 @@ set skew_group_limit 64
 set skew_buffer BUFx2_ASAP7_75t_L
 set skew_step 25.0
 
-# Time against the constraints and the extracted parasitics of every corner
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
+# Time against the constraints and the extracted parasitics of every corner.
+# The parasitics come first, because the constraints budget the ports
+# against the register nearest the mean clock arrival at every corner, and
+# sign-off, one corner a session, chooses it on extracted wires. Read the
+# other way round, the choice was made without wires: on trial rel7-route's
+# top that register came 11.5 ps after sign-off's at FF, so that the ECO read
+# +10.8 ps of hold from tone_data[93] where sign-off read -0.8 ps, and with
+# the parasitics first it reads -1.1 ps.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 
 # Bar the flow's cells and the stage's own list
 set banned_patterns $::env(DONT_USE_CELLS)
