@@ -49,14 +49,14 @@ records the mean insertion delay of the level's own registers, in
 ==========  ================  ===========================  =================================
 corner      Liberty           sign-off uses it for         partition's mean insertion delay
 ==========  ================  ===========================  =================================
-SS          ``_ss.lib``       setup and hold               257.8 ps (run rel6-kit)
-TT          ``_tt.lib``       clock slew and power         195.8 ps (run rel6-kit)
-FF          ``_ff.lib``       hold                         160.9 ps (run rel6-kit)
+SS          ``_ss.lib``       setup and hold               257.8 ps (run rel8-kit)
+TT          ``_tt.lib``       clock slew and power         195.8 ps (run rel8-kit)
+FF          ``_ff.lib``       hold                         160.9 ps (run rel8-kit)
 ==========  ================  ===========================  =================================
 
 The SS corner is 0.63 V and 100 C. The views are those of the kit update's
 ECO design; the frozen partition's views gave 252.3, 191.6 and 157.4 ps
-(run rel6). The top's own insertion delay after routing is given by the
+(run rel8; rel6 gave the same to 0.1 ps). The top's own insertion delay after routing is given by the
 sign-off run record in *Runs*. At the clock-tree stage of run rel3 the top's
 registers saw 493 to 540 ps at SS and 301 to 334 ps at FF.
 
@@ -281,6 +281,8 @@ sce_part    0.5%   0.174%, 0.259% with the present grid             rel6
 sce_top     2.0%   6.82%, 5.68%, worst at the partitions' pins      rel1-eco
 sce_top     2.0%   1.23%, 1.43% with the present grid               rel3-kit
 sce_top     2.0%   1.22%, 1.42% with the present grid               rel6
+sce_part    0.5%   0.174%, 0.259% with the present grid             rel8
+sce_top     2.0%   1.22%, 1.42% with the present grid               rel8
 ==========  =====  ===============================================  ======================
 
 The present partition grid takes no halo around the SRAMs and has an M5
@@ -316,20 +318,21 @@ invert once at each flip-flop of a chain. The scan shift simulation
 What is still open
 ------------------
 
-The release run rel6 (README, Status; runs, Release run (rel6)) gives
-SIGNOFF PASS for the partition, frozen and after the kit update, and flat
-timing across the hierarchy meets at SS and FF. The block is not signed off;
-these misses stand at the top, each with its last figure (signoff/pending
-holds the full list with the causes):
+The release run rel8 (README, Status; runs, Release run (rel8)) gives
+SIGNOFF PASS for the partition, frozen and after the kit update. The top
+passes every check but clocks, hold at FF among them (+9.0 ps frozen,
++10.0 ps after the kit update). The block is not signed off; these misses
+stand, each with its last figure (signoff/pending holds the full list
+with the causes):
 
 =================================  ===========================================================
 item                               state
 =================================  ===========================================================
-clocks of the top                  port-register skew 48.1 ps at SS against 45.2 on 3 lane
-                                   registers, and clock slew 66.8 ps at TT against 60 on 19
-                                   clock pins under one tap clock gate (run rel6); 55.4 ps and
-                                   65.6 ps after the kit update (run rel6-kit).
-drc of the top                     one V1.S.2 marker (three after the kit update) in the west
-                                   strip of tap clock gates, where the post-route ECO's
-                                   router left violations (run rel6).
+clock slew of the top              70.4 ps at TT against 60 on 19 clock pins (run rel8);
+                                   77.9 ps on 16 after the kit update (run rel8-kit). The
+                                   worst six are registers of ``u_channel_in`` in the column
+                                   channel, 84 um of wire after their leaf driver.
+flat timing                        hold -2.6 ps at SS on one scan input of the top
+                                   (``scan_in[19]``), which the top's own sign-off reads at
+                                   +15.0 ps (run rel8).
 =================================  ===========================================================

@@ -34,9 +34,11 @@ reason = "The kit update is taken as an ECO on the frozen top: cells are swapped
 # rows: the ECO locks every other start cell, names each start cell that
 # moved in its change report, and make eco writes them here
 # except: begin, written by scripts/frozen_except.py from the ECO's change report
-except = ["_09265_", "place3903", "place4352", "u_channel_in_data_out_89_DFF_P__clock_delay5415",
-          "u_taps.g_class[1].g_tap[60].u_gate.u_icg", "u_taps.g_class[1].g_tap[65].u_gate.u_icg",
-          "u_taps.g_class[1].g_tap[67].u_gate.u_icg"]
+except = ["_08549_", "_09255_", "place3914", "place4232", "place4233",
+          "u_taps.g_class[0].g_tap[22].u_gate.u_icg", "u_taps.g_class[0].g_tap[58].u_gate.u_icg",
+          "u_taps.g_class[1].g_tap[18].u_gate.u_icg", "u_taps.g_class[1].g_tap[19].u_gate.u_icg",
+          "u_taps.g_class[1].g_tap[2].u_gate.u_icg", "u_taps.g_class[1].g_tap[45].u_gate.u_icg",
+          "u_taps.g_class[1].g_tap[65].u_gate.u_icg", "u_taps.g_class[1].g_tap[69].u_gate.u_icg"]
 # except: end
 
 # At most 5% of the start's standard cells changed

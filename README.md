@@ -11,12 +11,12 @@ SRAM macros.
 
 ![sce_top after routing](runs/sce_top_route.png)
 
-The picture is the routed top of run rel7 after its post-route ECO (a4e6721,
+The picture is the routed top of run rel8 after its post-route ECO (b4c1df4,
 see [runs](runs/index.rst)): the four partitions in a 2 x 2 array
 with the row and column channels between them, the west strip with the two
-reference banks, and the east output stages. The routed partition (rel6,
-the same as rel7's) is in runs/sce_part_route.png and its placement density
-in runs/sce_part_density.png; the drop maps of both levels from rel3's
+reference banks, and the east output stages. The routed partition of rel8
+is in runs/sce_part_route.png and its placement density in
+runs/sce_part_density.png; the drop maps of both levels from rel3's
 sign-off (`scripts/ir_map.py`, VDD above and VSS below) are
 runs/sce_part_ir.png and runs/sce_top_ir.png (the top from its second
 sign-off run).
@@ -25,68 +25,81 @@ sign-off run).
 
 The partition `sce_part` is **signed off** in both designs: the frozen
 design and the kit update's ECO each give SIGNOFF PASS. The block as a whole
-is **not signed off**: the top fails one check, slack, on hold at FF
-(-4.5 ps on 17 input-port endpoints in the frozen top, -0.3 ps on 2 in the
-kit update's), and passes the other 27 and 28, clocks and drc among them.
-The figures below are those of the rel7 release run (runs/index.rst,
-Release run (rel7)): one `make signoff` from a clean clone of a4e6721 with
-an empty build folder, which ran to its end without a stop in 5 h 14 min.
-Every miss stands with its figure, cause and next step in `signoff/pending`.
+is **not signed off**: the top fails one check, clocks, on clock slew at TT
+(70.4 ps against 60 ps on 19 of 4,408 clock pins in the frozen top;
+77.9 ps on 16 pins in the kit update's), and passes the other 27 and 28. Hold at the top, rel7's
+miss, is closed: +9.0 ps at FF in the frozen top. Flat timing across the
+hierarchy misses hold by 2.6 ps at SS on one scan input of the top, which
+sign-off's top reads at +15.0 ps. The figures below are
+those of the rel8 release run (runs/index.rst, Release run (rel8)): one
+`make signoff` from a clean clone of b4c1df4 with an empty build folder,
+which ran to its end without a stop in 6 h 25 min. Every miss stands with its
+figure, cause and next step in `signoff/pending`.
 
-| level | frozen design (rel7) | kit update's ECO (rel7-kit) |
+| level | frozen design (rel8) | kit update's ECO (rel8-kit) |
 |---|---|---|
 | `sce_part` | **SIGNOFF PASS** (27 checks) | **SIGNOFF PASS** (28 checks) |
-| `sce_top` | SIGNOFF FAIL: slack (hold -4.5 ps at FF on 17 of 9,799 endpoints); 27 checks pass | SIGNOFF FAIL: slack (hold -0.3 ps at FF on 2 endpoints); 28 checks pass |
+| `sce_top` | SIGNOFF FAIL: clocks (clock slew 70.4 ps at TT on 19 pins); 27 checks pass | SIGNOFF FAIL: clocks (clock slew 77.9 ps at TT on 16 pins); 28 checks pass |
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
-| functional bench (12 runs partition, 16 top) | all pass | all pass | rel7 sign-off (a4e6721) | closed |
-| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel7 sign-off (a4e6721) | closed |
-| latency spread over hops | 0 | 0 | bench figure, rel7 sign-off (a4e6721) | closed |
-| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel7 sign-off (a4e6721) | closed |
-| gate simulation, every level, every start | all pass | pass at every level | rel7 sign-off (a4e6721) | closed |
-| setup at SS, partition | no violation | +17.5 ps (frozen), +13.5 ps (kit) | rel7 sign-off (a4e6721) | closed |
-| hold, partition | no violation | +13.3 ps at FF (frozen), +8.2 ps at FF (kit) | rel7 sign-off (a4e6721) | closed |
-| setup, top | no violation | +93.2 ps (frozen), +36.8 ps (kit) at SS | rel7 sign-off (a4e6721) | closed |
-| hold, top | no violation | -4.5 ps at FF on 17 endpoints (frozen), -0.3 ps on 2 (kit) | rel7 sign-off (a4e6721) | **open** |
-| port-register skew | 45.2 ps | partition 25.4 ps (frozen and kit); top 38.3 ps (frozen), 36.8 ps (kit) at SS | rel7 sign-off (a4e6721) | closed |
-| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 50.5 ps (frozen), 53.8 ps (kit) | rel7 sign-off (a4e6721) | closed |
-| signal slew | 0.32 ns | 0.223 and 0.230 ns partition, 0.223 and 0.226 ns top (frozen and kit) | rel7 sign-off (a4e6721) | closed |
-| drc | no class of error beyond a stock block's | no marker at either level, in the deck's 292 of 1,458 windows at the top | rel7 sign-off (a4e6721) | closed |
-| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS; kit top 1.23% / 1.42%) | rel7 sign-off (a4e6721) | closed |
-| flat timing | no violation | setup +17.5 ps at SS; hold -4.5 ps at FF on the top's 17 endpoints, none inside a partition | `scripts/flat_timing.sh --from signoff` on rel7 (a4e6721) | **open** |
-| die area, both levels | locked goals | 27,756 and 142,379 um2 | rel7 sign-off (a4e6721) | closed |
-| kit ECO change limit and banned cells | at most 5%, none | partition 136 (0.34%), top 117 (0.71%); 0 banned | rel7-kit, eco_changes.rpt and `scripts/banned_cells.py` (a4e6721) | closed |
-| cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,391 + 16,440 = 178,004 (+2.8%) | `scripts/check_cells.py` on rel7 (a4e6721) | closed |
-| cells, partition and top | 39,400 and 15,600 routed within 10% | 40,391 (+2.5%) and 16,440 (+5.4%) | `scripts/check_cells.py` on rel7 (a4e6721) | closed |
-| SLVT share | at most 32% of cells | 16.6% partition, 8.2% top, 15.9% block | `scripts/check_cells.py` on rel7 (a4e6721) | closed |
-| floorplan and scan targets | as planned | 8 met (partition), 7 met (top) | `scripts/check_targets.py` on rel7 (a4e6721) | closed |
-| partition utilisation (routed) | 54% within 2 points | 54.0% | `scripts/check_targets.py` on rel7 (a4e6721) | closed |
-| scan chains and shift | each chain shifts | all 4 chains of the partition and 21 of the top | `scripts/scan_shift.py` on rel7 (a4e6721) | closed |
-| post-route ECO (closure), project cap | at most 8% of cells (the 5% of the requirements holds the kit ECO) | partition 1,117 in two rounds (2.77%), top 371 (2.26%) | rel7, eco_changes.rpt of each level (a4e6721) | closed |
-| coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel7 sign-off (a4e6721); CI dry run of 630c995 (20 passed, 0 failed) | closed |
-| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of 630c995 | closed |
+| functional bench (12 runs partition, 16 top) | all pass | all pass | rel8 sign-off (b4c1df4) | closed |
+| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel8 sign-off (b4c1df4) | closed |
+| latency spread over hops | 0 | 0 | bench figure, rel8 sign-off (b4c1df4) | closed |
+| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel8 sign-off (b4c1df4) | closed |
+| gate simulation, every level, every start | all pass | pass at every level | rel8 sign-off (b4c1df4) | closed |
+| setup at SS, partition | no violation | +17.5 ps (frozen), +13.8 ps (kit) | rel8 sign-off (b4c1df4) | closed |
+| hold, partition | no violation | +13.9 ps at FF (frozen), +8.2 ps at FF (kit) | rel8 sign-off (b4c1df4) | closed |
+| setup, top | no violation | +44.1 ps (frozen), +36.2 ps (kit) at SS | rel8 sign-off (b4c1df4) | closed |
+| hold, top | no violation | +9.0 ps (frozen), +10.0 ps (kit) at FF | rel8 sign-off (b4c1df4) | closed |
+| port-register skew | 45.2 ps | partition 25.4 ps (frozen and kit); top 32.4 ps (frozen), 38.6 ps (kit) at SS | rel8 sign-off (b4c1df4) | closed |
+| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 70.4 ps on 19 pins (frozen), 77.9 ps on 16 pins (kit) | rel8 sign-off (b4c1df4) | **open** at the top |
+| signal slew | 0.32 ns | worst of three corners: 0.283 and 0.274 ns partition, 0.290 and 0.294 ns top (frozen and kit) | rel8 sign-off (b4c1df4) | closed |
+| drc | no class of error beyond a stock block's | no marker at either level, in the deck's 292 of 1,458 windows at the top | rel8 sign-off (b4c1df4) | closed |
+| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS; kit top 1.23% / 1.42%) | rel8 sign-off (b4c1df4) | closed |
+| flat timing | no violation | setup +17.5 ps at SS; hold -2.6 ps at SS on one scan input of the top (`scan_in[19]` to `u_taps.g_class[1].g_tap[16].value[13]`), +1.8 ps at FF; shift mode met; no failing endpoint inside a partition | `scripts/flat_timing.sh --from signoff` on rel8 (b4c1df4) | **open** |
+| die area, both levels | locked goals | 27,756 and 142,379 um2 | rel8 sign-off (b4c1df4) | closed |
+| kit ECO change limit and banned cells | at most 5%, none | partition 136 (0.34%), top 99 (0.58%); 0 banned | rel8-kit, eco_changes.rpt and `scripts/banned_cells.py` (b4c1df4) | closed |
+| cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,396 + 16,967 = 178,551 (+3.1%) | `scripts/check_cells.py` on rel8 (b4c1df4) | closed |
+| cells, partition and top | 39,400 and 15,600 routed within 10% | 40,396 (+2.5%) and 16,967 (+8.8%) | `scripts/check_cells.py` on rel8 (b4c1df4) | closed |
+| 16.6% partition, 8.0% top, 15.8% block share | at most 32% of cells | 16.6% partition, 8.0% top, 15.8% block | `scripts/check_cells.py` on rel8 (b4c1df4) | closed |
+| floorplan and scan targets | as planned | 8 met (partition), 7 met (top) | `scripts/check_targets.py` on rel8 (b4c1df4) | closed |
+| partition utilisation (routed) | 54% within 2 points | 54.0% | `scripts/check_targets.py` on rel8 (b4c1df4) | closed |
+| scan chains and shift | each chain shifts | all 4 chains of the partition and 21 of the top | `scripts/scan_shift.py` on rel8 (b4c1df4) | closed |
+| post-route ECO (closure), project cap | at most 8% of cells (the 5% of the requirements holds the kit ECO) | partition 1,123 in two rounds (2.78%), top 308 in two rounds (1.82%) | rel8, eco_changes.rpt of each level (b4c1df4) | closed |
+| coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel8 sign-off (b4c1df4); CI dry run of b4c1df4 (20 passed, 0 failed) | closed |
+| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of b4c1df4 | closed |
 
-**Hold at the top.** Every failing endpoint is an input-port path into the
-lanes (`tone_data` to `u_lanes.input_data`). The closure ECO met hold with
-its 10 ps margin before routing; its router then stopped with DRT-1231 (a
-pin without access point) on an untouched east output flip-flop, and the
-ECO routed every net again, which moved the wires under that repair. The
-commit after rel7 answers DRT-1231 by routing again only the nets of the
-cells within 20 um of the named pin: on rel7's routed top (trial
-rel7-route) that routed 915 nets with no violation left, and sign-off's
-slack check read -0.8 ps at FF on 5 input-port endpoints. A second hold
-round on the extracted result, as the partition's ECO runs, is the next
-step; no clean run holds either change yet.
+**Clock slew at the top.** Six registers of `u_channel_in`, in the column
+channel, hang on `wire5236`, a buffer that the flow's clock-net repair put
+halfway along a leaf of the `channel_east` group whose cluster buffer
+stands 170 um east of them; 84 um of wire after it give 70.4 ps at TT.
+The closure ECO sized it to BUFx16f, which the wire does not feel. 13
+registers of `u_channel_out` read 60.5 ps under a leaf buffer 50 um from
+their middle. The top's ECO sizes clock drivers but, unlike the
+partition's, moves none. The next step is to let it move leaf drivers to
+the middle of their registers, as the partition's does; on rel8's top the
+partition's rule moves both drivers (84.1 and 50.1 um), which no sign-off
+has judged yet (runs, Trial rel8-move).
+
+**Hold at the top** is closed by two changes: every ECO reads the extracted
+parasitics before the constraints, so that the register against which the
+constraints budget the ports is chosen as sign-off chooses it (read the
+other way, it came 11.5 ps late at FF and the ECO saw input-port hold
+that much too well: runs, Trial rel7-r2), and the top's ECOs repair hold a
+second time on the first round's routed and extracted result, as the
+partition's do.
 
 **Weaknesses.** The reference banks' SRAM clock pins are driven by BUFx2
 cells at the end of their delay chains (120 ps of slew at SS on the routed
-top before its ECO, which sizes them to BUFx4 and BUFx4f); sign-off's clock
-slew check leaves macro pins out. The ECO's router left 144 violations in
-the frozen top after routing every net again, which the deck, on its 292
-windows, did not see as markers; the violations outside those windows are
-not judged. The top's hold at the tree stage is thin on the input ports,
-which is where both sign-off misses lie.
+top before its ECO, which sizes them; 64.4 ps at TT after it on bank 0);
+sign-off's clock slew check leaves macro pins out. The top's closure ECO
+left 4 router violations (M2 spacing between clock nets and their
+neighbours in the row channel), which sign-off's routing check and the
+deck passed; sign-off holds non-default-rule nets to the LEF's spacing,
+not to the rule's, and the deck sees 292 of 1,458 windows. The top's ECO
+routing stopped with DRT-1231 on untouched registers in rel7 and in rel8's
+second round, and recovered by routing the nets around them again.
 
 The planned size is corrected to the frozen RTL at one Wiener window (the
 specification's Sizes section); the locked limits of 52,000 and 28,000 cells
@@ -94,24 +107,24 @@ are ceilings at twice each level's estimate.
 
 ### Frozen databases
 
-The frozen databases are those of rel7: `build/sce_part/6_final.odb` and
+The frozen databases are those of rel8: `build/sce_part/6_final.odb` and
 `build/sce_top/6_final.odb` (links to each level's closure ECO variant,
-`build/LEVEL/eco/`), built from a4e6721 by `make` (targets `sce_part` and
-`sce_top`). The commit after rel7 changes the ECO's routing, so the top's
-frozen database from the present files will differ from rel7's. The kit update's ECO reads them (`make eco`) and writes the
+`build/LEVEL/eco/`), built from b4c1df4 by `make` (targets `sce_part` and
+`sce_top`). The kit update's ECO reads them (`make eco`) and writes the
 `kit` variant of each level. The partition's frozen database signs off with
 `signoff/sce_part.toml`; the top's does not yet (see above).
 
 ### Release 1.0
 
-Release 1.0 is not cut: the clean `make signoff` of a4e6721 (rel7) gives
+Release 1.0 is not cut: the clean `make signoff` of b4c1df4 (rel8) gives
 SIGNOFF PASS at the partition in both designs but not at the top, which
-misses hold at FF by 4.5 ps (0.3 ps in the kit update's). `make views` was
-not run on rel7. After rel6's run, `make views` wrote the hand-off set of rel6's kit update design (build/handoff:
-GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
-each mode for both levels), and `make pin-tables` wrote pin tables
-identical to the committed ones. The earlier rel3 to rel5 figures are in
-runs/index.rst.
+misses the clock slew limit on 19 pins (16 in the kit update's). After
+rel8's run, `make views` wrote the hand-off set of rel8's kit update design
+in the same build folder in 286 s (build/handoff: GDS, abstract LEF,
+Liberty at SS, TT and FF, netlist, SPEF of each corner, the pin table and
+the SDC of each mode for both levels; no SDC sources a file), and its pin
+tables equal the committed doc/pins_sce_part.rst and doc/pins_sce_top.rst.
+The earlier rel3 to rel7 figures are in runs/index.rst.
 
 ### RTL freeze
 
@@ -167,7 +180,7 @@ scan target check. It ends with a line `N passed, M failed`.
 | `make views` | the hand-off set of the kit update's design into `build/handoff/` (after `make eco`) |
 | `make pin-tables` | the committed pin tables doc/pins_sce_part.rst and doc/pins_sce_top.rst (after `make eco`) |
 | `make bumps` | the top's bump feed points, signoff/sce_top.bumps.toml, from the top's floorplan |
-| `make signoff` | `scripts/signoff_all.sh` with `SIGNOFF_BUILD=1`: the partition with its ECO and views, then the top's build beside the partition's kit ECO and both partition sign-offs, then the top's kit ECO beside the frozen top's sign-off, then the ECO top's sign-off (`signoff run` in full on the frozen and the ECO configuration of both levels), the reports and pictures of `make`, the target and cell checks, banned cells, flat timing and the scan shift simulation (`SIGNOFF_JOBS` sets each sign-off's threads, `SIGNOFF_RECORD=1` records the figures; the rel6 and rel7 releases ran `make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`) |
+| `make signoff` | `scripts/signoff_all.sh` with `SIGNOFF_BUILD=1`: the partition with its ECO and views, then the top's build beside the partition's kit ECO and both partition sign-offs, then the top's kit ECO beside the frozen top's sign-off, then the ECO top's sign-off (`signoff run` in full on the frozen and the ECO configuration of both levels), the reports and pictures of `make`, the target and cell checks, banned cells, flat timing and the scan shift simulation (`SIGNOFF_JOBS` sets each sign-off's threads, `SIGNOFF_RECORD=1` records the figures; the rel6 to rel8 releases ran `make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`) |
 | `bash scripts/grid_study.sh DB GRID OUT` | the static drop of a top grid design at the floorplan, an estimate for designing the grid |
 | `python3 scripts/ir_map.py --dir build/signoff/LEVEL/ir ...` | a level's drop map from sign-off's voltage files |
 | `scripts/clock_study.tcl` (ORFS `run` of the top, see its header) | every core_clk register's clock arrival at SS on one stage's database, by clock group, with the port registers' distance from the mean |
@@ -180,7 +193,7 @@ scan target check. It ends with a line `N passed, M failed`.
 clean checkout builds into a plain `build/` folder. Stages are redone when
 the content of their inputs changes. The detailed route and the ECO stages
 also stamp their thread count (`ROUTE_CORES`), so a later `make` on the same
-build folder must give the count the build was made with (rel3 to rel7: 8), or those
+build folder must give the count the build was made with (rel3 to rel8: 8), or those
 stages and all after them run again.
 
 ## Tools
