@@ -67,7 +67,7 @@ figure, cause and next step in `signoff/pending`.
 | partition utilisation (routed) | 54% within 2 points | 54.0% | `scripts/check_targets.py` on rel8 (b4c1df4) | closed |
 | scan chains and shift | each chain shifts | all 4 chains of the partition and 21 of the top | `scripts/scan_shift.py` on rel8 (b4c1df4) | closed |
 | post-route ECO (closure), project cap | at most 8% of cells (the 5% of the requirements holds the kit ECO) | partition 1,123 in two rounds (2.78%), top 308 in two rounds (1.82%) | rel8, eco_changes.rpt of each level (b4c1df4) | closed |
-| coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel8 sign-off (b4c1df4); CI dry run of b4c1df4 (20 passed, 0 failed) | closed |
+| coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel8 sign-off (b4c1df4); CI dry runs of b4c1df4 and a5d75c7 (20 passed, 0 failed) | closed |
 | four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of b4c1df4 | closed |
 
 **Clock slew at the top.** Six registers of `u_channel_in`, in the column
@@ -79,8 +79,11 @@ registers of `u_channel_out` read 60.5 ps under a leaf buffer 50 um from
 their middle. The top's ECO sizes clock drivers but, unlike the
 partition's, moves none. The next step is to let it move leaf drivers to
 the middle of their registers, as the partition's does; on rel8's top the
-partition's rule moves both drivers (84.1 and 50.1 um), which no sign-off
-has judged yet (runs, Trial rel8-move).
+partition's rule moves both drivers (84.1 and 50.1 um), and after that
+trial's first routing no register clock pin read over 55 ps at TT, though
+reference bank 0's SRAM clock pin, which sign-off's check leaves out, rose
+from 64.4 to 77.2 ps under a third moved driver; no sign-off has judged it
+yet (runs, Trial rel8-move).
 
 **Hold at the top** is closed by two changes: every ECO reads the extracted
 parasitics before the constraints, so that the register against which the
