@@ -56,8 +56,8 @@ FF          ``_ff.lib``       hold                         160.9 ps (run rel8-ki
 
 The SS corner is 0.63 V and 100 C. The views are those of the kit update's
 ECO design; the frozen partition's views gave 252.3, 191.6 and 157.4 ps
-(run rel8; rel6 gave the same to 0.1 ps). The top's own insertion delay after routing is given by the
-sign-off run record in *Runs*. At the clock-tree stage of run rel3 the top's
+(run rel8; rel6 gave the same to 0.1 ps). The top's own insertion delay
+after routing is given by the sign-off run record in *Runs*. At the clock-tree stage of run rel3 the top's
 registers saw 493 to 540 ps at SS and 301 to 334 ps at FF.
 
 The constraint files are written by flow/handoff/write_sdc.tcl. It reads the
@@ -278,10 +278,10 @@ sce_part    0.5%   0.263%, 0.158% with the present grid             part-ir
 sce_part    0.5%   0.184%, 0.169% with the present grid             rel1
 sce_part    0.5%   0.157%, 0.170% with the present grid             rel3
 sce_part    0.5%   0.174%, 0.259% with the present grid             rel6
+sce_part    0.5%   0.174%, 0.259% with the present grid             rel8
 sce_top     2.0%   6.82%, 5.68%, worst at the partitions' pins      rel1-eco
 sce_top     2.0%   1.23%, 1.43% with the present grid               rel3-kit
 sce_top     2.0%   1.22%, 1.42% with the present grid               rel6
-sce_part    0.5%   0.174%, 0.259% with the present grid             rel8
 sce_top     2.0%   1.22%, 1.42% with the present grid               rel8
 ==========  =====  ===============================================  ======================
 

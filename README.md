@@ -62,7 +62,7 @@ figure, cause and next step in `signoff/pending`.
 | kit ECO change limit and banned cells | at most 5%, none | partition 136 (0.34%), top 99 (0.58%); 0 banned | rel8-kit, eco_changes.rpt and `scripts/banned_cells.py` (b4c1df4) | closed |
 | cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,396 + 16,967 = 178,551 (+3.1%) | `scripts/check_cells.py` on rel8 (b4c1df4) | closed |
 | cells, partition and top | 39,400 and 15,600 routed within 10% | 40,396 (+2.5%) and 16,967 (+8.8%) | `scripts/check_cells.py` on rel8 (b4c1df4) | closed |
-| 16.6% partition, 8.0% top, 15.8% block share | at most 32% of cells | 16.6% partition, 8.0% top, 15.8% block | `scripts/check_cells.py` on rel8 (b4c1df4) | closed |
+| SLVT share | at most 32% of cells | 16.6% partition, 8.0% top, 15.8% block | `scripts/check_cells.py` on rel8 (b4c1df4) | closed |
 | floorplan and scan targets | as planned | 8 met (partition), 7 met (top) | `scripts/check_targets.py` on rel8 (b4c1df4) | closed |
 | partition utilisation (routed) | 54% within 2 points | 54.0% | `scripts/check_targets.py` on rel8 (b4c1df4) | closed |
 | scan chains and shift | each chain shifts | all 4 chains of the partition and 21 of the top | `scripts/scan_shift.py` on rel8 (b4c1df4) | closed |
