@@ -932,6 +932,13 @@ which the constraints budget the ports, is chosen on extracted wires as in
 sign-off; read without wires, that register came 11.5 ps late at FF on
 rel7's top, and the ECO read the input ports' hold that much too well
 (runs, Trial rel7-r2).
+From the commit after rel8 the top's closure ECO moves leaf drivers as the
+partition's does. rel8's top read 70.4 ps of clock slew at TT on 19
+registers: six after 84 um of wire from a clock-net repair buffer that the
+flow had put halfway along a leaf, and thirteen 50 um from their leaf
+buffer; sizing the drivers does not shorten those wires (runs, Release run
+rel8, and Trial rel8-move). The kit update's top ECO sizes its clock
+drivers and moves none, so that every start cell keeps its place.
 
 The top's closure ECO bounds clock slew at 65 ps at SS, where rel5's top at
 70 ps left six registers of one tap gate at 61.5 ps at TT, and it repairs

@@ -90,7 +90,16 @@ sce_top_ECO_ROUNDS ?= 2
 # 363 hold buffers) in rel5's first run, and stopped at 5%.
 sce_top_ECO_CHANGE_LIMIT ?= 8
 sce_top_ECO_INPUTS := flow/eco/clock.tcl flow/common/clock_arrival.tcl flow/common/port_registers.tcl
-sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_CLOCK=core_clk ECO_PORT_SKEW=40 ECO_CLOCK_SLEW=65
+# From the commit after rel8 the top's closure ECO also moves a leaf driver
+# more than 15 um from the middle of its registers there, as the
+# partition's does: rel8's top read 70.4 ps at TT on six registers 84 um of
+# wire after a clock-net repair buffer and on thirteen 50 um from their leaf
+# buffer, which sizing alone did not mend; trial rel8-move moved both and
+# read no register clock pin over 55 ps at TT after its first round's
+# routing. The kit update's top ECO sizes only (flow/kit/rules.mk), so
+# that every start cell keeps its place.
+sce_top_ECO_CLOCK_BASE := ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_CLOCK=core_clk ECO_PORT_SKEW=40 ECO_CLOCK_SLEW=65
+sce_top_ECO_CLOCK_SETTINGS ?= $(sce_top_ECO_CLOCK_BASE) ECO_CLOCK_MOVE=15
 comma := ,
 eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
 eco_setup_margin = $(or $($(1)_ECO_SETUP_MARGIN),$(ECO_SETUP_MARGIN))

@@ -41,8 +41,9 @@ KIT_VIEWS := $(BUILD)/sce_part/kit/views
 kit_eco = ECO_VARIANT=$(KIT_VARIANT) ECO_FROM=eco ECO_AFTER=eco ECO_DONT_USE=$(BUILD)/kit/banned_cells.txt \
   ECO_LAYER_RC=$(KIT_LAYER_RC) ECO_RCX_RULES=$(KIT_RULES) ECO_REPAIRS='slew cap setup skew hold' ECO_SETUP_MARGIN=20 \
   sce_part_ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=20 sce_part_ECO_CLOCK_SETTINGS=ECO_CLOCK_SLEW=$(sce_part_ECO_CLOCK_SLEW) \
+  sce_top_ECO_CLOCK_SETTINGS="$(sce_top_ECO_CLOCK_BASE)" \
   ECO_CHANGE_LIMIT=5 sce_top_ECO_CHANGE_LIMIT=5
-# The update sizes the partition's clock drivers but moves none, so that
+# The update sizes the clock drivers of both levels but moves none, so that
 # every start cell keeps its place. Its first rel5 run moved one leaf
 # buffer 50.5 um to its registers; timed on the old wires, its hold repair
 # read +15 ps where the routed result read -13.6 ps at FF
