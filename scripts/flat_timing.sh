@@ -54,10 +54,37 @@ if [ $from = placed ]; then
   done
 fi
 
-# Time each mode at SS and FF, one corner a session
+# The top's routed database, on which its constraints are resolved
+odb() {
+  case $from in
+    signoff) echo "build/signoff/sce_top/layout/final.odb" ;;
+    flow) echo "build/sce_top/6_final.odb" ;;
+  esac
+}
+
+# Time each mode at SS and FF, one corner a session. With built trees, the
+# top's constraints are first resolved as the top's sign-off reads them
+# (scripts/top_sdc.tcl), so that the port budgets stand against the top's
+# register nearest the mean arrival of the top's registers, as in the
+# hand-off constraints, and not against a mean that takes in every
+# partition register.
 run() {
   local mode=$1 corner=$2
   local name=${mode}_$corner
+  if [ $clocks = propagated ]; then
+    local lower
+    lower=$(echo "$corner" | tr 'A-Z' 'a-z')
+    TOP_SDC_CORNER=$corner TOP_SDC_ODB=$(odb) TOP_SDC_PART_LIB=build/sce_part/views/sce_part_$lower.lib \
+      TOP_SDC_SPEF=$(spef sce_top $corner) TOP_SDC_SOURCE=constraints/sce_top.$mode.sdc \
+      TOP_SDC_OUT=$out/$name/sce_top.$mode.sdc openroad -no_splash -exit scripts/top_sdc.tcl > "$out/$name.top_sdc.log" 2>&1
+    if [ $? -ne 0 ] || ! grep -q "^top_sdc: wrote " "$out/$name.top_sdc.log"; then
+      grep "^top_sdc: FAIL\|ERROR" "$out/$name.top_sdc.log" | tail -n 3 | sed "s/^/flat_timing: /" > "$out/$name.log"
+      echo "FAILED" > "$out/$name.result"
+      return
+    fi
+    grep "^top_sdc: ports budgeted" "$out/$name.top_sdc.log" | sed "s/^top_sdc: /flat_timing: /" > "$out/$name.references"
+    export FLAT_SDC=$out/$name/sce_top.$mode.sdc
+  fi
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_REPORTS=$out/$name \
     FLAT_TOP_NETLIST=$(netlist sce_top) FLAT_PART_NETLIST=$(netlist sce_part) \
     FLAT_TOP_SPEF=$(spef sce_top $corner) FLAT_PART_SPEF=$(spef sce_part $corner) \
@@ -75,7 +102,7 @@ sessions="func_SS func_FF shift_SS shift_FF"
 echo "flat_timing: $sessions from $from, $clocks clocks, $jobs at a time"
 running=0
 for session in $sessions; do
-  rm -f "$out/$session.result"
+  rm -f "$out/$session.result" "$out/$session.references"
   run ${session%_*} ${session#*_} &
   running=$((running + 1))
   if [ $running -ge "$jobs" ]; then
@@ -89,7 +116,8 @@ wait
 failed=0
 for session in $sessions; do
   echo "flat_timing: $session"
-  grep "^flat_timing:" "$out/$session.log" | grep -v "^flat_timing: reading" | sed "s/^flat_timing: /  /"
+  cat "$out/$session.references" "$out/$session.log" 2> /dev/null | grep "^flat_timing:" | grep -v "^flat_timing: reading" \
+    | sed "s/^flat_timing: /  /"
   if [ "$(cat "$out/$session.result" 2> /dev/null)" != done ]; then
     grep -E "^Error" "$out/$session.log" | tail -n 5
     echo "flat_timing: FAIL $session did not finish, see $out/$session.log"

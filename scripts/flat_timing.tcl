@@ -29,19 +29,8 @@ file mkdir $reports
 set partitions {u_part0 u_part1 u_part2 u_part3}
 
 # Read the corner's cells and the SRAM, whose view is typical only
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach family {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt {LVT RVT SLVT} {
-    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]]
-    if {$found eq ""} {
-      fail "no $family $vt Liberty at $corner in $lib_dir"
-    }
-    # Take the first issue, as the platform does
-    lappend libraries [lindex $found 0]
-  }
-}
-lappend libraries $lib_dir/fakeram_256x128.lib
+source [file join [file dirname [info script]] corner_libs.tcl]
+set libraries [corner_libraries $corner]
 foreach library $libraries {
   puts "flat_timing: reading $library"
   read_liberty $library

@@ -61,7 +61,7 @@ needs() {
 own_tests() {
   local failed=0 test
   for test in tests/test_check_targets.py tests/test_check_cells.py tests/test_banned_cells.py tests/test_flat_timing.py \
-      tests/test_frozen_except.py; do
+      tests/test_top_sdc.py tests/test_frozen_except.py; do
     python3 $test || failed=1
   done
   return $failed

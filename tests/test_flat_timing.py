@@ -90,6 +90,15 @@ set_case_analysis {scan_en} [get_ports scan_en]
 """
 
 
+def report(label, run, ended, verdict, line, said, good):
+    # One case's line, and what the script said where the case went wrong
+    print(f"{'ok  ' if good else 'BAD '} {label}: exit {run.returncode}, {ended}, expected {verdict} "
+          f"with /{line}/", flush=True)
+    if not good:
+        print("\n".join(said) + "\n" + run.stderr[-2000:])
+    return good
+
+
 def write(path, text):
     with open(path, "w") as handle:
         handle.write(text)
@@ -136,11 +145,7 @@ def run_case(label, mode, period, fault, verdict, line):
     ended = "PASS" if any(text.endswith(" PASS") for text in said) else "FAIL"
     good = ended == verdict and any(re.search(line, text) for text in said) \
         and (verdict == "PASS") == (run.returncode == 0 and any(text.endswith(" PASS") for text in said))
-    print(f"{'ok  ' if good else 'BAD '} {label}: exit {run.returncode}, {ended}, expected {verdict} "
-          f"with /{line}/", flush=True)
-    if not good:
-        print("\n".join(said) + "\n" + run.stderr[-2000:])
-    return good
+    return report(label, run, ended, verdict, line, said, good)
 
 
 def main():
@@ -150,4 +155,5 @@ def main():
     sys.exit(0 if all(outcomes) else 1)
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -1,7 +1,7 @@
 # Hand-off views of both levels
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_SCRIPTS := flow/handoff/write_sdc.tcl flow/common/views.tcl scripts/pin_table.py
+HANDOFF_SCRIPTS := flow/handoff/write_sdc.tcl flow/common/resolved_sdc.tcl flow/common/views.tcl scripts/pin_table.py
 HANDOFF_RAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 HANDOFF_TOP_VIEWS := $(HANDOFF)/sce_top/views
 

@@ -30,24 +30,11 @@ foreach corner $corners {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
-# Read the constraints as sign-off reads them, against the built tree
-set ::clock_tree_built 1
-unset -nocomplain ::env(SCE_SDC_USE)
-read_sdc $::env(HANDOFF_SDC_SOURCE)
-set_propagated_clock [all_clocks]
-
-# Write them resolved
-file mkdir [file dirname $out]
-write_sdc -no_timestamp $out
-
-# Refuse a file that still sources or calls the sign-off library
-set handle [open $out]
-set text [read $handle]
-close $handle
-foreach word {source at_mean_arrival mean_clock_arrival} {
-  if { [regexp -line "^\\s*$word\\M" $text] } {
-    utl::error FLW 951 "$out still calls $word"
-  }
+# Read the constraints as sign-off reads them, against the built tree, and
+# write them resolved
+source [file join [file dirname [info script]] .. common resolved_sdc.tcl]
+if { [catch { write_resolved_sdc $::env(HANDOFF_SDC_SOURCE) $out } text] } {
+  utl::error FLW 951 $text
 }
 set delays [regexp -all -line {^set_(input|output)_delay } $text]
 set referenced [regexp -all -line {^set_(input|output)_delay .*-reference_pin} $text]
