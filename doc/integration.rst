@@ -100,7 +100,15 @@ What the views leave out or estimate
   time them.
 - Flat timing across the hierarchy is the project's own check
   (scripts/flat_timing.sh, which reads both levels' netlists and parasitics,
-  each partition's under its instance), not sign-off's.
+  each partition's under its instance), not sign-off's. From 5e707c6 it
+  reads the top's constraints resolved as the top's sign-off reads them
+  (scripts/top_sdc.tcl), so that the port budgets stand against the top
+  register that the hand-off constraints name. Resolved on the flat
+  netlist instead, the constraints take the mean arrival of every
+  register, the partitions' included, and choose an earlier reference: on
+  rel8 a register of u_part3 16.3 ps earlier at SS, which left hold at
+  ``scan_in[19]`` 2.6 ps short. Budgets at the chip level should keep to
+  the hand-off constraints' reference registers.
 - ``reg_clk`` is timed in the model sessions with an ideal edge at its pin.
   Only ``core_clk`` is given the 40 ps slew.
 - Only two modes are constrained, functional and scan shift. Capture with
@@ -322,8 +330,9 @@ The release run rel8 (README, Status; runs, Release run (rel8)) gives
 SIGNOFF PASS for the partition, frozen and after the kit update. The top
 passes every check but clocks, hold at FF among them (+9.0 ps frozen,
 +10.0 ps after the kit update). The block is not signed off; these misses
-stand, each with its last figure (signoff/pending holds the full list
-with the causes):
+stood in rel8, each with its figure below. cb3cff4 and 5e707c6 address
+both (README, Since rel8), signoff/pending lists neither any more, and the
+next release run judges them:
 
 =================================  ===========================================================
 item                               state
@@ -334,5 +343,6 @@ clock slew of the top              70.4 ps at TT against 60 on 19 clock pins (ru
                                    channel, 84 um of wire after their leaf driver.
 flat timing                        hold -2.6 ps at SS on one scan input of the top
                                    (``scan_in[19]``), which the top's own sign-off reads at
-                                   +15.0 ps (run rel8).
+                                   +15.0 ps (run rel8); with the top's resolved budgets
+                                   (5e707c6) rel8 reads +15.0 ps.
 =================================  ===========================================================

@@ -99,9 +99,11 @@ background synth-sce_top make "$PWD/$build/sce_top/stamps/synth" BUILD="$PWD/$bu
 # Run the single-thread checks one after another beside the rest: the model,
 # the cases, the own tests of two scripts, the four-state reset check, the
 # average store's read-modify-write check on every bench run, and the kit
-# update's files and banned-cell count, and the frozen exceptions' writer.
+# update's files and banned-cell count, the frozen exceptions' writer, the
+# flow's stamps, and the resolution of the top's constraints for flat timing.
 # Each starts as failed, so that a check cut short counts as failed.
-checks="model-test cases targets-test xcheck-test xcheck store-check kit-test banned-test frozen-except-test"
+checks="model-test cases targets-test xcheck-test xcheck store-check kit-test banned-test frozen-except-test stamp-test
+  top-sdc-test"
 
 run_check() {
   case $1 in
@@ -114,6 +116,8 @@ run_check() {
     kit-test) python3 tests/test_kit_update.py --out "$out/kit_update" ;;
     banned-test) python3 tests/test_banned_cells.py ;;
     frozen-except-test) python3 tests/test_frozen_except.py ;;
+    stamp-test) python3 tests/test_stamp.py ;;
+    top-sdc-test) python3 tests/test_top_sdc.py ;;
   esac
 }
 

@@ -34,6 +34,12 @@ def recorded(stamp):
     return first[1] if len(first) == 2 and first[0] == "digest" else None
 
 
+def dry_run():
+    # make -n: the stage's command prints what it would do, and no stamp changes
+    flags = os.environ.get("MAKEFLAGS", "").split()
+    return bool(flags) and not flags[0].startswith("-") and "=" not in flags[0] and "n" in flags[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("stamp", help="stamp file written after a successful run")
@@ -56,6 +62,9 @@ def main():
         return 0
 
     reason = "outputs missing" if recorded(args.stamp) == wanted else "inputs changed"
+    if dry_run():
+        print(f"{stage}: would run ({reason}); make -n leaves the stamp as it is", flush=True)
+        return subprocess.run(command).returncode
 
     # Remove the old stamp first, so that an interrupted run is redone
     if os.path.exists(args.stamp):

@@ -36,6 +36,17 @@ those of the rel8 release run (runs/index.rst, Release run (rel8)): one
 which ran to its end without a stop in 6 h 25 min. Every miss stands with its
 figure, cause and next step in `signoff/pending`.
 
+**Since rel8.** Two changes address both open items. The top's closure ECO
+moves a leaf clock driver that stands more than 15 um from the middle of
+its registers there, as the partition's does (cb3cff4; the kit update's
+ECO still moves none). Flat timing reads the top's port budgets as the
+top's sign-off resolves them (5e707c6); on rel8's databases it then passes
+all four sessions, with hold +15.0 ps at SS and +9.0 ps at FF (runs, Flat
+timing with the top's port budgets). `signoff/pending` therefore lists no
+miss. The release run rel9, one `make signoff` from a clean clone of
+5e707c6, had not reported when this was written; until it does, the
+figures below are rel8's.
+
 | level | frozen design (rel8) | kit update's ECO (rel8-kit) |
 |---|---|---|
 | `sce_part` | **SIGNOFF PASS** (27 checks) | **SIGNOFF PASS** (28 checks) |
@@ -168,7 +179,9 @@ failing test. Coverage runs in CI at both levels.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
 self-test, checks the committed bench cases against the generator, runs the
-target check's own test, the kit update's and banned-cell tests,
+target check's own test, the kit update's and banned-cell tests, the tests
+of the frozen exceptions' writer, of the flow's stamps and of the top's
+constraint resolution for flat timing,
 `signoff run --only lock,design,bench` and mutants at
 both levels, the partition flow through global placement with its constraint
 and supply checks, `signoff run --early` at both levels and the floorplan and
@@ -194,7 +207,9 @@ scan target check. It ends with a line `N passed, M failed`.
 
 `build/` is a link to a folder under `/var/cache` on the build machine; a
 clean checkout builds into a plain `build/` folder. Stages are redone when
-the content of their inputs changes. The detailed route and the ECO stages
+the content of their inputs changes, and `make -n` leaves every stamp as it
+is (from the commit after 5e707c6; before it, a dry run through a stage's
+stamp wrote the stamp without running the stage). The detailed route and the ECO stages
 also stamp their thread count (`ROUTE_CORES`), so a later `make` on the same
 build folder must give the count the build was made with (rel3 to rel8: 8), or those
 stages and all after them run again.
