@@ -102,8 +102,8 @@ background synth-sce_top make "$PWD/$build/sce_top/stamps/synth" BUILD="$PWD/$bu
 # update's files and banned-cell count, the frozen exceptions' writer, the
 # flow's stamps, and the resolution of the top's constraints for flat timing.
 # Each starts as failed, so that a check cut short counts as failed.
-checks="model-test cases targets-test xcheck-test xcheck store-check kit-test banned-test frozen-except-test stamp-test
-  top-sdc-test"
+checks="model-test cases targets-test xcheck-test xcheck store-check kit-test banned-test frozen-except-test"
+checks="$checks stamp-test top-sdc-test"
 
 run_check() {
   case $1 in
