@@ -96,10 +96,15 @@ sce_top_ECO_INPUTS := flow/eco/clock.tcl flow/common/clock_arrival.tcl flow/comm
 # wire after a clock-net repair buffer and on thirteen 50 um from their leaf
 # buffer, which sizing alone did not mend; trial rel8-move moved both and
 # read no register clock pin over 55 ps at TT after its first round's
-# routing. The kit update's top ECO sizes only (flow/kit/rules.mk), so
-# that every start cell keeps its place.
-sce_top_ECO_CLOCK_BASE := ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_CLOCK=core_clk ECO_PORT_SKEW=40 ECO_CLOCK_SLEW=65
-sce_top_ECO_CLOCK_SETTINGS ?= $(sce_top_ECO_CLOCK_BASE) ECO_CLOCK_MOVE=15
+# routing. The kit update's top ECO sizes only (flow/kit/rules.mk sets
+# sce_top_ECO_CLOCK_MOVE to 0), so that every start cell keeps its place.
+# A setting given on make's command line must hold no quote: the flow's
+# GDS step passes every command-line variable again inside a quoted shell
+# command, and a quote in a value breaks it (cb3cff4's kit update, which
+# gave these settings whole on the command line, stopped there).
+sce_top_ECO_CLOCK_MOVE ?= 15
+sce_top_ECO_CLOCK_SETTINGS ?= ECO_PORT_REGEX='^(tone_|est_)' ECO_PORT_CLOCK=core_clk ECO_PORT_SKEW=40 ECO_CLOCK_SLEW=65 \
+  ECO_CLOCK_MOVE=$(sce_top_ECO_CLOCK_MOVE)
 comma := ,
 eco_hold_margin = $(or $($(1)_ECO_HOLD_MARGIN),$(ECO_HOLD_MARGIN))
 eco_setup_margin = $(or $($(1)_ECO_SETUP_MARGIN),$(ECO_SETUP_MARGIN))

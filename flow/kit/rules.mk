@@ -41,7 +41,7 @@ KIT_VIEWS := $(BUILD)/sce_part/kit/views
 kit_eco = ECO_VARIANT=$(KIT_VARIANT) ECO_FROM=eco ECO_AFTER=eco ECO_DONT_USE=$(BUILD)/kit/banned_cells.txt \
   ECO_LAYER_RC=$(KIT_LAYER_RC) ECO_RCX_RULES=$(KIT_RULES) ECO_REPAIRS='slew cap setup skew hold' ECO_SETUP_MARGIN=20 \
   sce_part_ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=20 sce_part_ECO_CLOCK_SETTINGS=ECO_CLOCK_SLEW=$(sce_part_ECO_CLOCK_SLEW) \
-  sce_top_ECO_CLOCK_SETTINGS="$(sce_top_ECO_CLOCK_BASE)" \
+  sce_top_ECO_CLOCK_MOVE=0 \
   ECO_CHANGE_LIMIT=5 sce_top_ECO_CHANGE_LIMIT=5
 # The update sizes the clock drivers of both levels but moves none, so that
 # every start cell keeps its place. Its first rel5 run moved one leaf
