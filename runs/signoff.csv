@@ -39,19 +39,19 @@ sce_top,bench_hop_latency_spread_cycles,0
 sce_top,bench_tone_load_pct,94.68
 sce_top,bench_traffic_end_ns,63494.2
 sce_top,bench_traffic_start_ns,13244.5
-sce_top,cell_area_um2,2827.98
+sce_top,cell_area_um2,2828.21
 sce_top,core_area_um2,138941
 sce_top,die_area_um2,142379
 sce_top,excepted_endpoints,378
 sce_top,exceptions,16
-sce_top,hold_slack_ns,0.008981
+sce_top,hold_slack_ns,0.007638
 sce_top,max_delays_ns,10.9042
 sce_top,period_ns,0.9042
-sce_top,power_mw,262.481
-sce_top,setup_slack_ns,0.044091
+sce_top,power_mw,262.464
+sce_top,setup_slack_ns,0.042771
 sce_top,synth_cells,10413
 sce_top,timed_endpoints,20031
-sce_top,wire_length_um,267807
+sce_top,wire_length_um,267929
 sce_top_eco,bench_hop_latency_cycles,114
 sce_top_eco,bench_hop_latency_spread_cycles,0
 sce_top_eco,bench_tone_load_pct,94.68

@@ -12,7 +12,8 @@ SRAM macros.
 ![sce_top after routing](runs/sce_top_route.png)
 
 The picture is the routed top of run rel8 after its post-route ECO (b4c1df4,
-see [runs](runs/index.rst)): the four partitions in a 2 x 2 array
+see [runs](runs/index.rst); rel9's pictures were not yet copied when this
+was written): the four partitions in a 2 x 2 array
 with the row and column channels between them, the west strip with the two
 reference banks, and the east output stages. The routed partition of rel8
 is in runs/sce_part_route.png and its placement density in
@@ -23,78 +24,76 @@ sign-off run).
 
 ## Status
 
-The partition `sce_part` is **signed off** in both designs: the frozen
-design and the kit update's ECO each give SIGNOFF PASS. The block as a whole
-is **not signed off**: the top fails one check, clocks, on clock slew at TT
-(70.4 ps against 60 ps on 19 of 4,408 clock pins in the frozen top;
-77.9 ps on 16 pins in the kit update's), and passes the other 27 and 28. Hold at the top, rel7's
-miss, is closed: +9.0 ps at FF in the frozen top. Flat timing across the
-hierarchy misses hold by 2.6 ps at SS on one scan input of the top, which
-sign-off's top reads at +15.0 ps. The figures below are
-those of the rel8 release run (runs/index.rst, Release run (rel8)): one
-`make signoff` from a clean clone of b4c1df4 with an empty build folder,
-which ran to its end without a stop in 6 h 25 min. Every miss stands with its
-figure, cause and next step in `signoff/pending`.
+The partition `sce_part` is **signed off** in both designs, and the frozen
+top `sce_top` is **signed off**: release run rel9 (runs/index.rst, Release
+run (rel9)), one `make signoff` from a clean clone of 5e707c6 with an empty
+build folder, gave SIGNOFF PASS for `sce_part` (27 checks), `sce_part_eco`
+(28) and `sce_top` (28). The top's clock slew, rel8's miss, is closed at
+51.7 ps at TT (limit 60) by the ECO's leaf-driver move (cb3cff4), and flat
+timing is met at SS and FF in both modes with the top's port budgets
+(5e707c6). Two things in rel9 were not clean. Its partition kit ECO
+stopped at its GDS step on a quoting fault of cb3cff4 (a command-line
+setting with a quote); the fault was mended in 15e29bf, the run's clone was
+fast-forwarded to it while the top built, and the partition's kit ECO and
+its sign-off were run again in the same build folder: every other step is
+the clean run's own. The kit update's top (`sce_top_eco`) was still in its
+ECO and sign-off when this was written, so the block's kit update design is
+not yet judged. Every open item stands in `signoff/pending`, which is empty.
 
-**Since rel8.** Two changes address both open items. The top's closure ECO
-moves a leaf clock driver that stands more than 15 um from the middle of
-its registers there, as the partition's does (cb3cff4; the kit update's
-ECO still moves none). Flat timing reads the top's port budgets as the
-top's sign-off resolves them (5e707c6); on rel8's databases it then passes
-all four sessions, with hold +15.0 ps at SS and +9.0 ps at FF (runs, Flat
-timing with the top's port budgets). `signoff/pending` therefore lists no
-miss. The release run rel9, one `make signoff` from a clean clone of
-5e707c6, had not reported when this was written; until it does, the
-figures below are rel8's.
-
-| level | frozen design (rel8) | kit update's ECO (rel8-kit) |
+| level | frozen design (rel9) | kit update's ECO (rel9-kit) |
 |---|---|---|
-| `sce_part` | **SIGNOFF PASS** (27 checks) | **SIGNOFF PASS** (28 checks) |
-| `sce_top` | SIGNOFF FAIL: clocks (clock slew 70.4 ps at TT on 19 pins); 27 checks pass | SIGNOFF FAIL: clocks (clock slew 77.9 ps at TT on 16 pins); 28 checks pass |
+| `sce_part` | **SIGNOFF PASS** (27 checks) | **SIGNOFF PASS** (28 checks; ECO and sign-off run again on 15e29bf) |
+| `sce_top` | **SIGNOFF PASS** (28 checks) | not judged when written |
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
-| functional bench (12 runs partition, 16 top) | all pass | all pass | rel8 sign-off (b4c1df4) | closed |
-| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel8 sign-off (b4c1df4) | closed |
-| latency spread over hops | 0 | 0 | bench figure, rel8 sign-off (b4c1df4) | closed |
-| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel8 sign-off (b4c1df4) | closed |
-| gate simulation, every level, every start | all pass | pass at every level | rel8 sign-off (b4c1df4) | closed |
-| setup at SS, partition | no violation | +17.5 ps (frozen), +13.8 ps (kit) | rel8 sign-off (b4c1df4) | closed |
-| hold, partition | no violation | +13.9 ps at FF (frozen), +8.2 ps at FF (kit) | rel8 sign-off (b4c1df4) | closed |
-| setup, top | no violation | +44.1 ps (frozen), +36.2 ps (kit) at SS | rel8 sign-off (b4c1df4) | closed |
-| hold, top | no violation | +9.0 ps (frozen), +10.0 ps (kit) at FF | rel8 sign-off (b4c1df4) | closed |
-| port-register skew | 45.2 ps | partition 25.4 ps (frozen and kit); top 32.4 ps (frozen), 38.6 ps (kit) at SS | rel8 sign-off (b4c1df4) | closed |
-| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 70.4 ps on 19 pins (frozen), 77.9 ps on 16 pins (kit) | rel8 sign-off (b4c1df4) | **open** at the top |
-| signal slew | 0.32 ns | worst of three corners: 0.283 and 0.274 ns partition, 0.290 and 0.294 ns top (frozen and kit) | rel8 sign-off (b4c1df4) | closed |
-| drc | no class of error beyond a stock block's | no marker at either level, in the deck's 292 of 1,458 windows at the top | rel8 sign-off (b4c1df4) | closed |
-| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS; kit top 1.23% / 1.42%) | rel8 sign-off (b4c1df4) | closed |
-| flat timing | no violation | setup +17.5 ps at SS; hold -2.6 ps at SS on one scan input of the top (`scan_in[19]` to `u_taps.g_class[1].g_tap[16].value[13]`), +1.8 ps at FF; shift mode met; no failing endpoint inside a partition | `scripts/flat_timing.sh --from signoff` on rel8 (b4c1df4) | **open** |
-| die area, both levels | locked goals | 27,756 and 142,379 um2 | rel8 sign-off (b4c1df4) | closed |
-| kit ECO change limit and banned cells | at most 5%, none | partition 136 (0.34%), top 99 (0.58%); 0 banned | rel8-kit, eco_changes.rpt and `scripts/banned_cells.py` (b4c1df4) | closed |
-| cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,396 + 16,967 = 178,551 (+3.1%) | `scripts/check_cells.py` on rel8 (b4c1df4) | closed |
-| cells, partition and top | 39,400 and 15,600 routed within 10% | 40,396 (+2.5%) and 16,967 (+8.8%) | `scripts/check_cells.py` on rel8 (b4c1df4) | closed |
-| SLVT share | at most 32% of cells | 16.6% partition, 8.0% top, 15.8% block | `scripts/check_cells.py` on rel8 (b4c1df4) | closed |
-| floorplan and scan targets | as planned | 8 met (partition), 7 met (top) | `scripts/check_targets.py` on rel8 (b4c1df4) | closed |
-| partition utilisation (routed) | 54% within 2 points | 54.0% | `scripts/check_targets.py` on rel8 (b4c1df4) | closed |
-| scan chains and shift | each chain shifts | all 4 chains of the partition and 21 of the top | `scripts/scan_shift.py` on rel8 (b4c1df4) | closed |
-| post-route ECO (closure), project cap | at most 8% of cells (the 5% of the requirements holds the kit ECO) | partition 1,123 in two rounds (2.78%), top 308 in two rounds (1.82%) | rel8, eco_changes.rpt of each level (b4c1df4) | closed |
-| coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel8 sign-off (b4c1df4); CI dry runs of b4c1df4 and a5d75c7 (20 passed, 0 failed) | closed |
-| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of b4c1df4 | closed |
+| functional bench (12 runs partition, 16 top) | all pass | all pass | rel9 sign-off (5e707c6) | closed |
+| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel9 sign-off (5e707c6) | closed |
+| latency spread over hops | 0 | 0 | bench figure, rel9 sign-off (5e707c6) | closed |
+| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel9 sign-off (5e707c6) | closed |
+| gate simulation, every level, every start | all pass | pass at every level | rel9 sign-off (5e707c6) | closed |
+| setup at SS, partition | no violation | +17.5 ps (frozen), +13.8 ps (kit) | rel9 sign-off (5e707c6; kit 15e29bf) | closed |
+| hold, partition | no violation | +13.9 ps at FF (frozen), +8.2 ps at FF (kit) | rel9 sign-off (5e707c6; kit 15e29bf) | closed |
+| setup, top | no violation | +42.8 ps at SS (frozen); kit not judged when written | rel9 sign-off (5e707c6) | closed (frozen) |
+| hold, top | no violation | +7.6 ps at FF, +13.6 ps at SS (frozen); kit not judged when written | rel9 sign-off (5e707c6) | closed (frozen) |
+| port-register skew | 45.2 ps | partition 25.4 ps (frozen and kit); top 35.4 ps (frozen) at SS | rel9 sign-off (5e707c6; kit 15e29bf) | closed (frozen) |
+| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 51.7 ps (frozen), 0 of 4,408 pins over | rel9 sign-off (5e707c6; kit 15e29bf) | closed (frozen) |
+| signal slew | 0.32 ns | worst of three corners: 0.283 and 0.274 ns partition (frozen and kit), 0.290 ns top (frozen) | rel9 sign-off (5e707c6; kit 15e29bf) | closed (frozen) |
+| drc | no class of error beyond a stock block's | no marker at either level, in the deck's 292 of 1,458 windows at the top | rel9 sign-off (5e707c6) | closed (frozen) |
+| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS) | rel9 sign-off (5e707c6) | closed (frozen) |
+| flat timing | no violation | setup +17.5 ps at SS, +343.0 ps at FF; hold +13.6 ps at SS, +7.6 ps at FF; shift mode hold +11.5 and +6.3 ps; no failing endpoint | `scripts/flat_timing.sh --from signoff` on rel9's sign-off databases (5e707c6), run beside the release run | closed |
+| die area, both levels | locked goals | 27,756 and 142,379 um2 | rel9 sign-off (5e707c6) | closed |
+| kit ECO change limit and banned cells | at most 5%, none | partition 136 (0.34%), 0 banned; top not judged when written | rel9-kit, eco_changes.rpt and `scripts/banned_cells.py` (15e29bf) | closed (partition) |
+| cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,396 + 16,977 = 178,561 (+3.1%) | `scripts/check_cells.py` on rel9 (5e707c6) | closed |
+| cells, partition and top | 39,400 and 15,600 routed within 10% | 40,396 (+2.5%) and 16,977 (+8.8%) | `scripts/check_cells.py` on rel9 (5e707c6) | closed |
+| SLVT share | at most 32% of cells | 16.6% partition, 8.0% top, 15.8% block | `scripts/check_cells.py` on rel9 (5e707c6) | closed |
+| floorplan and scan targets | as planned | 8 met (partition), 7 met (top) | `scripts/check_targets.py` on rel9 (5e707c6) | closed |
+| partition utilisation (routed) | 54% within 2 points | 54.0% | `scripts/check_targets.py` on rel9 (5e707c6) | closed |
+| scan chains and shift | each chain shifts | all 4 chains of the partition and 21 of the top; the cut-link test fails as it must | `scripts/scan_shift.py` on rel9 (5e707c6) | closed |
+| post-route ECO (closure), project cap | at most 8% of cells (the 5% of the requirements holds the kit ECO) | partition 1,123 in two rounds (2.78%), top 359 in two rounds (2.12%) | rel9, eco_changes.rpt of each level (5e707c6) | closed |
+| coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel9 sign-off (5e707c6); CI dry run of 0fe9f3a (22 passed, 0 failed) | closed |
+| four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI dry run of 0fe9f3a | closed |
 
-**Clock slew at the top.** Six registers of `u_channel_in`, in the column
-channel, hang on `wire5236`, a buffer that the flow's clock-net repair put
-halfway along a leaf of the `channel_east` group whose cluster buffer
-stands 170 um east of them; 84 um of wire after it give 70.4 ps at TT.
-The closure ECO sized it to BUFx16f, which the wire does not feel. 13
-registers of `u_channel_out` read 60.5 ps under a leaf buffer 50 um from
-their middle. The top's ECO sizes clock drivers but, unlike the
-partition's, moves none. The next step is to let it move leaf drivers to
-the middle of their registers, as the partition's does; on rel8's top the
-partition's rule moves both drivers (84.1 and 50.1 um), and after that
-trial's first routing no register clock pin read over 55 ps at TT, though
-reference bank 0's SRAM clock pin, which sign-off's check leaves out, rose
-from 64.4 to 77.2 ps under a third moved driver; no sign-off has judged it
-yet (runs, Trial rel8-move).
+**Clock slew at the top** is closed. rel8's top read 70.4 ps at TT on 19
+registers: six of `u_channel_in` hung on `wire5236`, a buffer that the
+flow's clock-net repair had put halfway along a leaf, 84 um of wire from
+them, and 13 of `u_channel_out` sat 50 um from their leaf buffer. Sizing
+does not shorten a wire, so from cb3cff4 the top's closure ECO moves a leaf
+driver more than 15 um from the middle of its registers there, as the
+partition's does. In rel9 it moved three drivers (84.1, 50.1 and 35.2 um),
+and sign-off read 51.7 ps at worst, on no pin over the limit. The third
+moved driver also drives reference bank 0's SRAM clock pin, which rose to
+77.2 ps at TT in the trial's own reading (runs, Trial rel8-move);
+sign-off's slew check leaves macro pins out, and the SRAM's Liberty
+accepts far slower edges.
+
+**Flat timing** is met from 5e707c6. It now reads the top's constraints
+resolved as the top's sign-off reads them, so that the port budgets stand
+against the top's own reference register, as in the hand-off
+constraints; resolved on the flat netlist, the mean arrival took in every
+partition register and chose a register of `u_part3`, which put rel8's
+`scan_in[19]` hold 2.6 ps short (runs, Flat timing with the top's port
+budgets).
 
 **Hold at the top** is closed by two changes: every ECO reads the extracted
 parasitics before the constraints, so that the register against which the
@@ -106,14 +105,18 @@ partition's do.
 
 **Weaknesses.** The reference banks' SRAM clock pins are driven by BUFx2
 cells at the end of their delay chains (120 ps of slew at SS on the routed
-top before its ECO, which sizes them; 64.4 ps at TT after it on bank 0);
+top before its ECO, which sizes them; 64.4 ps at TT after it on bank 0 in
+rel8, 77.2 ps after the third driver's move in the trial's reading);
 sign-off's clock slew check leaves macro pins out. The top's closure ECO
 left 4 router violations (M2 spacing between clock nets and their
 neighbours in the row channel), which sign-off's routing check and the
 deck passed; sign-off holds non-default-rule nets to the LEF's spacing,
 not to the rule's, and the deck sees 292 of 1,458 windows. The top's ECO
-routing stopped with DRT-1231 on untouched registers in rel7 and in rel8's
-second round, and recovered by routing the nets around them again.
+routing stopped with DRT-1231 on untouched registers in rel7, rel8 and
+rel9's second rounds, and recovered by routing the nets around them again;
+rel9's top kept the same 4 router violations. The flow's GDS step passes
+every command-line variable of make again inside a quoted shell command,
+so a setting given on the command line must hold no quote (rel9's stop).
 
 The planned size is corrected to the frozen RTL at one Wiener window (the
 specification's Sizes section); the locked limits of 52,000 and 28,000 cells
@@ -121,24 +124,23 @@ are ceilings at twice each level's estimate.
 
 ### Frozen databases
 
-The frozen databases are those of rel8: `build/sce_part/6_final.odb` and
+The frozen databases are those of rel9: `build/sce_part/6_final.odb` and
 `build/sce_top/6_final.odb` (links to each level's closure ECO variant,
-`build/LEVEL/eco/`), built from b4c1df4 by `make` (targets `sce_part` and
-`sce_top`). The kit update's ECO reads them (`make eco`) and writes the
-`kit` variant of each level. The partition's frozen database signs off with
-`signoff/sce_part.toml`; the top's does not yet (see above).
+`build/LEVEL/eco/`), built from 5e707c6 by `make` (targets `sce_part` and
+`sce_top`), and both sign off (`signoff/sce_part.toml`,
+`signoff/sce_top.toml`). The kit update's ECO reads them (`make eco`) and
+writes the `kit` variant of each level.
 
 ### Release 1.0
 
-Release 1.0 is not cut: the clean `make signoff` of b4c1df4 (rel8) gives
-SIGNOFF PASS at the partition in both designs but not at the top, which
-misses the clock slew limit on 19 pins (16 in the kit update's). After
-rel8's run, `make views` wrote the hand-off set of rel8's kit update design
-in the same build folder in 286 s (build/handoff: GDS, abstract LEF,
-Liberty at SS, TT and FF, netlist, SPEF of each corner, the pin table and
-the SDC of each mode for both levels; no SDC sources a file), and its pin
-tables equal the committed doc/pins_sce_part.rst and doc/pins_sce_top.rst.
-The earlier rel3 to rel7 figures are in runs/index.rst.
+Release 1.0 is not cut yet: it waits for the kit update's top, whose ECO and
+sign-off in rel9 had not finished when this was written. The hand-off set
+(`make views`) was last written and checked on rel8's kit design (286 s, 12
+files for the partition and 13 for the top; no SDC sources a file; the pin
+tables equal doc/pins_sce_part.rst and doc/pins_sce_top.rst), and again on
+rel8 after the hand-off SDC writer was shared with flat timing (5e707c6:
+the four SDC files came out unchanged). The earlier rel3 to rel8 figures
+are in runs/index.rst.
 
 ### RTL freeze
 
