@@ -11,11 +11,10 @@ SRAM macros.
 
 ![sce_top after routing](runs/sce_top_route.png)
 
-The picture is the routed top of run rel8 after its post-route ECO (b4c1df4,
-see [runs](runs/index.rst); rel9's pictures were not yet copied when this
-was written): the four partitions in a 2 x 2 array
+The picture is the routed top of release run rel9 after its post-route ECO
+(5e707c6, see [runs](runs/index.rst)): the four partitions in a 2 x 2 array
 with the row and column channels between them, the west strip with the two
-reference banks, and the east output stages. The routed partition of rel8
+reference banks, and the east output stages. The routed partition of rel9
 is in runs/sce_part_route.png and its placement density in
 runs/sce_part_density.png; the drop maps of both levels from rel3's
 sign-off (`scripts/ir_map.py`, VDD above and VSS below) are
