@@ -287,10 +287,12 @@ sce_part    0.5%   0.184%, 0.169% with the present grid             rel1
 sce_part    0.5%   0.157%, 0.170% with the present grid             rel3
 sce_part    0.5%   0.174%, 0.259% with the present grid             rel6
 sce_part    0.5%   0.174%, 0.259% with the present grid             rel8
+sce_part    0.5%   0.174%, 0.259% with the present grid             rel9
 sce_top     2.0%   6.82%, 5.68%, worst at the partitions' pins      rel1-eco
 sce_top     2.0%   1.23%, 1.43% with the present grid               rel3-kit
 sce_top     2.0%   1.22%, 1.42% with the present grid               rel6
 sce_top     2.0%   1.22%, 1.42% with the present grid               rel8
+sce_top     2.0%   1.22%, 1.42% with the present grid               rel9
 ==========  =====  ===============================================  ======================
 
 The present partition grid takes no halo around the SRAMs and has an M5
@@ -326,23 +328,20 @@ invert once at each flip-flop of a chain. The scan shift simulation
 What is still open
 ------------------
 
-The release run rel8 (README, Status; runs, Release run (rel8)) gives
-SIGNOFF PASS for the partition, frozen and after the kit update. The top
-passes every check but clocks, hold at FF among them (+9.0 ps frozen,
-+10.0 ps after the kit update). The block is not signed off; these misses
-stood in rel8, each with its figure below. cb3cff4 and 5e707c6 address
-both (README, Since rel8), signoff/pending lists neither any more, and the
-next release run judges them:
+Release run rel9 (README, Status; runs, Release run (rel9)) gives SIGNOFF
+PASS for the partition, frozen and after the kit update, and for the
+frozen top; flat timing and every own check pass on its results. The kit
+update's top had not been judged when these notes were written. rel8's two
+misses are closed in rel9:
 
 =================================  ===========================================================
 item                               state
 =================================  ===========================================================
-clock slew of the top              70.4 ps at TT against 60 on 19 clock pins (run rel8);
-                                   77.9 ps on 16 after the kit update (run rel8-kit). The
-                                   worst six are registers of ``u_channel_in`` in the column
-                                   channel, 84 um of wire after their leaf driver.
-flat timing                        hold -2.6 ps at SS on one scan input of the top
-                                   (``scan_in[19]``), which the top's own sign-off reads at
-                                   +15.0 ps (run rel8); with the top's resolved budgets
-                                   (5e707c6) rel8 reads +15.0 ps.
+clock slew of the top              rel8: 70.4 ps at TT on 19 clock pins, 84 um of wire after a
+                                   clock-net repair buffer and 50 um after a leaf buffer. rel9,
+                                   with the closure ECO's leaf-driver move: 51.7 ps, no pin
+                                   over 60.
+flat timing                        rel8: hold -2.6 ps at SS on ``scan_in[19]``, with port
+                                   budgets resolved on the flat netlist. rel9, with the top's
+                                   resolved budgets: hold +13.6 ps at SS, +7.6 ps at FF.
 =================================  ===========================================================
