@@ -197,7 +197,7 @@ scan target check. It ends with a line `N passed, M failed`.
 | `make views` | the hand-off set of the kit update's design into `build/handoff/` (after `make eco`) |
 | `make pin-tables` | the committed pin tables doc/pins_sce_part.rst and doc/pins_sce_top.rst (after `make eco`) |
 | `make bumps` | the top's bump feed points, signoff/sce_top.bumps.toml, from the top's floorplan |
-| `make signoff` | `scripts/signoff_all.sh` with `SIGNOFF_BUILD=1`: the partition with its ECO and views, then the top's build beside the partition's kit ECO and both partition sign-offs, then the top's kit ECO beside the frozen top's sign-off, then the ECO top's sign-off (`signoff run` in full on the frozen and the ECO configuration of both levels), the reports and pictures of `make`, the target and cell checks, banned cells, flat timing and the scan shift simulation (`SIGNOFF_JOBS` sets each sign-off's threads, `SIGNOFF_RECORD=1` records the figures; the rel6 to rel8 releases ran `make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`) |
+| `make signoff` | `scripts/signoff_all.sh` with `SIGNOFF_BUILD=1`: the partition with its ECO and views, then the top's build beside the partition's kit ECO and both partition sign-offs, then the top's kit ECO beside the frozen top's sign-off, then the ECO top's sign-off (`signoff run` in full on the frozen and the ECO configuration of both levels), the reports and pictures of `make`, the target and cell checks, banned cells, flat timing and the scan shift simulation (`SIGNOFF_JOBS` sets each sign-off's threads, `SIGNOFF_RECORD=1` records the figures; the rel6 to rel9 releases ran `make signoff NUM_CORES=8 ROUTE_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`) |
 | `bash scripts/grid_study.sh DB GRID OUT` | the static drop of a top grid design at the floorplan, an estimate for designing the grid |
 | `python3 scripts/ir_map.py --dir build/signoff/LEVEL/ir ...` | a level's drop map from sign-off's voltage files |
 | `scripts/clock_study.tcl` (ORFS `run` of the top, see its header) | every core_clk register's clock arrival at SS on one stage's database, by clock group, with the port registers' distance from the mean |
@@ -212,7 +212,7 @@ the content of their inputs changes, and `make -n` leaves every stamp as it
 is (from the commit after 5e707c6; before it, a dry run through a stage's
 stamp wrote the stamp without running the stage). The detailed route and the ECO stages
 also stamp their thread count (`ROUTE_CORES`), so a later `make` on the same
-build folder must give the count the build was made with (rel3 to rel8: 8), or those
+build folder must give the count the build was made with (rel3 to rel9: 8), or those
 stages and all after them run again.
 
 ## Tools
