@@ -329,10 +329,10 @@ What is still open
 ------------------
 
 Release run rel9 (README, Status; runs, Release run (rel9)) gives SIGNOFF
-PASS for the partition, frozen and after the kit update, and for the
-frozen top; flat timing and every own check pass on its results. The kit
-update's top had not been judged when these notes were written. rel8's two
-misses are closed in rel9:
+PASS for both levels, frozen and after the kit update (the partition's kit
+ECO run again on 15e29bf after a quoting stop); flat timing and every own
+check pass on its results. Release 1.0 waits for one clean run of a single
+commit. rel8's two misses are closed in rel9:
 
 =================================  ===========================================================
 item                               state

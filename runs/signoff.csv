@@ -57,17 +57,17 @@ sce_top_eco,bench_hop_latency_spread_cycles,0
 sce_top_eco,bench_tone_load_pct,94.68
 sce_top_eco,bench_traffic_end_ns,63494.2
 sce_top_eco,bench_traffic_start_ns,13244.5
-sce_top_eco,cell_area_um2,2832.7
+sce_top_eco,cell_area_um2,2836.74
 sce_top_eco,core_area_um2,138941
 sce_top_eco,die_area_um2,142379
-sce_top_eco,eco_changed_pct,0.583486
+sce_top_eco,eco_changed_pct,1.18395
 sce_top_eco,excepted_endpoints,378
 sce_top_eco,exceptions,16
-sce_top_eco,hold_slack_ns,0.010008
+sce_top_eco,hold_slack_ns,0.009939
 sce_top_eco,max_delays_ns,10.9042
 sce_top_eco,period_ns,0.9042
-sce_top_eco,power_mw,263.164
-sce_top_eco,setup_slack_ns,0.036208
+sce_top_eco,power_mw,263.144
+sce_top_eco,setup_slack_ns,0.033844
 sce_top_eco,synth_cells,10413
 sce_top_eco,timed_endpoints,20031
-sce_top_eco,wire_length_um,267997
+sce_top_eco,wire_length_um,268171

@@ -34,7 +34,7 @@ reason = "The kit update is taken as an ECO on the frozen top: cells are swapped
 # rows: the ECO locks every other start cell, names each start cell that
 # moved in its change report, and make eco writes them here
 # except: begin, written by scripts/frozen_except.py from the ECO's change report
-except = ["_08549_", "_09255_", "place3914", "place4232", "place4233",
+except = ["_08549_", "_09255_", "clkbuf_2_0_0_clock_west_net5226", "place3914", "place4232", "place4233",
           "u_taps.g_class[0].g_tap[22].u_gate.u_icg", "u_taps.g_class[0].g_tap[58].u_gate.u_icg",
           "u_taps.g_class[1].g_tap[18].u_gate.u_icg", "u_taps.g_class[1].g_tap[19].u_gate.u_icg",
           "u_taps.g_class[1].g_tap[2].u_gate.u_icg", "u_taps.g_class[1].g_tap[45].u_gate.u_icg",

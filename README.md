@@ -23,11 +23,10 @@ sign-off run).
 
 ## Status
 
-The partition `sce_part` is **signed off** in both designs, and the frozen
-top `sce_top` is **signed off**: release run rel9 (runs/index.rst, Release
-run (rel9)), one `make signoff` from a clean clone of 5e707c6 with an empty
-build folder, gave SIGNOFF PASS for `sce_part` (27 checks), `sce_part_eco`
-(28) and `sce_top` (28). The top's clock slew, rel8's miss, is closed at
+Both levels are **signed off** in both designs: release run rel9
+(runs/index.rst, Release run (rel9)), one `make signoff` from a clean clone
+of 5e707c6 with an empty build folder, gave SIGNOFF PASS for `sce_part` (27
+checks), `sce_part_eco` (28), `sce_top` (28) and `sce_top_eco` (29). The top's clock slew, rel8's miss, is closed at
 51.7 ps at TT (limit 60) by the ECO's leaf-driver move (cb3cff4), and flat
 timing is met at SS and FF in both modes with the top's port budgets
 (5e707c6). Two things in rel9 were not clean. Its partition kit ECO
@@ -35,14 +34,14 @@ stopped at its GDS step on a quoting fault of cb3cff4 (a command-line
 setting with a quote); the fault was mended in 15e29bf, the run's clone was
 fast-forwarded to it while the top built, and the partition's kit ECO and
 its sign-off were run again in the same build folder: every other step is
-the clean run's own. The kit update's top (`sce_top_eco`) was still in its
-ECO and sign-off when this was written, so the block's kit update design is
-not yet judged. Every open item stands in `signoff/pending`, which is empty.
+the clean run's own. The own checks were run on the run's databases beside
+it, with the run's own commands, and all pass; the run's own own-check steps
+had not ended when this was written. `signoff/pending` is empty.
 
 | level | frozen design (rel9) | kit update's ECO (rel9-kit) |
 |---|---|---|
 | `sce_part` | **SIGNOFF PASS** (27 checks) | **SIGNOFF PASS** (28 checks; ECO and sign-off run again on 15e29bf) |
-| `sce_top` | **SIGNOFF PASS** (28 checks) | not judged when written |
+| `sce_top` | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (29 checks) |
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
@@ -53,16 +52,16 @@ not yet judged. Every open item stands in `signoff/pending`, which is empty.
 | gate simulation, every level, every start | all pass | pass at every level | rel9 sign-off (5e707c6) | closed |
 | setup at SS, partition | no violation | +17.5 ps (frozen), +13.8 ps (kit) | rel9 sign-off (5e707c6; kit 15e29bf) | closed |
 | hold, partition | no violation | +13.9 ps at FF (frozen), +8.2 ps at FF (kit) | rel9 sign-off (5e707c6; kit 15e29bf) | closed |
-| setup, top | no violation | +42.8 ps at SS (frozen); kit not judged when written | rel9 sign-off (5e707c6) | closed (frozen) |
-| hold, top | no violation | +7.6 ps at FF, +13.6 ps at SS (frozen); kit not judged when written | rel9 sign-off (5e707c6) | closed (frozen) |
-| port-register skew | 45.2 ps | partition 25.4 ps (frozen and kit); top 35.4 ps (frozen) at SS | rel9 sign-off (5e707c6; kit 15e29bf) | closed (frozen) |
-| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 51.7 ps (frozen), 0 of 4,408 pins over | rel9 sign-off (5e707c6; kit 15e29bf) | closed (frozen) |
-| signal slew | 0.32 ns | worst of three corners: 0.283 and 0.274 ns partition (frozen and kit), 0.290 ns top (frozen) | rel9 sign-off (5e707c6; kit 15e29bf) | closed (frozen) |
-| drc | no class of error beyond a stock block's | no marker at either level, in the deck's 292 of 1,458 windows at the top | rel9 sign-off (5e707c6) | closed (frozen) |
-| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS) | rel9 sign-off (5e707c6) | closed (frozen) |
+| setup, top | no violation | +42.8 ps (frozen), +33.8 ps (kit) at SS | rel9 sign-off (5e707c6; kit 15e29bf) | closed |
+| hold, top | no violation | +7.6 ps (frozen), +9.9 ps (kit) at FF; +13.6 and +13.4 ps at SS | rel9 sign-off (5e707c6; kit 15e29bf) | closed |
+| port-register skew | 45.2 ps | partition 25.4 ps (frozen and kit); top 35.4 ps (frozen), 41.1 ps (kit) at SS | rel9 sign-off (5e707c6; kit 15e29bf) | closed |
+| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 51.7 ps (frozen), 53.4 ps (kit), 0 of 4,408 pins over | rel9 sign-off (5e707c6; kit 15e29bf) | closed |
+| signal slew | 0.32 ns | worst of three corners: 0.283 and 0.274 ns partition (frozen and kit), 0.290 and 0.313 ns top (frozen and kit) | rel9 sign-off (5e707c6; kit 15e29bf) | closed |
+| drc | no class of error beyond a stock block's | no marker at either level, in the deck's 292 of 1,458 windows at the top | rel9 sign-off (5e707c6; kit 15e29bf) | closed |
+| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS; kit top 1.23% / 1.42%) | rel9 sign-off (5e707c6; kit 15e29bf) | closed |
 | flat timing | no violation | setup +17.5 ps at SS, +343.0 ps at FF; hold +13.6 ps at SS, +7.6 ps at FF; shift mode hold +11.5 and +6.3 ps; no failing endpoint | `scripts/flat_timing.sh --from signoff` on rel9's sign-off databases (5e707c6), run beside the release run | closed |
 | die area, both levels | locked goals | 27,756 and 142,379 um2 | rel9 sign-off (5e707c6) | closed |
-| kit ECO change limit and banned cells | at most 5%, none | partition 136 (0.34%), 0 banned; top not judged when written | rel9-kit, eco_changes.rpt and `scripts/banned_cells.py` (15e29bf) | closed (partition) |
+| kit ECO change limit and banned cells | at most 5%, none | partition 136 (0.34%), top 201 (1.18%); 0 banned | rel9-kit, eco_changes.rpt and `scripts/banned_cells.py` (15e29bf) | closed |
 | cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,396 + 16,977 = 178,561 (+3.1%) | `scripts/check_cells.py` on rel9 (5e707c6) | closed |
 | cells, partition and top | 39,400 and 15,600 routed within 10% | 40,396 (+2.5%) and 16,977 (+8.8%) | `scripts/check_cells.py` on rel9 (5e707c6) | closed |
 | SLVT share | at most 32% of cells | 16.6% partition, 8.0% top, 15.8% block | `scripts/check_cells.py` on rel9 (5e707c6) | closed |
@@ -132,14 +131,15 @@ writes the `kit` variant of each level.
 
 ### Release 1.0
 
-Release 1.0 is not cut yet: it waits for the kit update's top, whose ECO and
-sign-off in rel9 had not finished when this was written. The hand-off set
-(`make views`) was last written and checked on rel8's kit design (286 s, 12
-files for the partition and 13 for the top; no SDC sources a file; the pin
-tables equal doc/pins_sce_part.rst and doc/pins_sce_top.rst), and again on
-rel8 after the hand-off SDC writer was shared with flat timing (5e707c6:
-the four SDC files came out unchanged). The earlier rel3 to rel8 figures
-are in runs/index.rst.
+Release 1.0 is not cut. Every level passes sign-off in both designs in
+rel9, `make views` wrote the hand-off set of rel9's kit design in the same
+build folder (263 s; 12 files for the partition and 13 for the top; no SDC
+sources a file) and its pin tables equal doc/pins_sce_part.rst and
+doc/pins_sce_top.rst byte for byte. But rel9 is not one clean run of one
+commit: its partition kit ECO and that ECO's sign-off were run again on
+15e29bf after the quoting stop. The release waits for one clean
+`make signoff` of 15e29bf or a later commit whose figures the README then
+names. The earlier rel3 to rel8 figures are in runs/index.rst.
 
 ### RTL freeze
 
