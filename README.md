@@ -35,8 +35,11 @@ setting with a quote); the fault was mended in 15e29bf, the run's clone was
 fast-forwarded to it while the top built, and the partition's kit ECO and
 its sign-off were run again in the same build folder: every other step is
 the clean run's own. The own checks were run on the run's databases beside
-it, with the run's own commands, and all pass; the run's own own-check steps
-had not ended when this was written. `signoff/pending` is empty.
+it, with the run's own commands, and all pass. The run's own steps then
+passed the reports (pictures equal to the committed ones byte for byte),
+targets, cells, banned cells and flat timing; its three scan shift steps
+were still running at the end of the session and are not recorded from the
+run itself. `signoff/pending` is empty.
 
 | level | frozen design (rel9) | kit update's ECO (rel9-kit) |
 |---|---|---|
