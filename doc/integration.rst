@@ -10,10 +10,10 @@ clocks and the core reset are on the north edge, and the south edge has no
 pins. The function is in the specification, and the ports, the register map
 and the handshakes are in *Sounding channel estimator: interface*.
 
-Both levels are routed and taken to GDS, but the block is not signed off.
-Each measured figure below names the run that gave it, and the run record
-(*Runs*) holds the latest sign-off figures. The last section lists what is
-still open.
+Both levels are signed off, frozen and after the kit update, by release
+run rel10 of release 1.0. Each measured figure below names the run that
+gave it, and the run record (*Runs*) holds the sign-off figures. The last
+section lists what is still open.
 
 Views
 -----
@@ -49,14 +49,14 @@ records the mean insertion delay of the level's own registers, in
 ==========  ================  ===========================  =================================
 corner      Liberty           sign-off uses it for         partition's mean insertion delay
 ==========  ================  ===========================  =================================
-SS          ``_ss.lib``       setup and hold               257.8 ps (run rel8-kit)
-TT          ``_tt.lib``       clock slew and power         195.8 ps (run rel8-kit)
-FF          ``_ff.lib``       hold                         160.9 ps (run rel8-kit)
+SS          ``_ss.lib``       setup and hold               257.8 ps (run rel10-kit)
+TT          ``_tt.lib``       clock slew and power         195.8 ps (run rel10-kit)
+FF          ``_ff.lib``       hold                         160.9 ps (run rel10-kit)
 ==========  ================  ===========================  =================================
 
 The SS corner is 0.63 V and 100 C. The views are those of the kit update's
 ECO design; the frozen partition's views gave 252.3, 191.6 and 157.4 ps
-(run rel8; rel6 gave the same to 0.1 ps). The top's own insertion delay
+(run rel10; rel6 to rel9 gave the same to 0.1 ps). The top's own insertion delay
 after routing is given by the sign-off run record in *Runs*. At the clock-tree stage of run rel3 the top's
 registers saw 493 to 540 ps at SS and 301 to 334 ps at FF.
 
@@ -288,11 +288,13 @@ sce_part    0.5%   0.157%, 0.170% with the present grid             rel3
 sce_part    0.5%   0.174%, 0.259% with the present grid             rel6
 sce_part    0.5%   0.174%, 0.259% with the present grid             rel8
 sce_part    0.5%   0.174%, 0.259% with the present grid             rel9
+sce_part    0.5%   0.174%, 0.259% with the present grid             rel10
 sce_top     2.0%   6.82%, 5.68%, worst at the partitions' pins      rel1-eco
 sce_top     2.0%   1.23%, 1.43% with the present grid               rel3-kit
 sce_top     2.0%   1.22%, 1.42% with the present grid               rel6
 sce_top     2.0%   1.22%, 1.42% with the present grid               rel8
 sce_top     2.0%   1.22%, 1.42% with the present grid               rel9
+sce_top     2.0%   1.22%, 1.42% with the present grid               rel10
 ==========  =====  ===============================================  ======================
 
 The present partition grid takes no halo around the SRAMs and has an M5
@@ -328,20 +330,21 @@ invert once at each flip-flop of a chain. The scan shift simulation
 What is still open
 ------------------
 
-Release run rel9 (README, Status; runs, Release run (rel9)) gives SIGNOFF
-PASS for both levels, frozen and after the kit update (the partition's kit
-ECO run again on 15e29bf after a quoting stop); flat timing and every own
-check pass on its results. Release 1.0 waits for one clean run of a single
-commit. rel8's two misses are closed in rel9:
+Release run rel10 (README, Status; runs, Release run (rel10)) gives SIGNOFF
+PASS for both levels, frozen and after the kit update, and flat timing and
+every own check pass on its results. Nothing stands on the pending list.
+These weaknesses stay open:
 
 =================================  ===========================================================
 item                               state
 =================================  ===========================================================
-clock slew of the top              rel8: 70.4 ps at TT on 19 clock pins, 84 um of wire after a
-                                   clock-net repair buffer and 50 um after a leaf buffer. rel9,
-                                   with the closure ECO's leaf-driver move: 51.7 ps, no pin
-                                   over 60.
-flat timing                        rel8: hold -2.6 ps at SS on ``scan_in[19]``, with port
-                                   budgets resolved on the flat netlist. rel9, with the top's
-                                   resolved budgets: hold +13.6 ps at SS, +7.6 ps at FF.
+reference banks' SRAM clock pins   driven by BUFx2 cells at the end of their delay chains and
+                                   sized by the ECO. Bank 0's pin read 77.2 ps at TT in trial
+                                   rel8-move, and 72.8 ps at SS after the kit ECO's clock
+                                   repair. Sign-off's clock slew check leaves macro pins out.
+router violations at the top       4 M2 spacing violations between clock nets and their
+                                   neighbours in the row channel, left by the closure ECO.
+                                   Sign-off's routing check and the deck pass them.
+SRAM model                         typical only, so every SRAM path, power and drop figure is
+                                   an estimate (see What the views leave out or estimate).
 =================================  ===========================================================
