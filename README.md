@@ -105,7 +105,8 @@ The frozen databases are those of rel10: `build/sce_part/6_final.odb` and
 `sce_top`), and both sign off (`signoff/sce_part.toml`,
 `signoff/sce_top.toml`). The kit update's ECO reads them (`make eco`) and
 writes the `kit` variant of each level. Routing is repeatable at a fixed
-thread count: rel10's frozen partition is byte for byte rel9's.
+thread count: rel10's frozen databases and kit netlists of both levels
+are byte for byte rel9's.
 
 ### Release 1.0
 
