@@ -39,31 +39,31 @@ unless its row names another run.
 
 | target | limit | measured | where | status |
 |---|---|---|---|---|
-| functional bench (12 runs partition, 16 top) | all pass | all pass | rel10 sign-off | closed |
-| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel10 sign-off | closed |
-| latency spread over hops | 0 | 0 | bench figure, rel10 sign-off | closed |
-| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel10 sign-off | closed |
-| gate simulation, every level, every start | all pass | pass at every level | rel10 sign-off | closed |
-| setup at SS, partition | no violation | +17.5 ps (frozen), +13.8 ps (kit) | rel10 sign-off | closed |
-| hold, partition | no violation | +13.9 ps at FF (frozen), +8.2 ps at FF (kit) | rel10 sign-off | closed |
-| setup, top | no violation | +42.8 ps (frozen), +33.8 ps (kit) at SS | rel10 sign-off | closed |
-| hold, top | no violation | +7.6 ps (frozen), +9.9 ps (kit) at FF; +13.6 and +13.4 ps at SS | rel10 sign-off | closed |
-| port-register skew | 45.2 ps | partition 25.4 ps (frozen and kit); top 35.4 ps (frozen), 41.1 ps (kit) at SS | rel10 sign-off | closed |
-| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 51.7 ps (frozen), 53.4 ps (kit), 0 of 4,408 pins over | rel10 sign-off | closed |
-| signal slew | 0.32 ns | worst of three corners: 0.283 and 0.274 ns partition (frozen and kit), 0.290 and 0.313 ns top (frozen and kit) | rel10 sign-off | closed |
-| drc | no class of error beyond a stock block's | no marker at either level, in the deck's 292 of 1,458 windows at the top | rel10 sign-off | closed |
-| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS; kit top 1.23% / 1.42%) | rel10 sign-off | closed |
-| flat timing | no violation | setup +17.5 ps at SS, +343.0 ps at FF; hold +13.6 ps at SS, +7.6 ps at FF; shift mode hold +11.5 and +6.3 ps; no failing endpoint | rel10, `scripts/flat_timing.sh --from signoff` | closed |
-| die area, both levels | locked goals | 27,756 and 142,379 um2 | rel10 sign-off | closed |
-| kit ECO change limit and banned cells | at most 5%, none | partition 136 (0.34%), top 201 (1.18%); 0 banned | rel10-kit, eco_changes.rpt and `scripts/banned_cells.py` | closed |
-| cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,396 + 16,977 = 178,561 (+3.1%) | rel10, `scripts/check_cells.py` | closed |
-| cells, partition and top | 39,400 and 15,600 routed within 10% | 40,396 (+2.5%) and 16,977 (+8.8%) | rel10, `scripts/check_cells.py` | closed |
-| SLVT share | at most 32% of cells | 16.6% partition, 8.0% top, 15.8% block | rel10, `scripts/check_cells.py` | closed |
-| floorplan and scan targets | as planned | 8 met (partition), 7 met (top) | rel10, `scripts/check_targets.py` | closed |
-| partition utilisation (routed) | 54% within 2 points | 54.0% | rel10, `scripts/check_targets.py` | closed |
-| scan chains and shift | each chain shifts | all 4 chains of the partition and 21 of the top; the cut-link test fails as it must | rel10, `scripts/scan_shift.py` | closed |
-| post-route ECO (closure), project cap | at most 8% of cells (the 5% of the requirements holds the kit ECO) | partition 1,123 in two rounds (2.78%), top 359 in two rounds (2.12%) | rel10, eco_changes.rpt of each level | closed |
-| coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel10 sign-off; CI of 4fdd036 | closed |
+| functional bench (12 runs partition, 16 top) | all pass | all pass | rel10 sign-off (4fdd036) | closed |
+| first-estimate latency | at most 128 cycles | 114 cycles | bench figure, rel10 sign-off (4fdd036) | closed |
+| latency spread over hops | 0 | 0 | bench figure, rel10 sign-off (4fdd036) | closed |
+| sustained lane load (workload run) | at least 76% | 94.7% | bench figure, rel10 sign-off (4fdd036) | closed |
+| gate simulation, every level, every start | all pass | pass at every level | rel10 sign-off (4fdd036) | closed |
+| setup at SS, partition | no violation | +17.5 ps (frozen), +13.8 ps (kit) | rel10 sign-off (4fdd036) | closed |
+| hold, partition | no violation | +13.9 ps at FF (frozen), +8.2 ps at FF (kit) | rel10 sign-off (4fdd036) | closed |
+| setup, top | no violation | +42.8 ps (frozen), +33.8 ps (kit) at SS | rel10 sign-off (4fdd036) | closed |
+| hold, top | no violation | +7.6 ps (frozen), +9.9 ps (kit) at FF; +13.6 and +13.4 ps at SS | rel10 sign-off (4fdd036) | closed |
+| port-register skew | 45.2 ps | partition 25.4 ps (frozen and kit); top 35.4 ps (frozen), 41.1 ps (kit) at SS | rel10 sign-off (4fdd036) | closed |
+| clock slew | 60 ps at TT | partition 57.2 ps (frozen), 51.8 ps (kit); top 51.7 ps (frozen), 53.4 ps (kit), 0 of 4,408 pins over | rel10 sign-off (4fdd036) | closed |
+| signal slew | 0.32 ns | worst of three corners: 0.283 and 0.274 ns partition (frozen and kit), 0.290 and 0.313 ns top (frozen and kit) | rel10 sign-off (4fdd036) | closed |
+| drc | no class of error beyond a stock block's | no marker at either level, in the deck's 292 of 1,458 windows at the top | rel10 sign-off (4fdd036) | closed |
+| static IR drop | 0.5% partition, 2.0% top | 0.17% / 0.26% partition, 1.22% / 1.42% top (VDD / VSS; kit top 1.23% / 1.42%) | rel10 sign-off (4fdd036) | closed |
+| flat timing | no violation | setup +17.5 ps at SS, +343.0 ps at FF; hold +13.6 ps at SS, +7.6 ps at FF; shift mode hold +11.5 and +6.3 ps; no failing endpoint | rel10 (4fdd036), `scripts/flat_timing.sh --from signoff` | closed |
+| die area, both levels | locked goals | 27,756 and 142,379 um2 | rel10 sign-off (4fdd036) | closed |
+| kit ECO change limit and banned cells | at most 5%, none | partition 136 (0.34%), top 201 (1.18%); 0 banned | rel10-kit (4fdd036), eco_changes.rpt and `scripts/banned_cells.py` | closed |
+| cells, block | 173,200 within 10% (estimate about 118,000) | 4 x 40,396 + 16,977 = 178,561 (+3.1%) | rel10 (4fdd036), `scripts/check_cells.py` | closed |
+| cells, partition and top | 39,400 and 15,600 routed within 10% | 40,396 (+2.5%) and 16,977 (+8.8%) | rel10 (4fdd036), `scripts/check_cells.py` | closed |
+| SLVT share | at most 32% of cells | 16.6% partition, 8.0% top, 15.8% block | rel10 (4fdd036), `scripts/check_cells.py` | closed |
+| floorplan and scan targets | as planned | 8 met (partition), 7 met (top) | rel10 (4fdd036), `scripts/check_targets.py` | closed |
+| partition utilisation (routed) | 54% within 2 points | 54.0% | rel10 (4fdd036), `scripts/check_targets.py` | closed |
+| scan chains and shift | each chain shifts | all 4 chains of the partition and 21 of the top; the cut-link test fails as it must | rel10 (4fdd036), `scripts/scan_shift.py` | closed |
+| post-route ECO (closure), project cap | at most 8% of cells (the 5% of the requirements holds the kit ECO) | partition 1,123 in two rounds (2.78%), top 359 in two rounds (2.12%) | rel10 (4fdd036), eco_changes.rpt of each level | closed |
+| coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel10 sign-off (4fdd036); CI of 4fdd036 | closed |
 | four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI of 4fdd036 | closed |
 
 The last three misses before the release were closed in the flow. The
