@@ -181,11 +181,14 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the pins, and each is
-synchronised in the block (two stages). You can assert and release them in
-any order and at any time. A register-port reset resets only the port logic
-in the ``reg_clk`` domain and leaves the core running and combining. During a
-core reset the register port holds any request until the core is out of
-reset.
+synchronised in the block (two stages). Each must stay low for at least two
+rising edges of its own clock (``core_clk`` for ``core_rst_n``, ``reg_clk``
+for ``reg_rst_n``), and both clocks must run at their rated frequencies while
+either reset is low and until the 64-cycle stretch of a core reset ends. The
+order of the two resets is free. A register-port reset resets only the port
+logic in the ``reg_clk`` domain and leaves the core running and combining.
+During a core reset the register port holds any request until the core is
+out of reset.
 
 A core reset is stretched in the block to at least 64 cycles of
 ``core_clk``, and all four partitions leave it in the same cycle. After it
@@ -212,9 +215,10 @@ acknowledged, including those to unused addresses.
 The port accepts no transfer while it sees the core in reset. If a core
 reset cuts a transfer, the port ends it itself, and ``reg_ack`` rises with
 ``reg_rdata`` of 0. A write cut in this way may or may not have been
-performed. A register-port reset drops ``reg_ack`` at once. After it the
-port waits for ``reg_req`` to be low before it accepts a request, so a
-request held through the reset is never served twice. The interface
+performed. A register-port reset drops ``reg_ack`` at the third rising edge
+of ``reg_clk`` after ``reg_rst_n`` falls. After it the port waits for
+``reg_req`` to be low before it accepts a request, so a request held through
+the reset is never served twice. The interface
 description (Register port, and Transfers and resets) gives every case.
 
 Port budgets

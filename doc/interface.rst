@@ -67,13 +67,13 @@ port                        dir    description
 ``hop_symbol[2:0]``         in     lane 0's symbol
 ``hop_ref_valid``           in     a reference bank is valid for this tone
 ``ref_data[15:0]``          in     reference of the tone on the lane
-``coef_data[63:0]``         in     taps of both classes for a readback tone
+``coef_data[31:0]``         in     taps of both classes for a readback tone
 ``cfg_shift[2:0]``          in     combine shift ``m``
 ``cfg_snr_class[31:0]``     in     SNR class of each stream
 ``est_valid``               out    estimate valid
 ``est_data[27:0]``          out    estimate
 ``est_tag[15:0]``           out    estimate tag
-``stat_lane_drops[15:0]``   out    hops dropped for a lane difference
+``stat_lane_drops[15:0]``   out    lane-drop counter (see LANE_DROPS_p)
 ``stat_left_out[15:0]``     out    hops left out of combining
 ``scan_en``                 in     scan shift enable
 ``scan_mode``               in     scan test mode
@@ -81,12 +81,12 @@ port                        dir    description
 ``scan_out[3:0]``           out    scan chain outputs
 ==========================  =====  ============================================
 
-``coef_data`` is ``2 x WIENER_WINDOWS x 16`` bits wide (64 at two windows).
-The top presents the ``hop_*`` fields, the lane's tone and tag and its
-reference in the same cycle. It presents the taps of readback tone ``k`` of a
-well-formed hop ``READBACK_DELAY + k`` cycles after the cycle in which that
-hop's last tone is presented on ``hop_*`` (``READBACK_DELAY`` is in
-``sce_pkg``). Counters saturate at 65,535 and clear at a core reset.
+``coef_data`` is ``2 x WIENER_WINDOWS x 16`` bits wide (32 at the built
+``W = 1``). The top presents the ``hop_*`` fields, the lane's tone and tag
+and its reference in the same cycle. It presents the taps of readback tone
+``k`` of a well-formed hop ``READBACK_DELAY + k`` cycles after the cycle in
+which that hop's last tone is presented on ``hop_*`` (``READBACK_DELAY`` is
+in ``sce_pkg``). Counters saturate at 65,535 and clear at a core reset.
 
 Lane protocol
 -------------
@@ -99,9 +99,10 @@ hops. The tag formats, the hop rules and what becomes of malformed hops are
 given in the specification (Traffic).
 
 Estimates leave on each lane as 17 valid cycles a hop, groups 0 to 16 in
-order, the last with the last flag. Lane ``i`` carries partition ``i``'s
-estimates, and all four lanes leave in the same cycle for the same hop. A lane
-whose partition dropped or left out the hop stays low in those cycles.
+order and 24 cycles apart, the last with the last flag. Lane ``i`` carries
+partition ``i``'s estimates, and all four lanes leave in the same cycle for
+the same hop. A lane whose partition dropped or left out the hop stays low in
+those cycles.
 
 Register port
 -------------
@@ -135,12 +136,16 @@ address          name          access  contents
 0x0000           ID            RO      ``0x5CE0_0000 + 256 x W + 1``
 0x0004           CONTROL       RW      [2:0] combine shift ``m``, reset 3
 0x0008           STATUS        RO/W1C  see below
-0x000C           COMMIT        WO      write 1 to bit 0 to commit the idle bank
-0x0010           MALFORMED     RO      malformed hops on lane 0, saturating
+0x000C           COMMIT        WO      write 1 to bit 0 to commit the idle bank;
+                                       reads 0
+0x0010           MALFORMED     RO      [15:0] malformed hops on lane 0,
+                                       saturating at 65,535
 0x0020 + 4p      SNR_CLASS_p   RW      bit ``s``: class of stream ``s`` of
                                        partition ``p``; no reset
-0x0040 + 4p      LANE_DROPS_p  RO      partition ``p``'s lane-drop counter
-0x0050 + 4p      LEFT_OUT_p    RO      partition ``p``'s left-out counter
+0x0040 + 4p      LANE_DROPS_p  RO      [15:0] partition ``p``'s lane-drop
+                                       counter, saturating (see below)
+0x0050 + 4p      LEFT_OUT_p    RO      [15:0] partition ``p``'s left-out
+                                       counter, saturating
 0x1000-0x1CBF    REF_WINDOW    WO      references of the idle bank
 0x2000 + 4i      TAP0_i        RW      [15:0] tap ``i`` of class 0, no reset
 0x2400 + 4i      TAP1_i        RW      [15:0] tap ``i`` of class 1, no reset
@@ -156,8 +161,15 @@ bit    name              access  meaning
 2      COMMIT_PENDING    RO      a commit waits for the next slot start
 4      LATE              W1C     a slot started with no commit pending
 5      WINDOW_DROPPED    W1C     a window write was discarded (commit pending)
-11:9   LANE_MISMATCH     W1C     lane 1, 2 or 3 differed from lane 0
+11:9   LANE_MISMATCH     W1C     bit ``8 + l``: lane ``l``'s valid differed
+                                 from lane 0's, or its tag while lane 0's valid
+                                 was high, in any cycle
 =====  ================  ======  ===============================================
+
+LANE_DROPS_p counts only a hop that would otherwise be read back: a hop that
+is well formed and had a valid bank at its first tone. A lane difference
+inside a malformed hop, a hop ended by a first flag, or a hop with no valid
+bank sets the lane's LANE_MISMATCH bit and counts nothing.
 
 The reference window holds 204 words of 128 bits, 16 bytes each. A write to
 quarter ``q = addr[3:2]`` of word ``addr[11:4]`` places its data in bits
@@ -193,9 +205,10 @@ CONTROL during traffic
   from the next group on.
 
 A lane that disagrees with lane 0
-  The hop is dropped in that lane's partition only, its LANE_DROPS counter
-  counts one and its LANE_MISMATCH bit is set. The other lanes are served as
-  usual.
+  Its LANE_MISMATCH bit is set. A difference inside a hop drops the hop in
+  that lane's partition only, and LANE_DROPS_p counts it as given under the
+  register map; a difference outside a hop drops nothing. The other lanes
+  are served as usual.
 
 Malformed hops
   Dropped in every partition and counted once in MALFORMED (see the
@@ -213,6 +226,14 @@ Request during a core reset
   made then waits, without ``reg_ack``, and is served once the port sees the
   core out of reset.
 
+Request just before a core reset
+  The port takes ``reg_req`` through two registers and accepts a request at
+  the third rising edge of ``reg_clk`` after it rises, if it then sees the
+  core out of reset; otherwise the request waits as above. A request raised
+  within three ``reg_clk`` cycles of the port seeing the core in reset may
+  therefore wait and be served after the reset, or be accepted and then
+  either be served before the reset or be ended with ``reg_rdata`` of 0.
+
 Core reset during a transfer
   If the port sees the core in reset before it has seen the core's done, it
   ends the transfer itself: ``reg_ack`` rises with ``reg_rdata`` of 0 and is
@@ -221,11 +242,13 @@ Core reset during a transfer
   core reset it serves only a request that rises again.
 
 Register-port reset
-  ``reg_rst_n`` ends any transfer: ``reg_ack`` falls at once. A write that the
-  core had already taken is kept. After the reset the port waits for
-  ``reg_req`` to be low before it accepts a request, so that a request held
-  through the reset is not served twice; a request raised in the first cycle
-  after the reset ends is served.
+  ``reg_rst_n`` ends any transfer. It passes a two-stage synchroniser, so
+  ``reg_ack`` falls at the third rising edge of ``reg_clk`` after
+  ``reg_rst_n`` falls (within 48.8 ns). A write that the core had already
+  taken is kept. After the reset the port waits for ``reg_req`` to be low
+  before it accepts a request, so that a request held through the reset is
+  not served twice; a request raised in the first cycle after the reset ends
+  is served.
 
 Access in the first cycle after a reset
   After a core reset, a request raised in the first ``reg_clk`` cycle after

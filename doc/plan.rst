@@ -89,8 +89,9 @@ samples from its own lane. In every cycle of an open hop it compares its
 lane's valid with lane 0's, and its whole tag with lane 0's where lane 0's
 valid is high, and drops the hop on any difference (a *lane drop*: no
 readback, combine or output in that partition, and its lane-drop counter
-counts one). The other partitions are not affected. Differences outside a
-hop are ignored.
+counts one if the hop is well formed and had a valid bank at its first
+tone). The other partitions are not affected. A difference outside a hop
+drops nothing.
 
 A hop is also dropped, in every partition and without being counted, when no
 reference bank was valid at its first tone (see `Reference banks`_).
@@ -173,7 +174,7 @@ slope) mod 2^16``. Tone ``k`` read back is rotated:
 Wiener interpolation
 ~~~~~~~~~~~~~~~~~~~~
 
-``W`` is ``WIENER_WINDOWS`` (1 to 3, set to 2). The window of group ``g`` (0 to
+``W`` is ``WIENER_WINDOWS`` (1 to 3, set to 1). The window of group ``g`` (0 to
 16 within the part) covers tones ``24g - 12(W-1)`` to ``24g + 23 + 12(W-1)``,
 clipped to 0 to 407, so each tone feeds ``W`` windows except near the part's
 edges. Window ``g`` uses tap set and first tap index:
@@ -186,7 +187,7 @@ window          tap set          tap index of tone ``k``
 ``g = 16``      last edge        ``k - 384 + 12(W-1)``
 ==============  ===============  ===================================
 
-A class holds ``48W + 24`` taps (120 at ``W = 2``): interior taps at indices
+A class holds ``48W + 24`` taps (72 at ``W = 1``): interior taps at indices
 ``0`` to ``24W - 1``, first-edge taps from ``24W`` (``12W + 12`` of them) and
 last-edge taps after those. Taps are 16-bit signed (``1.0 = 32768``). Each
 stream is of SNR class 0 or 1 (a register bit for each stream of each
@@ -395,6 +396,13 @@ Resets
 Each is synchronised in the top (two stages). All flip-flops have synchronous
 resets, because ASAP7 has no scan flip-flop with an asynchronous one.
 
+A reset therefore acts only when its own clock samples it. Each reset must
+stay low for at least two rising edges of its own clock (``core_clk`` for
+``core_rst_n``, ``reg_clk`` for ``reg_rst_n``), and both clocks must run at
+their rated frequencies while either reset is low and until the 64-cycle
+stretch of a core reset ends, since the register port sees a core reset
+only through ``reg_clk``. The order of the two resets is free.
+
 A core reset is stretched to at least 64 cycles of ``core_clk`` after the
 synchroniser, so that the register port always sees it. It then reaches every
 partition through pipeline stages of equal depth, so all four leave reset in
@@ -423,9 +431,10 @@ the interface description.
 Latency
 -------
 
-The first estimate of a hop leaves the east pins a fixed number of cycles
-after the hop's last tone enters on the west pins, the same for every hop. The
-limit is 128 cycles. At the built ``W = 1`` it is 114 cycles:
+The latency runs from the cycle in which a hop's last tone is on the west
+pins to the cycle in which its first estimate is on the east pins, and is the
+same for every hop. The limit is 128 cycles. At the built ``W = 1`` it is 114
+cycles:
 
 =================================================================================  ======
 step                                                                               cycles
@@ -813,8 +822,8 @@ Clocking
 
 ``core_clk`` enters on the north edge above the column channel, with
 ``core_rst_n`` beside it. Each
-partition takes ``core_clk`` at the middle of its pin edge (x = 122.51 um of
-245.05 um). ``reg_clk`` enters at the west end of the north edge
+partition takes ``core_clk`` at the middle of its pin edge (x = 116.364 um of
+232.578 um). ``reg_clk`` enters at the west end of the north edge
 (x = 1.98 um), above the corner of the strip that holds the register port.
 
 The partition's tree runs from its ``core_clk`` pin to its 4,773 flip-flops
