@@ -92,9 +92,11 @@ targets_part() {
     --odb $placed --config flow/sce_part/config.mk --pending signoff/pending --allow-unstitched
 }
 
-# Start the partition through global placement and the top's synthesis
+# Start the partition through global placement, the top's synthesis, and the
+# bench at two and three Wiener windows with the faults that only they show
 background flow-sce_part make ci-flow BUILD="$PWD/$build" NUM_CORES=$flow_cores
 background synth-sce_top make "$PWD/$build/sce_top/stamps/synth" BUILD="$PWD/$build" NUM_CORES=1
+background windows-test python3 tests/test_windows.py --out "$out/windows" --jobs 2
 
 # Run the single-thread checks one after another beside the rest: the model,
 # the cases, the own tests of two scripts, the four-state reset check, the
@@ -152,12 +154,13 @@ join flow-sce_part
 step early-sce_part early_part
 step targets-sce_part targets_part
 
-# Join the checks and the top's mutants
+# Join the checks, the bench at other window counts and the top's mutants
 wait $checks_pid
 for name in $checks; do
   tail -n 6 "$out/$name.log" | sed 's/^/    /'
   echo "ci: $name $(cat "$out/$name.result")"
 done
+join windows-test
 join mutants-sce_top
 
 # Count the steps

@@ -4,11 +4,12 @@
 import argparse
 import json
 import re
-import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+import bench_sim
+
+ROOT = bench_sim.ROOT
 PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
 RUN_SECONDS = 120
 
@@ -17,7 +18,7 @@ RUN_SECONDS = 120
 # checker, which binds itself to every partition's store, and with the kit
 # cell models of the four-state check.
 CHECK = "tb/sce_store_check.sv"
-MODELS = "tb/sce_xcheck_models.v"
+MODELS = bench_sim.MODELS
 
 # Each fault names its partition, the assertion that must fire and the run
 # that it is injected into. Dropping every write-back is caught by the check
@@ -33,33 +34,12 @@ FAULTS = [
 
 def build(design, out, jobs):
     files = [MODELS] + design["files"] + design["bench"]["files"] + [CHECK]
-    command = ["verilator", "--binary", "--timing", "--timescale", design["bench"].get("timescale", "1ns/1ps"),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
-               "-Wno-ZERODLY", "--top-module", design["bench"]["top"], "-j", str(jobs),
-               "--Mdir", str(out / "obj"), "-o", "bench"] + files
-    print(f"test_store_check: building {design['bench']['top']} with {CHECK} in {out}", flush=True)
-    with open(out / "build.log", "w") as log:
-        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
-    binary = out / "obj" / "bench"
-    if result.returncode != 0 or not binary.is_file():
-        print(f"test_store_check: FAIL build, exit {result.returncode}, see {out / 'build.log'}")
-        return None
-    return binary
+    return bench_sim.build(files, design["bench"]["top"], design["bench"].get("timescale", "1ns/1ps"), out, jobs,
+                           f"test_store_check ({CHECK})")
 
 
 def run(binary, plusargs, log_path):
-    try:
-        result = subprocess.run([str(binary)] + plusargs, cwd=ROOT, capture_output=True, text=True,
-                                timeout=RUN_SECONDS)
-        text = result.stdout + result.stderr
-        code = result.returncode
-    except subprocess.TimeoutExpired as timeout:
-        partial = timeout.stdout or b""
-        text = partial.decode(errors="replace") if isinstance(partial, bytes) else partial
-        text += f"\ntimed out after {RUN_SECONDS} s\n"
-        code = -1
-    log_path.write_text(text)
-    return code, text
+    return bench_sim.run(binary, plusargs, log_path, RUN_SECONDS)
 
 
 def checked_counts(text):

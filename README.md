@@ -164,7 +164,10 @@ target check's own test, the kit update's and banned-cell tests, the tests
 of the frozen exceptions' writer, of the flow's stamps and of the top's
 constraint resolution for flat timing,
 `signoff run --only lock,design,bench` and mutants at
-both levels, the partition flow through global placement with its constraint
+both levels, the top's bench at one, two and three Wiener windows with the
+grid check of the east pins and a fault that only more windows elaborate
+(`tests/test_windows.py`; tests/cases/README.rst, Other window counts), the
+partition flow through global placement with its constraint
 and supply checks, `signoff run --early` at both levels and the floorplan and
 scan target check. It ends with a line `N passed, M failed`.
 
@@ -184,6 +187,7 @@ scan target check. It ends with a line `N passed, M failed`.
 | `make ci` | the continuous-integration checks above |
 | `python3 model/gen_cases.py` | regenerate the bench cases in `tests/cases/` |
 | `python3 model/test_model.py` | the model's self-test |
+| `python3 tests/test_windows.py --jobs N` | the top's bench at one, two and three Wiener windows, with the grid check of the east pins (`tb/sce_grid_check.sv`) and the hold fault (tests/cases/README.rst, Other window counts) |
 | `signoff run signoff/sce_top.toml --only design,bench --out build/so` | the bench at the top |
 
 `build/` is a link to a folder under `/var/cache` on the build machine; a
