@@ -93,7 +93,8 @@ targets_part() {
 }
 
 # Start the partition through global placement, the top's synthesis, and the
-# bench at two and three Wiener windows with the faults that only they show
+# bench at one, two and three Wiener windows with the grid check of the east
+# pins and the faults that only more windows show
 background flow-sce_part make ci-flow BUILD="$PWD/$build" NUM_CORES=$flow_cores
 background synth-sce_top make "$PWD/$build/sce_top/stamps/synth" BUILD="$PWD/$build" NUM_CORES=1
 background windows-test python3 tests/test_windows.py --out "$out/windows" --jobs 2

@@ -249,16 +249,17 @@ def main():
             code, text = bench_sim.run(fault_binary, plusargs + ["+verilator+noassert"], log, RUN_SECONDS)
             lines = GRID_LINE.findall(text)
             grid = grid_counts(text)
+            _, reasons = judge(text, code, windows)
             for line in lines[:3]:
                 print(f"    OFF GRID {line}")
-            if lines and grid is not None and grid[1] > 0 and "Assertion failed" not in text:
+            if lines and grid is not None and grid[1] > 0 and "Assertion failed" not in text and reasons:
                 passed += 1
-                print(f"{label}: fault {fault_name} in {test} with assertions off: {grid[1]} groups off the grid",
-                      flush=True)
+                print(f"{label}: fault {fault_name} in {test} with assertions off: {grid[1]} groups off the grid, "
+                      f"and the run judged not as specified: {reasons[0]}", flush=True)
             else:
                 failed += 1
-                print(f"{label}: FAIL fault {fault_name} in {test} with assertions off: grid check silent, "
-                      f"exit {code}, see {log}", flush=True)
+                print(f"{label}: FAIL fault {fault_name} in {test} with assertions off: grid check or judgement "
+                      f"silent, exit {code}, see {log}", flush=True)
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
