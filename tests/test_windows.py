@@ -13,6 +13,8 @@ from pathlib import Path
 import bench_sim
 
 ROOT = bench_sim.ROOT
+sys.path.insert(0, str(ROOT / "model"))
+import sce_model  # noqa: E402
 PACKAGE = "rtl/sce_pkg.sv"
 CHECK = "tb/sce_grid_check.sv"
 CASES = "tests/cases"
@@ -95,13 +97,6 @@ def apply_fault(path, old, new):
 def bench_files(design, copies):
     return ([bench_sim.MODELS] + [copies.get(name, name) for name in design["files"] + design["bench"]["files"]]
             + [CHECK])
-
-
-def built_windows():
-    match = re.search(r"parameter\s+int\s+WIENER_WINDOWS\s*=\s*(\d+)\s*;", (ROOT / PACKAGE).read_text())
-    if match is None:
-        raise RuntimeError(f"{PACKAGE} sets no WIENER_WINDOWS")
-    return int(match.group(1))
 
 
 def build_variant(design, folder, windows, jobs, label, fault=None):
@@ -191,7 +186,7 @@ def main():
     design = json.loads((ROOT / "design.json").read_text())
     period = f"+period_ns={design['clocks'][0]['period_ns']}"
     entries = design["bench"]["plusargs"]
-    built = built_windows()
+    built = sce_model.read_windows(ROOT / PACKAGE)
     passed = 0
     failed = 0
 
