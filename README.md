@@ -65,7 +65,7 @@ unless its row names another run.
 | post-route ECO (closure), project cap | at most 8% of cells (the 5% of the requirements holds the kit ECO) | partition 1,123 in two rounds (2.78%), top 359 in two rounds (2.12%) | rel10 (4fdd036), eco_changes.rpt of each level | closed |
 | coverage and mutants, both levels | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass | rel10 sign-off (4fdd036); CI of 4fdd036 | closed |
 | four-state reset check | no unknown control output | pass | `scripts/xcheck.py`, CI of 4fdd036 | closed |
-| bench at one, two and three Wiener windows, with the grid of each hop's groups | every run as specified; the hold fault caught | 1 and 2 windows: 12 of 12 runs pass, latency 114 and 126 cycles, every group 24 cycles after the one before; 3 windows: each of the 11 runs with estimates fails on the latency alone, 138 cycles (limit 128, as the specification states), and stops at its third hop, the first two keeping the grid; the hold fault caught with assertions on and off at 2 and 3 windows | `tests/test_windows.py`, CI dry run of 74d6ea1 | closed at 1 and 2 windows; the latency at 3 windows stays open |
+| bench at one, two and three Wiener windows, with the grid of each hop's groups | every run as specified; the hold fault caught | 1 and 2 windows: 12 of 12 runs pass, latency 114 and 126 cycles, every group 24 cycles after the one before; 3 windows: each of the 11 runs with estimates fails on the latency alone, 138 cycles (limit 128, as the specification states), and stops at its third hop, the first two keeping the grid; the hold fault caught with assertions on and off at 2 and 3 windows | `tests/test_windows.py`, CI dry run of d65e16a | closed at 1 and 2 windows; the latency at 3 windows stays open |
 
 The last three misses before the release were closed in the flow. The
 top's closure ECO moves a leaf clock driver that stands more than 15 um
